@@ -1,0 +1,320 @@
+Interface of msrx_top
+=====================
+
+lolo-msrx receives MACsec frames (IEEE 802.1AE, GCM-AES-256-XPN) from six 50G links, one channel each, and writes their plaintext to one 256-bit AXI4-Stream. Every delivered frame gets one completion that carries its verdict. Plaintext leaves before the ICV has been checked, so the receive DMA must keep a frame until its completion arrives and drop it unless the verdict is PASS or UNTAGGED. Software configures the engine through APB.
+
+All signals of the ``clk`` domain are sampled on the rising edge of ``clk``. Bytes are numbered from the first octet of the frame on the wire, and byte k of a bus lies in bits 8k+7 to 8k.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.41 GHz (709 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``mac<c>_valid``
+     - in
+     - 1
+     - beat valid on link c (c = 0 to 5)
+   * - ``mac<c>_sof``
+     - in
+     - 1
+     - first beat of a frame
+   * - ``mac<c>_eof``
+     - in
+     - 1
+     - last beat of a frame
+   * - ``mac<c>_data``
+     - in
+     - 64
+     - frame bytes, byte 0 of the beat in bits 7 to 0
+   * - ``mac<c>_bytes``
+     - in
+     - 4
+     - valid bytes of the last beat, 1 to 8 (other beats carry 8)
+   * - ``mac<c>_err``
+     - in
+     - 1
+     - the MAC found a bad FCS, on the last beat
+   * - ``axis_tvalid``, ``axis_tready``
+     - out, in
+     - 1, 1
+     - AXI4-Stream handshake
+   * - ``axis_tdata``
+     - out
+     - 256
+     - plaintext bytes, byte 0 in bits 7 to 0
+   * - ``axis_tkeep``
+     - out
+     - 32
+     - valid bytes, contiguous from byte 0
+   * - ``axis_tlast``
+     - out
+     - 1
+     - last transfer of a frame
+   * - ``axis_tid``
+     - out
+     - 3
+     - channel of the transfer
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - completion handshake
+   * - ``cpl_channel``
+     - out
+     - 3
+     - channel of the frame
+   * - ``cpl_assoc``
+     - out
+     - 6
+     - association index {SC index, AN}, 0 where there is none
+   * - ``cpl_status``
+     - out
+     - 4
+     - verdict (table below)
+   * - ``cpl_length``
+     - out
+     - 11
+     - bytes of the frame delivered on the AXI4-Stream
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - APB completion and error
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 69, 69
+     - scan chains (60 in the channels, 9 in the top)
+
+Time budgets at the ports, against ``clk``: MAC inputs arrive 280 ps after the edge, ``axis_*`` outputs must be valid 355 ps before it and ``axis_tready`` arrives 355 ps after it, ``cpl_*`` 320 ps both ways, and APB 4 ns against ``pclk``.
+
+Receive streams
+---------------
+
+Each MAC writes beats without back-pressure. A frame arrives without its FCS, starts with a beat that has ``sof`` set and ends with one that has ``eof`` set, and its beats may be separated by idle cycles. At 50 Gb/s no more than 4 beats arrive in any 7 cycles. Frames are 60 to 2,000 bytes long. A longer frame is cut at 2,000 bytes and cancelled as TRUNCATED. The engine never stalls a MAC, so it takes the beats of a frame that starts while the link's buffer is full, counts the frame in DROPPED and gives it no output and no completion.
+
+Frame format
+------------
+
+A frame is MACsec when its EtherType (bytes 12 and 13) is 0x88E5. The SecTAG follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 12, 13
+     - EtherType 0x88E5
+   * - 14
+     - TCI and AN: V (bit 7), ES (6), SC (5), SCB (4), E (3), C (2), AN (1 to 0)
+   * - 15
+     - SL: bits 7 and 6 zero, short length in bits 5 to 0
+   * - 16 to 19
+     - low 32 bits of the packet number, most significant byte first
+   * - 20 to 27
+     - SCI, present only when SC is set
+
+Secure data follows the SecTAG, and the last 16 bytes of the frame are the ICV. A frame is malformed when V is set, when SC is set together with ES or SCB, when E is clear and C set, when SL bits 7 and 6 are not zero, when SL lies in 1 to 47 and differs from the secure data length, when SL is 0 and the secure data is shorter than 48 bytes, or when the frame is shorter than 12 bytes plus the SecTAG plus 16.
+
+Without an explicit SCI the SCI is the source address followed by port number 0x0001. Each channel looks the SCI up in its 16-entry SCI table. The entry's index and the AN give the association, {SC index, AN}, one of 64. A frame with no valid matching entry, or whose association is not enabled, has no SA.
+
+Processing
+----------
+
+Each association holds a 256-bit key, a hash subkey H, a 96-bit salt, a 32-bit short SCI (SSCI), a 64-bit next PN, an enable and an exhausted flag.
+
+The packet number is recovered as XPN prescribes. The lowest acceptable PN L is next PN minus the channel's replay window, or 0 where that would be negative. The full PN is {L[63:32], PN[31:0]} when PN[31:0] is at least L[31:0], and {L[63:32] + 1, PN[31:0]} otherwise. A frame whose full PN is below L, or is 0, is late. Otherwise next PN becomes the larger of next PN and PN + 1 at once. A frame with PN 2^64 - 1 cannot advance next PN and sets the association's exhausted flag instead. If the frame then fails (ICV_FAIL, MAC_ERROR or TRUNCATED) and it had moved next PN or set the flag, the old value is restored. A frame whose PN is below next PN changes nothing.
+
+The IV is the salt XOR {SSCI, full PN}. J0 is the IV followed by 0x00000001, and the keystream starts at the IV followed by 0x00000002. The expected ICV is E(K, J0) XOR GHASH(H, A, C).
+
+- With E and C set the frame is encrypted. A is bytes 0 to 11 and the SecTAG, C is the secure data, and the secure data is decrypted.
+- With E and C clear the frame is only integrity-protected. A is the whole frame up to the ICV, C is empty, and the secure data passes unchanged.
+
+Output
+------
+
+A delivered frame is written to the AXI4-Stream as bytes 0 to 11 followed by the plaintext of its secure data, without SecTAG and ICV. An untagged frame is delivered whole and unchanged. A frame cancelled before decryption (MALFORMED, NO_SA, EXHAUSTED or LATE) delivers only bytes 0 to 11. A frame cut by a full buffer delivers what was received up to the cut.
+
+Transfers carry up to 32 bytes, and only the last transfer of a frame (``axis_tlast``) may be partial. ``axis_tid`` names the channel. Transfers of different channels interleave in any order, and those of one frame come in order. The stream keeps to the AXI4-Stream rules: once ``axis_tvalid`` is asserted, it and the transfer's signals hold until ``axis_tready`` is sampled high.
+
+A completion is given for every delivered frame, and only after the frame's ``axis_tlast`` transfer has been accepted. Completions of one channel come in frame order, and those of different channels in any order. ``cpl_valid`` and the completion's fields hold until ``cpl_ready`` is sampled high.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - PASS
+     - the ICV matched
+   * - 1
+     - UNTAGGED
+     - no SecTAG, delivered unchanged and unchecked
+   * - 2
+     - ICV_FAIL
+     - the ICV did not match
+   * - 3
+     - LATE
+     - the PN is below the lowest acceptable PN
+   * - 4
+     - NO_SA
+     - no SCI table entry matched, or the association is not enabled
+   * - 5
+     - MALFORMED
+     - the SecTAG or the frame length breaks the rules above
+   * - 6
+     - EXHAUSTED
+     - the association's exhausted flag is set
+   * - 7
+     - MAC_ERROR
+     - the MAC flagged a bad FCS
+   * - 8
+     - TRUNCATED
+     - the frame was cut by a full buffer or at 2,000 bytes
+
+Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
+
+For traffic in order on an association (each frame's PN one above the last), the verdict and the PN write-back of a frame are made within 8 cycles of its last beat at the channel, or 14 with 2 or 3 round units. The top adds at most 3 cycles from the MAC pins to the channel and at most 3 from the channel's verdict to ``cpl_valid``. With ``axis_tready`` and ``cpl_ready`` held high, a completion therefore appears within 14 cycles of the frame's last beat at the ``mac<c>_*`` pins (20 with 2 or 3 round units). A frame whose PN was not expected is checked just as correctly, but its verdict can come later, and such a frame is not held to this bound.
+
+Registers
+---------
+
+The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the global block) and a 32-bit register by bits 9 to 2. Other addresses read 0 and ignore writes. Multi-byte values are written most significant byte first, so bits 31 to 24 of a word hold its first byte.
+
+.. list-table:: Channel registers
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x000
+     - CTRL
+     - rw
+     - bit 0 enables the channel (reset 0); bits 31 to 1 are reserved, read back as written and passed to the channel
+   * - 0x004
+     - STATUS
+     - ro
+     - bit 0 the channel's clock is running, bit 1 some association is exhausted; other bits 0
+   * - 0x008
+     - REPLAY_WINDOW
+     - rw
+     - replay window, reset 0
+   * - 0x010, 0x014
+     - ASSOC_ENABLE
+     - rw
+     - one enable per association, 0 to 31 then 32 to 63, reset 0
+   * - 0x018
+     - SCI_VALID
+     - rw
+     - one valid bit per SCI table entry, reset 0
+   * - 0x01C, 0x020
+     - EXHAUSTED
+     - ro
+     - exhausted flags, associations 0 to 31 then 32 to 63
+   * - 0x024
+     - DROPPED
+     - ro
+     - frames dropped whole, wraps
+   * - 0x040 + 8i
+     - SCI_TABLE
+     - rw
+     - entry i: SCI bits 31 to 0 at +0, bits 63 to 32 at +4
+   * - 0x100 to 0x11C
+     - KEY_STAGE
+     - wo
+     - key bytes 0 to 31, four to a word
+   * - 0x120 to 0x13C
+     - SA_STAGE
+     - wo
+     - H bytes 0 to 15 (0x120 to 0x12C), salt bytes 0 to 11 (0x130 to 0x138), SSCI (0x13C)
+   * - 0x140
+     - INSTALL
+     - wo
+     - bits 5 to 0 association, bit 8 writes KEY_STAGE to its key, bit 9 writes SA_STAGE to its H, salt and SSCI
+   * - 0x180 + 4v
+     - COUNT
+     - ro
+     - completions with verdict v (0 to 8), 32 bits, wrap
+   * - 0x200 + 8a
+     - NEXT_PN
+     - rw
+     - association a: bits 31 to 0 at +0, bits 63 to 32 at +4
+
+.. list-table:: Global registers (block 7)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - ro
+     - 0x4D535258
+   * - 0x004
+     - CONFIG
+     - ro
+     - bits 7 to 0 channels (6), bits 15 to 8 round units per channel
+
+Writing the low word of NEXT_PN only stages it. Writing the high word writes both halves to the PN table, clears the association's exhausted flag and discards any tag mask computed ahead for it. INSTALL discards them too. A read of NEXT_PN returns the table's current word.
+
+An APB access is held with ``apb_pready`` low until the core clock domain has performed it. A key install completes once both memories are written, and a NEXT_PN write once the table is written.
+
+Where requests meet
+-------------------
+
+- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first, then the advance, and the software write waits. A software write to an association waits while any frame on that association still owes its verdict, so it never undoes or is undone by a frame in flight. Software sees the write done when its APB access completes.
+- Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
+- Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
+- Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
+- APB against either reset. See below.
+
+Resets
+------
+
+``rst_n`` resets the whole core clock domain: every control register, the SCI table, the enables, the exhausted flags, CTRL, REPLAY_WINDOW, the counters, the buffers and all frames in flight. The key, SA and PN memories keep their contents, which are undefined after power-up, so software installs every association that it enables. While the core domain is in reset, no MAC beat is taken, ``axis_tvalid`` and ``cpl_valid`` are low, and an APB access completes with ``apb_pslverr`` set and no effect. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``.
+
+``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that starts before the handshake between the two domains has come back to rest completes with ``apb_pslverr`` and no effect.
+
+Minimum reset lengths, with both clocks running:
+
+- ``rst_n``: 16 ``clk`` cycles. This clears the reset synchronizer (2 cycles), the reset pipeline to the channels (2 cycles) and the channel's own pipeline, and the channel's clock gate stays open for 16 cycles after release.
+- ``presetn``: 3 ``pclk`` cycles, which clears the bridge's synchronizers of the acknowledge and of the core reset state.
