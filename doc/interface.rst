@@ -149,9 +149,9 @@ A frame is MACsec when its EtherType (bytes 12 and 13) is 0x88E5. The SecTAG fol
    * - 20 to 27
      - SCI, present only when SC is set
 
-Secure data follows the SecTAG, and the last 16 bytes of the frame are the ICV. A frame is malformed when V is set, when SC is set together with ES or SCB, when E is clear and C set, when SL bits 7 and 6 are not zero, when SL lies in 1 to 47 and differs from the secure data length, when SL is 0 and the secure data is shorter than 48 bytes, or when the frame is shorter than 12 bytes plus the SecTAG plus 16.
+Secure data follows the SecTAG, and the last 16 bytes of the frame are the ICV. A frame is malformed when V is set, when SC is set together with ES or SCB, when E and C differ, when SL is 48 or more, when SL lies in 1 to 47 and differs from the secure data length, when SL is 0 and the secure data is shorter than 48 bytes, or when the frame is shorter than 12 bytes plus the SecTAG plus 16.
 
-Without an explicit SCI the SCI is the source address followed by port number 0x0001. Each channel looks the SCI up in its 16-entry SCI table. The entry's index and the AN give the association, {SC index, AN}, one of 64. A frame with no valid matching entry, or whose association is not enabled, has no SA.
+Without an explicit SCI the SCI is the source address followed by port number 0x0001. Each channel looks the SCI up in its 16-entry SCI table, where the lowest valid matching entry wins. The entry's index and the AN give the association, {SC index, AN}, one of 64. A frame with no valid matching entry, or whose association is not enabled, has no SA.
 
 Processing
 ----------
@@ -159,6 +159,8 @@ Processing
 Each association holds a 256-bit key, a hash subkey H, a 96-bit salt, a 32-bit short SCI (SSCI), a 64-bit next PN, an enable and an exhausted flag.
 
 The packet number is recovered as XPN prescribes. The lowest acceptable PN L is next PN minus the channel's replay window, or 0 where that would be negative. The full PN is {L[63:32], PN[31:0]} when PN[31:0] is at least L[31:0], and {L[63:32] + 1, PN[31:0]} otherwise. A frame whose full PN is below L, or is 0, is late. Otherwise next PN becomes the larger of next PN and PN + 1 at once. A frame with PN 2^64 - 1 cannot advance next PN and sets the association's exhausted flag instead. If the frame then fails (ICV_FAIL, MAC_ERROR or TRUNCATED) and it had moved next PN or set the flag, the old value is restored. A frame whose PN is below next PN changes nothing.
+
+Note that the recovery never gives a full PN below L unless the upper half wraps, so a replay of an old PN is recovered into the next 2^32 range, advances next PN, fails its ICV (its IV differs from the one it was sent with) and is restored. It is reported as ICV_FAIL, not LATE. LATE is given for a full PN of 0 and for a recovery whose upper half wraps past 2^64 - 1.
 
 The IV is the salt XOR {SSCI, full PN}. J0 is the IV followed by 0x00000001, and the keystream starts at the IV followed by 0x00000002. The expected ICV is E(K, J0) XOR GHASH(H, A, C).
 
