@@ -1,5 +1,4 @@
 #!/bin/sh
-
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${BUILD_DIR:-$root/build}/unit/aes
