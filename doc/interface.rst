@@ -303,7 +303,7 @@ An APB access is held with ``apb_pready`` low until the core clock domain has pe
 Where requests meet
 -------------------
 
-- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first, then the advance, and the software write waits. A software write to an association waits while any frame on that association still owes its verdict, so it never undoes or is undone by a frame in flight. Software sees the write done when its APB access completes.
+- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association waits before it reads the table. A software write to a held association waits for the verdict and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for one frame at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
 - Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
