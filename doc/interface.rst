@@ -119,7 +119,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 69, 69
-     - scan chains (60 in the channels, 9 in the top)
+     - scan chains: 10c to 10c + 9 in channel c, 60 to 68 in the top
 
 Time budgets at the ports, against ``clk``: MAC inputs arrive 280 ps after the edge, ``axis_*`` outputs must be valid 355 ps before it and ``axis_tready`` arrives 355 ps after it, ``cpl_*`` 320 ps both ways, and APB 4 ns against ``pclk``.
 
@@ -172,9 +172,9 @@ Output
 
 A delivered frame is written to the AXI4-Stream as bytes 0 to 11 followed by the plaintext of its secure data, without SecTAG and ICV. An untagged frame is delivered whole and unchanged. A frame cancelled before decryption (MALFORMED, NO_SA, EXHAUSTED or LATE) delivers only bytes 0 to 11. A frame cut by a full buffer delivers what was received up to the cut.
 
-Transfers carry up to 32 bytes, and only the last transfer of a frame (``axis_tlast``) may be partial. ``axis_tid`` names the channel. Transfers of different channels interleave in any order, and those of one frame come in order. The stream keeps to the AXI4-Stream rules: once ``axis_tvalid`` is asserted, it and the transfer's signals hold until ``axis_tready`` is sampled high.
+Transfers carry up to 32 bytes, and only the last transfer of a frame (``axis_tlast``) may be partial. Bytes outside ``axis_tkeep`` are undefined. ``axis_tid`` names the channel. Transfers of different channels interleave in any order, and those of one frame come in order. The stream keeps to the AXI4-Stream rules: once ``axis_tvalid`` is asserted, it and the transfer's signals hold until ``axis_tready`` is sampled high.
 
-A completion is given for every delivered frame, and only after the frame's ``axis_tlast`` transfer has been accepted. Completions of one channel come in frame order, and those of different channels in any order. ``cpl_valid`` and the completion's fields hold until ``cpl_ready`` is sampled high.
+A completion is given for every delivered frame, and only after the frame's ``axis_tlast`` transfer has been accepted. Completions of one channel come in frame order, and those of different channels in any order (round-robin in this design). At most one completion is given every two cycles, which is over 1.5 times the rate of minimum-size frames on all six links. ``cpl_valid`` and the completion's fields hold until ``cpl_ready`` is sampled high.
 
 .. list-table:: Verdicts
    :header-rows: 1
@@ -217,7 +217,7 @@ For traffic in order on an association (each frame's PN one above the last), the
 Registers
 ---------
 
-The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the global block) and a 32-bit register by bits 9 to 2. Other addresses read 0 and ignore writes. Multi-byte values are written most significant byte first, so bits 31 to 24 of a word hold its first byte.
+The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the global block) and a 32-bit register by bits 9 to 2. Addresses with bit 15 set, bits 11 and 10 not zero, bits 1 and 0 not zero, or block 6, and words that the tables below do not list, read 0, ignore writes and complete without error. Multi-byte values are written most significant byte first, so bits 31 to 24 of a word hold its first byte.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -274,7 +274,7 @@ The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the
    * - 0x180 + 4v
      - COUNT
      - ro
-     - completions with verdict v (0 to 8), 32 bits, wrap
+     - verdicts v (0 to 8) given by the channel, 32 bits, wrap; a verdict is counted when the channel gives it, which can be before its completion is released
    * - 0x200 + 8a
      - NEXT_PN
      - rw
@@ -312,9 +312,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` resets the whole core clock domain: every control register, the SCI table, the enables, the exhausted flags, CTRL, REPLAY_WINDOW, the counters, the buffers and all frames in flight. The key, SA and PN memories keep their contents, which are undefined after power-up, so software installs every association that it enables. While the core domain is in reset, no MAC beat is taken, ``axis_tvalid`` and ``cpl_valid`` are low, and an APB access completes with ``apb_pslverr`` set and no effect. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``.
+``rst_n`` resets the whole core clock domain: every control register, the SCI table, the enables, the exhausted flags, CTRL, REPLAY_WINDOW, the counters, the buffers and all frames in flight. The key, SA and PN memories keep their contents, which are undefined after power-up, so software installs every association that it enables. While the core domain is in reset, no MAC beat is taken, ``axis_tvalid`` and ``cpl_valid`` are low from the first ``clk`` edge after ``rst_n`` falls, and an APB access completes with ``apb_pslverr`` set. The core domain leaves reset 4 ``clk`` cycles after ``rst_n`` rises.
 
-``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that starts before the handshake between the two domains has come back to rest completes with ``apb_pslverr`` and no effect.
+The outcome of an APB access that overlaps the edges of ``rst_n`` depends on the synchronizers, and either outcome is allowed. An access near the start of the reset can complete normally. One that completes with ``apb_pslverr`` can still have written a memory (key install, SA install or NEXT_PN), since the memories are not reset. An access in the first cycle after the reset ends completes normally or with ``apb_pslverr``. An access still waiting when the reset starts completes with ``apb_pslverr`` after 8 ``pclk`` cycles of core reset, or when the reset ends if that is sooner. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``.
+
+``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that ``presetn`` cut off before the core domain captured it is not performed. An access that starts before the handshake between the two domains has come back to rest completes with ``apb_pslverr`` and no effect.
 
 Minimum reset lengths, with both clocks running:
 
