@@ -4,12 +4,14 @@ package msrx_pkg;
   // SIZES
   localparam int CHANNELS            = 6;
   localparam int CHANNEL_ROUND_UNITS = 4;    // sets ROUND_UNITS of every channel
-  localparam int CHANNEL_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS     = 9;
+  localparam int CHANNEL_SCAN_CHAINS = 14;
+  localparam int TOP_SCAN_CHAINS     = 15;
   localparam int SCAN_CHAINS         = CHANNELS * CHANNEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int PLAIN_CREDITS       = 16;   // egress buffer beats per channel
   localparam int VERDICT_CREDITS     = 8;    // completion queue entries per channel
   localparam int MAX_FRAME_BYTES     = 2000;
+  localparam int INGRESS_BEATS       = 32;   // ingress FIFO of a channel
+  localparam int FRAME_RECORDS       = 8;    // frames a channel holds between first beat and verdict
 
   // VERDICT CODES
   localparam logic [3:0] VERDICT_PASS      = 4'd0;
