@@ -1,0 +1,19 @@
+run,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+c01,msrx_channel,synth,92645,-1217,,,,,16059.2,c01-channel-first-placement.rst
+c01,msrx_channel,place,101605,-1003.6,-882353.7,,0,,18043,c01-channel-first-placement.rst
+c02,msrx_channel,synth,91427,-369,,,,,15931.1,c02-channel-loops-removed.rst
+c02,msrx_channel,place,103737,-330.5,-884082.0,,0,,17910,c02-channel-loops-removed.rst
+t01,msrx_top,synth,56177,-168.2,,,,,115711.2,top_t01-first-placement.rst
+t01,msrx_top,place,,-1093.1,-305861.9,,130,,215357,top_t01-first-placement.rst
+t02,msrx_top,place,,-5951.7,-14626536.7,,9726037,,,top_t01-first-placement.rst
+t03,msrx_top,place,,-623.5,-15381.2,,0,,,top_t03-placed-pipelines.rst
+t04,msrx_top,place,,-333.9,-11237.7,,0,,,top_t03-placed-pipelines.rst
+t05,msrx_top,synth,56173,-169,,,,,114910.3,top_t03-placed-pipelines.rst
+t05,msrx_top,place,70272,-333.7,-11262.4,,1,,212009,top_t03-placed-pipelines.rst
+c03a,msrx_channel,synth,91423,-164,,,,,16007.0,c03-channel-slvt.rst
+c03a,msrx_channel,place,,-141.3,-165511.7,,0,,17879,c03-channel-slvt.rst
+c03b,msrx_channel,synth,91300,-191,,,,,15896.9,c03-channel-slvt.rst
+c03b,msrx_channel,place,102309,-138.2,-39185.5,,0,,17751,c03-channel-slvt.rst
+c04a,msrx_channel,synth,90766,-198,,,,,15841.8,c04-channel-pn-table-east.rst
+c04a,msrx_channel,place,,-165.0,-45978.0,,0,,17740,c04-channel-pn-table-east.rst
+c04b,msrx_channel,place,102403,-89.9,-44528.6,,0,,17757,c04-channel-pn-table-east.rst
