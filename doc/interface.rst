@@ -212,7 +212,9 @@ A completion is given for every delivered frame, and only after the frame's ``ax
 
 Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
-For traffic in order on an association (each frame's PN one above the last), the verdict and the PN write-back of a frame are made within 8 cycles of its last beat at the channel, or 14 with 2 or 3 round units. The top adds at most 3 cycles from the MAC pins to the channel and at most 3 from the channel's verdict to ``cpl_valid``. With ``axis_tready`` and ``cpl_ready`` held high, a completion therefore appears within 14 cycles of the frame's last beat at the ``mac<c>_*`` pins (20 with 2 or 3 round units). A frame whose PN was not expected is checked just as correctly, but its verdict can come later, and such a frame is not held to this bound.
+For traffic in order on an association (each frame's PN one above the last), the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. A frame whose PN was not expected is checked just as correctly, but its verdict can come later, and such a frame is not held to this bound.
+
+The completion itself waits for the frame's ``axis_tlast`` transfer, which follows the last MAC beat by the time that the frame's last beats wait in the channel for their keystream (about 35 cycles, set by the round units' latency) plus the egress path. The specification sets no bound on this latency. The testbench measures it and reports the largest value.
 
 Registers
 ---------
