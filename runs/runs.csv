@@ -17,3 +17,15 @@ c03b,msrx_channel,place,102309,-138.2,-39185.5,,0,,17751,c03-channel-slvt.rst
 c04a,msrx_channel,synth,90766,-198,,,,,15841.8,c04-channel-pn-table-east.rst
 c04a,msrx_channel,place,,-165.0,-45978.0,,0,,17740,c04-channel-pn-table-east.rst
 c04b,msrx_channel,place,102403,-89.9,-44528.6,,0,,17757,c04-channel-pn-table-east.rst
+c05a,msrx_channel,synth,90011,-182,,,,,15788.1,c05-channel-reset-budget-density.rst
+c05a,msrx_channel,place,,-175.4,-30755.6,,0,,17650,c05-channel-reset-budget-density.rst
+c05b,msrx_channel,place,,-144.4,-10205.3,,0,,17619,c05-channel-reset-budget-density.rst
+c06a,msrx_channel,synth,91551,-41,,,,,16023.4,c06-channel-setup-repair.rst
+c06a,msrx_channel,place,,-72.3,-3886.4,,0,,17823,c06-channel-setup-repair.rst
+c06b,msrx_channel,place,101390,23.9,0.0,,0,,17921,c06-channel-setup-repair.rst
+c07,msrx_channel,synth,92449,0,,,,,16148.3,c06-channel-setup-repair.rst
+c07,msrx_channel,place,102037,17.4,0.0,,0,,17936,c06-channel-setup-repair.rst
+c08,msrx_channel,synth,92047,5,,,,,16111.7,c06-channel-setup-repair.rst
+c08,msrx_channel,place,101370,13.9,0.0,,0,,17962,c06-channel-setup-repair.rst
+c09,msrx_channel,synth,91447,4,,,,,16070.2,c06-channel-setup-repair.rst
+c09,msrx_channel,place,100341,24.6,0.0,,0,,17910,c06-channel-setup-repair.rst

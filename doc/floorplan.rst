@@ -1,0 +1,237 @@
+Floorplan
+=========
+
+The channel is hardened once and placed six times at the top, three to a row. The north row stands as
+drawn here (R0) and the south row is mirrored about the x axis (MX), so that every channel has its pins
+on the edge that faces the die's outside and its memories on the edge that faces the other row. We call
+these the outer (north) and inner (south) edges of the channel.
+
+Channel outline
+~~~~~~~~~~~~~~~
+
+The outline is worked out by ``flow/channel/floorplan.tcl`` from the synthesized netlist, so it follows
+the RTL. We hold the cells at 58% of the core after layout, with the macros counted as cells:
+
+- the synthesized cell area, summed from the netlist,
+- the growth from swapping each flop for its scan twin, counted flop by flop (an SDFHx1 is 1.35 um wide
+  against 1.08 um for a DFFHQNx1),
+- a further 10% for taps, port buffers, the clock tree, timing repair and hold buffers,
+- the three memories, 3,346.3 um2.
+
+The core then has the aspect of the architecture's estimate, 152 to 141. Its width is a whole number of
+0.432 um steps, which fall on sites (0.054 um) and on the M3 and M5 tracks, and its height is an even
+number of rows (0.54 um), so that a mirrored copy keeps VDD and VSS rails where the top expects them.
+A margin of 2.16 um (eight rows, 45 M4 tracks) lies between core and die on every side.
+
+.. list-table:: Outline from the current synthesis
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells after synthesis
+     - 91,447, of them 16,291 flops
+   * - cell area after synthesis
+     - 12,806.0 um2
+   * - scan swap
+     - +1,187.6 um2
+   * - cell area allowed for after layout
+     - 15,393.0 um2
+   * - core
+     - 187.056 x 172.800 um (32,323.3 um2)
+   * - die
+     - 191.376 x 177.120 um
+   * - utilization at placement
+     - 55.5%
+
+The cell count is well above the architecture's estimate of 52,000 cells and 8,500 flops, so the die
+of the top grows with it: three channels, the gaps and the east strip make about 640 um, and two
+channels, a gap and the two feed strips about 400 um, which keeps the 1.6:1 outline at about 0.26 mm2.
+
+Memories
+~~~~~~~~
+
+All three memories have their pins on one edge of the macro on M4, the left edge of the LEF view. They
+stand at the inner edge, pins toward the logic in the middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - place (lower left)
+     - orientation
+     - pin edge faces
+   * - key memory (fakeram7_64x256)
+     - south-west corner of the core
+     - MY
+     - east, toward the round units
+   * - SA memory (fakeram7_64x256)
+     - south-east corner of the core
+     - R0
+     - west, toward the GHASH unit
+   * - PN table (fakeregfile_64x64)
+     - on the east edge, above the SA memory
+     - R0
+     - west, toward the replay check and the ICV compare
+
+The PN table sits beside the GHASH unit because the ICV compare writes the PN back in the cycle after
+the last GHASH result. With the table on the west edge, that cycle crossed the channel and carried
+220 ps of wire (run c04). The replay check's read at the SecTAG beat follows a registered SCI lookup and
+has time to spare. The scripts find the memories by master name and tell the two 64x256 macros apart by
+the ``key`` or ``sa`` in their wrapper's instance name.
+
+Memory origins lie on 2.16 um steps, the common multiple of the row height and the M4 pitch, so that
+the memory pins fall on M4 tracks. The rows stop 1.08 um short of each memory, which also keeps the
+tap and end-cap cells off the pin edge.
+
+Each memory input needs room for about five hold buffers next to its pin, since the memories need some
+50 ps of hold at every corner. A 64x256 memory has 264 data, address and control inputs, which take
+264 x 5 x 0.0729 um2 = 96 um2 of BUFx2 cells. A band of 2.16 um along its 46.8 um pin edge gives
+101 um2, and the PN table's 78 inputs need 28 um2 of the 60 um2 of its band. The bands lie beyond the
+row halo and the end caps and are soft placement blockages, because a tap column may fall inside. The
+placer leaves them at most 10% full, and the hold repair after the clock tree removes them before it
+inserts buffers.
+
+Pins
+~~~~
+
+Every pin of the channel lies on the outer (north) edge, on M5, where the top's feed strip runs. Along
+that edge the pins follow the data flow of the strip: the MAC stream comes in from the west pins of the
+die, and the plaintext and verdict streams leave toward the merge strip in the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - span of the north edge (from the west)
+   * - ``mac_*``
+     - 0.02 to 0.30
+   * - ``rst_n``, ``scan_*``
+     - 0.30 to 0.36
+   * - ``cfg_*``, ``ctrl_word``, ``status_word``
+     - 0.36 to 0.66, beside the top's register slice
+   * - ``plain_*``, ``verdict_*``
+     - 0.66 to 0.98
+   * - ``clk``
+     - middle of the edge
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals and clocks of the channel route on M2 to M6, and M1 carries only cell pins and rails. The top
+crosses the channels on M7, which runs north and south, and keeps M8 and M9 for power. Tracks are the
+kit's.
+
+Power grid
+~~~~~~~~~~
+
+The grid has VDD and VSS rails on M1 and M2 under every row, straps on M5 (0.12 um) and M6 (0.288 um),
+each at a pitch of 5.4 um, and vias at every crossing. The M6 straps are the channel's supply pins,
+which the top's M7 straps reach. The memories' supply bars lie on M4 and connect to the M5 straps that
+cross them.
+
+Our share of the static drop is 0.8% of 0.7 V, 5.6 mV. We size the grid for 40 mW a channel, about
+four times what the placed netlist draws at the typical corner with inputs toggling at 0.2, which is
+1.2 uW/um2 or 1.8 uA/um2 over the core. A rail segment between two M5 straps then carries 2.6 uA and
+drops 0.05 mV in the middle, and an M5 strap between two M6 straps drops 0.14 mV. The grid is far from
+its limit. The 5.4 um pitch is kept for the top's sake, since each M7 strap needs M6 straps to land on,
+and it costs 5% of the M5 tracks and 13% of the M6 tracks.
+
+Clocking
+~~~~~~~~
+
+The clock pin is in the middle of the north edge. The wake stage (``msrx_wake``) holds the only
+always-clocked registers of the channel and the root clock gate, an ICGx1 behind the clock gate wrapper,
+whose test pin is driven by ``scan_mode``. Every other register is behind that gate. Until the tree is
+built, placement times the clock as ideal and estimates clock wires with the resistance of M5, on which
+the tree's trunk will run.
+
+Synthesis adds no register-group clock gates. With links up and no frames the root gate is already shut,
+so group gates would not lower idle power, and by lowering full-load power alone they would raise the
+idle-to-load ratio that the specification bounds at 15%.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top registers every channel signal next to the channel's pins: the MAC inputs in the last stage of
+the feed strip's pipeline, and the plaintext, verdict and register signals in a register at the near
+end of the strip. A port path is therefore one register of the top, a short wire, the pin and one
+register of the channel. Budgets count from the mean clock arrival at the channel's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (max / min)
+     - output delay (max / min)
+   * - every data port, func
+     - 280 / 0 ps
+     - 280 / -30 ps
+   * - ``rst_n``, func
+     - 150 / 0 ps
+     -
+   * - every data port, shift
+     - 4,000 / 0 ps
+     - 4,000 / -30 ps
+
+The top's side of a port path takes the clock-to-output of a flop at the slow corner (70 to 100 ps for a
+DFFHQNx2 in LVT), a buffer and up to 20 um of wire (about 30 ps), and the skew between the top's tree
+and the channel's mean arrival, which sign-off holds within 30 ps. That is 160 ps at most, and 280 ps
+(40% of the period) leaves it margin. The channel's side then has 709 - 280 - 21 = 408 ps for a pin,
+its input or output buffer and one flop, which the channel needs only where the RTL puts logic between
+a port and its register.
+
+``rst_n`` comes from the last register of the top's reset pipeline, which stands at the pin and drives
+nothing else. Its side is that register's clock-to-output (about 90 ps) and the 30 ps of skew, so it
+gets 150 ps, and the channel keeps 130 ps more for the reset's buffer tree to 15,700 flops.
+
+For hold, the top's launching register may be clocked up to 30 ps before the channel's mean arrival,
+which takes its fastest clock-to-output of about 32 ps (LVT, fast corner) down to zero, so inputs get
+a minimum delay of 0. The top's capturing register may be clocked up to 30 ps late, so outputs must
+hold 30 ps past the mean edge. The inputs are driven by a BUFx2 and the outputs load 3 fF.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing-driven and aims at a density of 0.78, against some 54% of the core in cells.
+At the utilization plus 10 points, as first set, the units spread out in loose clumps, and the failing
+paths spent a fifth of their time on wire while the global route used a fifth of the tracks. At 0.78
+the same netlist's total negative slack fell from -30.8 ns to -10.2 ns and its routes took fewer
+tracks (run c05).
+Once the cells are legal, setup is repaired once and the placement legalized again, since the paths
+left after global placement were mostly drivers too weak for their placed loads (run c06). Cells may be
+LVT, RVT or SLVT. The specification holds SLVT to 28% of the cells, and synthesis and repair use 5 to
+11%.
+
+Scan
+~~~~
+
+Every flop becomes its scan twin (SDFH) after the floorplan, under its own name, so that register
+names still pair with the RTL. ASAP7's scan flop has QN only, so each stage of a chain inverts. After
+global placement the chains are stitched by place: the core is cut into one vertical strip of equal
+flop count per chain, and a chain enters at the north end of its strip, runs south through the west
+half of the strip and back north through the east half, so both ends lie near the scan pins. The
+package gives a channel 14 chains (``CHANNEL_SCAN_CHAINS``), about 1,160 flops each against the limit of
+1,200.
+
+Feed strips
+~~~~~~~~~~~
+
+The top crosses the channels only on M7, so its east-west wires run in a feed strip above the north row
+and another below the south row. The worst cross-section of a strip lies between its second and third
+channel, where the plaintext and verdict streams of two channels (2 x 95 pins), the MAC stream of the
+third (72) and the register bus with its answers (78) run side by side, 340 wires. M2 gives seven
+tracks in each 0.27 um row, M4 and M6 one track every 0.048 and 0.064 um. We count 30% of M2, which the
+strip's own cells use for pins, and 65% of M4 and 60% of M6, where the grid's via stacks to M7 take
+tracks, 30.7 tracks a micron in all, and fill them to 60%. That asks for 19.44 um of strip, which the
+top's global route must confirm.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.tcl`` holds a placed channel to this floorplan: utilization at most 58%, SLVT
+at most 28% of the cells, no cell in a memory's halo, the three hold-buffer bands in place and at most
+10% full, every pin on the north edge on M5 in its span, each memory in its orientation with its pin
+edge at least 20 um inside the core and the 64x256 memories on the inner edge, no signal route and no
+supply pin above M6 in the flow's scripts or the layout, and, once stitched, one chain from each
+``scan_in[i]`` to ``scan_out[i]`` of at most 1,200 flops that hold every scan flop once, with
+``scan_en`` reaching every scan flop.
