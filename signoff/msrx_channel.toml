@@ -14,6 +14,31 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# PORT BUDGETS
+# The channel's budgets are derived from the top's pipeline in the floorplan notes. rst_n comes from the
+# top's last reset register beside the pin, so it gets the smaller budget and must stand first.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
 [[mode]]
 name = "func"
 sdc = ["flow/msrx_channel.sdc"]

@@ -20,6 +20,26 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# PORT BUDGETS
+# The specification's budgets are in the locked limits. Scan ports in functional mode are held like the
+# MAC inputs, and every port in shift mode gets 40% of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
 [[mode]]
 name = "func"
 sdc = ["flow/msrx_top.sdc"]
