@@ -7,7 +7,7 @@ package msrx_pkg;
   localparam int CHANNEL_SCAN_CHAINS = 14;
   localparam int TOP_SCAN_CHAINS     = 15;
   localparam int SCAN_CHAINS         = CHANNELS * CHANNEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
-  localparam int PLAIN_CREDITS       = 16;   // egress buffer beats per channel
+  localparam int PLAIN_CREDITS       = 8;    // egress buffer beats per channel, a power of two
   localparam int VERDICT_CREDITS     = 8;    // completion queue entries per channel
   localparam int MAX_FRAME_BYTES     = 2000;
   localparam int INGRESS_BEATS       = 32;   // ingress FIFO of a channel

@@ -10,7 +10,7 @@ module msrx_cpl_merge
   input  logic [CHANNELS-1:0][5:0]   head_assoc,
   input  logic [CHANNELS-1:0][3:0]   head_status,
   input  logic [CHANNELS-1:0][10:0]  head_length,
-  output logic [CHANNELS-1:0]        release_head,
+  output logic [CHANNELS-1:0]        release_head,   // registered, one cycle after the load
 
   // COMPLETIONS
   output logic                       cpl_valid,
@@ -38,8 +38,6 @@ module msrx_cpl_merge
     .grant   (grant)
   );
 
-  assign release_head = load ? grant : '0;
-
   always_comb begin
     chosen = '0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -49,13 +47,19 @@ module msrx_cpl_merge
     end
   end
 
+  // The release reaches the queue a cycle after the load, while cpl_valid blocks the next
+  // load, so the arbiter never sees a head_ready that the release has not yet cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_valid <= 1'b0;
-    end else if (load) begin
-      cpl_valid <= |head_ready;
-    end else if (cpl_ready) begin
-      cpl_valid <= 1'b0;
+      cpl_valid    <= 1'b0;
+      release_head <= '0;
+    end else begin
+      release_head <= load ? grant : '0;
+      if (load) begin
+        cpl_valid <= |head_ready;
+      end else if (cpl_ready) begin
+        cpl_valid <= 1'b0;
+      end
     end
   end
 

@@ -19,7 +19,7 @@ module msrx_cpl_queue
   output logic [5:0]  head_assoc,
   output logic [3:0]  head_status,
   output logic [10:0] head_length,
-  input  logic        release_head
+  input  logic        release_head    // from a register
 );
 
   localparam int DEPTH   = VERDICT_CREDITS;
@@ -38,7 +38,10 @@ module msrx_cpl_queue
   logic             owed;            // sent not 0
 
   // QUEUE
-  // Entries are returned as credits, so the channel never writes a full queue.
+  // Entries are returned as credits, so the channel never writes a full queue. The release
+  // comes from a register, so it is sent on as the credit directly.
+  assign credit = release_head;
+
   always_ff @(posedge clk) begin
     if (verdict_valid) begin
       queue[write_pointer[POINTER-1:0]] <= {verdict_assoc, verdict_status, verdict_length};
@@ -63,14 +66,12 @@ module msrx_cpl_queue
       read_pointer  <= '0;
       sent          <= '0;
       head_ready    <= 1'b0;
-      credit        <= 1'b0;
     end else begin
       write_pointer <= write_pointer + (POINTER+1)'(verdict_valid);
       read_pointer  <= read_pointer + (POINTER+1)'(release_head);
       sent          <= release_head ? sent_released : sent_kept;
       head_ready    <= (verdict_valid || (waiting && !(release_head && queued == 1)))
                     && (frame_sent || (owed && !(release_head && sent == 1)));
-      credit        <= release_head;
     end
   end
 

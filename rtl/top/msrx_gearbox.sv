@@ -34,7 +34,6 @@ module msrx_gearbox
   logic [3:0]         head_bytes;
   logic [63:0]        head_data;
   logic [1:0]         lane;
-  logic [2:0][63:0]   gather;           // lanes 0 to 2 of the transfer being built
   logic               completes;
   logic               pop;
 
@@ -65,10 +64,11 @@ module msrx_gearbox
   assign {head_eof, head_bytes, head_data} = head;
 
   // GEARBOX
-  // A full transfer moves out only while the output register is empty, so the merge can
-  // still read a granted transfer in the cycle after its grant.
+  // Beats go straight into the lanes of the transfer register, and none is taken while a
+  // transfer waits there. The merge reads a granted transfer in the cycle after its grant,
+  // and the first lane of the next one is written only at the end of that cycle.
   assign completes = head_eof || lane == 2'd3;
-  assign pop       = !empty && (!completes || !xfer_valid);
+  assign pop       = !empty && !xfer_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,34 +80,27 @@ module msrx_gearbox
       if (pop && completes) begin
         lane       <= '0;
         xfer_valid <= 1'b1;
-      end else begin
-        if (pop) begin
-          lane <= lane + 1'b1;
-        end
-        if (xfer_take) begin
-          xfer_valid <= 1'b0;
-        end
+      end else if (pop) begin
+        lane <= lane + 1'b1;
+      end else if (xfer_take) begin
+        xfer_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < 4; j++) begin
       if (pop && lane == 2'(j)) begin
-        gather[j] <= head_data;
+        xfer_data[64*j +: 64] <= head_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop && completes) begin
-      for (int j = 0; j < 3; j++) begin
-        xfer_data[64*j +: 64] <= lane == 2'(j) ? head_data : gather[j];
-      end
-      xfer_data[255:192] <= head_data;
-      xfer_last          <= head_eof;
-      xfer_end_lane      <= lane;
-      xfer_end_bytes     <= head_bytes;
+      xfer_last      <= head_eof;
+      xfer_end_lane  <= lane;
+      xfer_end_bytes <= head_bytes;
     end
   end
 

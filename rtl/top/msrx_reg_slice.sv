@@ -34,6 +34,8 @@ module msrx_reg_slice
   logic [31:0] count [COUNTERS];
   logic        counted;           // registered verdict
   logic [3:0]  counted_status;
+  logic [31:0] count_now;         // counter of the registered verdict
+  logic [31:0] count_next;
   logic        hit;
   logic        is_ctrl;
   logic        is_status;
@@ -89,6 +91,18 @@ module msrx_reg_slice
     end
   end
 
+  // A slice counts at most one verdict a cycle, so one incrementer serves all nine counters.
+  always_comb begin
+    count_now = '0;
+    for (int v = 0; v < COUNTERS; v++) begin
+      if (counted_status == 4'(v)) begin
+        count_now = count[v];
+      end
+    end
+  end
+
+  assign count_next = count_now + 32'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < COUNTERS; v++) begin
@@ -97,7 +111,7 @@ module msrx_reg_slice
     end else if (counted) begin
       for (int v = 0; v < COUNTERS; v++) begin
         if (counted_status == 4'(v)) begin
-          count[v] <= count[v] + 32'd1;
+          count[v] <= count_next;
         end
       end
     end

@@ -39,9 +39,11 @@ module msrx_channel
 
   localparam int SLOW_WRITE_CYCLES = 350;   // NEXT_PN high word waiting for a write-back
 
-  // Beats wait in a queue of any depth for a credit. Each frame's verdict takes its code
-  // from the low half of byte 0 (UNTAGGED above 8), its association from byte 1, and is
-  // held for byte 2 (bits 5 to 0) cycles after eof. A mac_err frame gets MAC_ERROR.
+  // Beats wait in a queue of any depth for a credit. As in the channel, a returned credit is
+  // counted first and used in the next cycle, and the last credit is kept for an end marker.
+  // Each frame's verdict takes its code from the low half of byte 0 (UNTAGGED above 8), its
+  // association from byte 1, and is held for byte 2 (bits 5 to 0) cycles after eof. A mac_err
+  // frame gets MAC_ERROR.
   logic [69:0]  beats [$];
   logic [20:0]  verdicts [$];               // {assoc, status, length}
   int           cycle;
@@ -122,7 +124,7 @@ module msrx_channel
       if (plain_next > PLAIN_CREDITS) begin
         errors <= errors + 1;
       end
-      if (beats.size() != 0 && plain_next != 0) begin
+      if (beats.size() != 0 && plain_credits >= 2) begin
         automatic logic [69:0] beat = beats.pop_front();
         {plain_sof, plain_eof, plain_bytes, plain_data} <= beat;
         plain_valid <= 1'b1;

@@ -119,6 +119,10 @@ module msrx_top_smoke_tb;
   bit          monitor_on;
   bit          held_valid;
   logic [291:0] held_payload;
+  bit          cpl_held;
+  logic [23:0] cpl_held_payload;
+  bit          cpl_taken;            // a completion was accepted in the last cycle
+  int          cpl_accepted;
 
   initial forever begin
     int          c;
@@ -127,8 +131,21 @@ module msrx_top_smoke_tb;
     @(posedge clk);
     if (!rst_n) begin
       held_valid = 1'b0;
+      cpl_held   = 1'b0;
+      cpl_taken  = 1'b0;
     end else if (monitor_on) begin
       check(!$isunknown({axis_tvalid, cpl_valid}), "valid outputs known");
+
+      if (cpl_held) begin
+        check(cpl_valid, "cpl_valid held until cpl_ready");
+        check({cpl_channel, cpl_assoc, cpl_status, cpl_length} == cpl_held_payload,
+              "completion held until cpl_ready");
+      end
+      check(!(cpl_taken && cpl_valid && cpl_ready), "at most one completion every two cycles");
+      cpl_held         = cpl_valid && !cpl_ready;
+      cpl_held_payload = {cpl_channel, cpl_assoc, cpl_status, cpl_length};
+      cpl_taken        = cpl_valid && cpl_ready;
+      cpl_accepted    += int'(cpl_taken);
 
       // completions first, so one in the same cycle as its tlast counts as early
       if (cpl_valid && cpl_ready) begin
@@ -454,6 +471,7 @@ module msrx_top_smoke_tb;
     senders_busy    = 0;
     presetn_retries = 0;
     transfers       = 0;
+    cpl_accepted    = 0;
     monitor_on      = 1'b0;
     rst_n           = 1'b1;
     presetn         = 1'b1;
@@ -635,7 +653,7 @@ module msrx_top_smoke_tb;
         @(posedge clk);
         backlog = backlog > standin_backlog() ? backlog : standin_backlog();
       end
-      check(backlog < 8, $sformatf("no backlog at 0.9 transfers a cycle (largest %0d beats)", backlog));
+      check(backlog <= 2, $sformatf("no backlog at 0.9 transfers a cycle (largest %0d beats)", backlog));
       $display("INFO largest stand-in backlog %0d beats", backlog);
     end
     wait (senders_busy == 0);
@@ -657,6 +675,61 @@ module msrx_top_smoke_tb;
             $sformatf("channel %0d delivered every frame and completion", c));
     end
     check(standin_errors() == 0, "stand-in credit and access checks");
+
+    // COMPLETION BACK-PRESSURE
+    // cpl_ready follows one pattern per run: random, mostly low, every second cycle, every
+    // third cycle, and long stalls with short openings.
+    $display("INFO %0t: %s", $time, "completion back-pressure");
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      start_senders(6, RANDOM);
+      for (int i = 0; i < 1500 || senders_busy != 0; i++) begin
+        @(negedge clk);
+        case (pattern)
+          0:       cpl_ready = 1'($urandom_range(0, 1));
+          1:       cpl_ready = $urandom_range(0, 9) == 0;
+          2:       cpl_ready = i % 2 == 0;
+          3:       cpl_ready = i % 3 == 0;
+          default: cpl_ready = i % 40 >= 32;
+        endcase
+      end
+      @(negedge clk);
+      cpl_ready = 1'b1;
+      wait_drained(3000);
+      for (int c = 0; c < CHANNELS; c++) begin
+        check(bytes_out[c] == bytes_in[c] && cpls_out[c] == cpls_in[c],
+              $sformatf("pattern %0d: channel %0d delivered every frame and completion", pattern, c));
+      end
+    end
+    check(standin_errors() == 0, "stand-in credit and access checks");
+
+    // COMPLETION RATE
+    // Eight completions wait in every queue, so the 80 cycles after cpl_ready rises must
+    // take exactly 40 of them.
+    $display("INFO %0t: %s", $time, "completion rate");
+    @(negedge clk);
+    cpl_ready = 1'b0;
+    start_senders(8, SHORT);
+    wait (senders_busy == 0);
+    repeat (300) @(negedge clk);
+    begin
+      int waiting;
+      int first;
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        waiting += frames_sent[c] - frames_completed[c];
+      end
+      check(waiting > 40, $sformatf("completions waiting for the rate run (%0d)", waiting));
+      first     = cpl_accepted;
+      cpl_ready = 1'b1;
+      repeat (80) @(negedge clk);
+      check(cpl_accepted - first == 40,
+            $sformatf("one completion every two cycles (%0d in 80)", cpl_accepted - first));
+    end
+    wait_drained(3000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(bytes_out[c] == bytes_in[c] && cpls_out[c] == cpls_in[c],
+            $sformatf("channel %0d delivered every frame and completion after the rate run", c));
+    end
 
     // FAIRNESS
     // Every channel has more to send than a half-rate stream can take, so each must get

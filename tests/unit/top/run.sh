@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${BUILD_DIR:-$root/build}/unit/top
 mkdir -p "$work"
 verilator --binary --timing --timescale 1ps/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-  --top-module msrx_top_smoke_tb --Mdir "$work/obj" \
+  -j 2 --top-module msrx_top_smoke_tb --Mdir "$work/obj" \
   "$root/rtl/common/msrx_pkg.sv" \
   "$root/rtl/common/msrx_sync.sv" \
   "$root/rtl/common/msrx_reset_sync.sv" \
