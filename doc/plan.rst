@@ -90,7 +90,7 @@ A beat can leave only when its keystream block is ready. The first data block is
 Credits
 ~~~~~~~
 
-The plaintext stream runs on credits, so the channel never sends a beat that the top cannot store. The credit loop is the channel's output register, two pipeline stages along the feed strip, the egress buffer, the credit return and two stages back: about 8 cycles. At 0.554 beats a cycle that needs 5 credits in flight. The egress buffer holds 16 beats (``PLAIN_CREDITS``), which also absorbs the wait for the AXI4-Stream merge, where up to six channels share 256 bits a cycle: they need 6 x 35.5 = 213, so the merge is loaded to 83%. The verdict stream has 8 credits (``VERDICT_CREDITS``), enough for eight 60-byte frames whose ``axis_tlast`` is still in the egress path.
+The plaintext stream runs on credits, so the channel never sends a beat that the top cannot store. The credit loop of the far column (channels 2 and 5 are nearest the merge, channels 0 and 3 furthest) is 9 cycles: the channel's output register, three pipeline stages to the east strip, the buffer write, the pop with its credit register, two stages back and the channel's credit counter. The middle column's loop is 7 cycles and the near column's 5. With 8 credits, one of which is kept for an end marker, a far channel can send 7 beats a loop, 0.78 a cycle, against 0.554 at 50G. The egress buffer therefore holds 8 beats (``PLAIN_CREDITS``, a power of two for the pointer wrap). When all six channels are loaded, the AXI4-Stream merge is the limit at any depth: one 256-bit transfer a cycle shared by six gives each 0.667 beats a cycle, so the merge is loaded to 83%. The verdict stream has 8 credits (``VERDICT_CREDITS``), enough for eight 60-byte frames whose ``axis_tlast`` is still in the egress path.
 
 Overflow
 ~~~~~~~~
@@ -130,7 +130,7 @@ Top
 - MAC input registers sit by the west pins, with further stages along the feed strips to the far channels.
 - The APB bridge is the only logic in the ``pclk`` domain. It passes each access to the ``clk`` domain by a four-phase level handshake whose request and acknowledge rest at 0. Address and write data are held stable by the bridge and captured only after the synchronized request, so they cross as held data.
 - A register slice beside each channel holds CTRL, STATUS and the nine verdict counters, and passes all other register accesses to its channel.
-- Each channel has an egress buffer of 16 beats and a 64-to-256-bit gearbox. The AXI4-Stream merge interleaves channels at transfer granularity.
+- Each channel has an egress buffer of 8 beats and a 64-to-256-bit gearbox. The AXI4-Stream merge interleaves channels at transfer granularity.
 - Each channel's verdicts wait in a completion queue of 8 entries. The head is released only after its frame's ``axis_tlast`` transfer was accepted, and the six queues are merged onto the completion stream.
 
 Clocks and resets
