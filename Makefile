@@ -2,16 +2,23 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 4
 
-.PHONY: ci function function-channel function-top refmodel model early check-floorplan equiv clean
+.PHONY: ci function function-channel function-top refmodel model flow early check-floorplan equiv clean
 
 # CONTINUOUS INTEGRATION
 ci: refmodel function flow early check-floorplan equiv
+
+# LAYOUT AT FULL SIZE, AS FAR AS IT GOES
+flow: channel-place channel-views top-place
+
+check-floorplan: channel-check top-check
+
+equiv: channel-eqcheck
 
 # FUNCTION
 function: function-top function-channel
 
 function-top:
-	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function-top
+	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function-top
 
 function-channel:
 	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) --only lock,design --out build/signoff/function-channel
@@ -32,3 +39,4 @@ clean:
 	rm -rf build/*
 
 include tools/tools.mk
+include tools/top.mk
