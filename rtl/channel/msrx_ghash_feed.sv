@@ -1,0 +1,435 @@
+// GHASH block assembly, block queue and hash unit control for each frame.
+module msrx_ghash_feed #(
+  parameter int ROUND_UNITS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // BEATS OF THE ARRIVING FRAME
+  input  logic         beat_seen,        // a beat is offered, which moves the assembly registers
+  input  logic         beat,             // pushed beat of a frame that is hashed
+  input  logic [2:0]   beat_frame,
+  input  logic [7:0]   beat_index,
+  input  logic [63:0]  beat_data,
+  input  logic         beat_last,
+  input  logic [3:0]   beat_bytes,
+  input  logic         beat_final,       // write the closing blocks at this last beat
+  input  logic         encrypted,
+  input  logic         explicit_sci,
+  input  logic         next_is_last,     // MAC pins show the last beat in this cycle
+  output logic         room,
+
+  // FRAME STATUS FOR THE HEAD OF THE QUEUE
+  output logic [2:0]   head_frame,
+  output logic         head_valid,
+  input  logic         head_go,
+  input  logic         head_skip,
+  input  logic [1:0]   head_slot,
+  input  logic [383:0] hash_keys,        // slot s in [128s+127:128s]
+
+  // RESULTS
+  output logic         icv_valid,
+  output logic [1:0]   icv_slot,
+  output logic [2:0]   icv_frame,
+  output logic [127:0] icv,
+  output logic         final_valid,
+  output logic [1:0]   final_slot,
+  output logic [2:0]   final_frame,
+  output logic [127:0] final_hash,
+  output logic         busy
+);
+
+  localparam int DIGIT = 16 * ROUND_UNITS;
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_LAST = 2'd1;
+  localparam logic [1:0] KIND_LEN  = 2'd2;
+
+  function automatic logic [63:0] reverse_bytes(input logic [63:0] value);
+    for (int k = 0; k < 8; k++) begin
+      reverse_bytes[63 - 8 * k -: 8] = value[8 * k +: 8];
+    end
+  endfunction
+
+  function automatic logic [127:0] keep_bytes(input logic [127:0] value, input logic [4:0] count);
+    logic [127:0] keep;
+    keep = ~({128{1'b1}} >> (8 * count));
+    keep_bytes = value & keep;
+  endfunction
+
+  // ASSEMBLY STATE
+  logic [95:0]  pending;
+  logic [3:0]   pending_count;
+  logic [5:0]   offset;            // 8 x (next beat) - 16 - (frame offset of the first pending byte)
+  logic [10:0]  aad_base;          // 8 x (next beat) - 16
+  logic [10:0]  text_base;         // aad_base less the AAD of an encrypted frame
+  logic [127:0] last_block;
+  logic         last_held;
+  logic [63:0]  history1;
+  logic [63:0]  history2;
+
+  logic [63:0]  ordered;
+  logic         block_done;
+  logic [127:0] block;
+  logic [95:0]  next_pending;
+  logic [3:0]   next_count;
+  logic [5:0]   next_offset;
+  logic         hold_block;
+
+  logic [5:0]   keep_signed;
+  logic         from_pending;
+  logic [4:0]   keep_count;
+  logic [127:0] partial;
+  logic         need_last;
+  logic         need_undo;
+  logic [10:0]  aad_length;
+  logic [10:0]  text_length;
+  logic [191:0] tail_bytes;
+  logic [127:0] received_icv;
+  logic [63:0]  unused_tail;
+
+  logic         write_a;
+  logic [1:0]   write_a_kind;
+  logic [127:0] write_a_data;
+  logic         write_a_undo;
+  logic         write_b;
+
+  // QUEUE AND HEAD
+  localparam int QUEUE = 4;
+  logic [2:0]   queue_frame [QUEUE];
+  logic         queue_undo  [QUEUE];
+  logic [1:0]   queue_type  [QUEUE];
+  logic [127:0] queue_data  [QUEUE];
+  logic [10:0]  queue_aad   [QUEUE];
+  logic [10:0]  queue_text  [QUEUE];
+  logic [1:0]   queue_read;
+  logic [1:0]   queue_write;
+  logic [2:0]   queue_count;
+
+  logic         head_loaded;
+  logic [1:0]   head_type;
+  logic [2:0]   head_frame_q;
+  logic         head_undo;
+  logic [127:0] head_data;
+  logic [127:0] head_icv;
+
+  // HASH UNIT CONTROL
+  logic         clean;             // Y is zero and no frame is under way
+  logic [2:0]   hashing_frame;
+  logic [1:0]   hashing_slot;
+  logic [1:0]   key_slot;
+  logic [127:0] hash_key;
+  logic         waiting_final;
+  logic [1:0]   waiting_slot;
+  logic [2:0]   waiting_frame;
+  logic         unit_busy;
+  logic         unit_ready;
+  logic [127:0] unit_y;
+  logic         unit_clear;
+  logic         unit_valid;
+  logic         unit_undo;
+  logic         pop;
+  logic         accept;
+  logic         switch_needed;
+
+  // BLOCK ASSEMBLY
+  assign ordered = reverse_bytes(beat_data);
+
+  always_comb begin
+    block_done   = 1'b0;
+    block        = {pending[95:32], ordered};
+    next_pending = pending;
+    next_count   = pending_count;
+    next_offset  = offset + 6'd8;
+    if (beat_index == 8'd0) begin
+      next_pending = {ordered, 32'b0};
+      next_count   = 4'd8;
+      next_offset  = -6'sd8;
+    end else if (beat_index == 8'd1) begin
+      block_done   = 1'b1;
+      next_count   = 4'd0;
+      next_offset  = -6'sd16;
+    end else if (encrypted && explicit_sci && (beat_index == 8'd2)) begin
+      next_pending = {ordered, 32'b0};
+      next_count   = 4'd8;
+      next_offset  = -6'sd8;
+    end else if (encrypted && explicit_sci && (beat_index == 8'd3)) begin
+      block_done   = 1'b1;
+      block        = {pending[95:32], ordered[63:32], 32'b0};
+      next_pending = {ordered[31:0], 64'b0};
+      next_count   = 4'd4;
+      next_offset  = -6'sd12;
+    end else if (encrypted && (beat_index == 8'd2)) begin
+      block_done   = 1'b1;
+      block        = {ordered[63:32], 96'b0};
+      next_pending = {ordered[31:0], 64'b0};
+      next_count   = 4'd4;
+      next_offset  = -6'sd12;
+    end else if (encrypted && (pending_count == 4'd4)) begin
+      next_pending = {pending[95:64], ordered};
+      next_count   = 4'd12;
+    end else if (encrypted) begin
+      block_done   = 1'b1;
+      block        = {pending, ordered[63:32]};
+      next_pending = {ordered[31:0], 64'b0};
+      next_count   = 4'd4;
+      next_offset  = offset - 6'd8;
+    end else if (pending_count == 4'd0) begin
+      next_pending = {ordered, 32'b0};
+      next_count   = 4'd8;
+    end else begin
+      block_done   = 1'b1;
+      next_count   = 4'd0;
+      next_offset  = offset - 6'd8;
+    end
+  end
+
+  // A block that completes just before the last beat is held back, because it holds ICV
+  // bytes and would otherwise need an undo that does not fit the verdict budget.
+  assign hold_block = block_done && next_is_last;
+
+  // CLOSING BLOCKS AT THE LAST BEAT
+  // The last two beats are all ICV, so the hashed bytes end among the pending bytes or in the
+  // last completed block. If that block was hashed already, it is undone and rehashed short.
+  // The offsets are kept beat by beat, so that only the byte count is added here.
+  assign keep_signed  = offset + {2'b00, beat_bytes};
+  assign from_pending = !keep_signed[5];
+  assign keep_count   = from_pending ? keep_signed[4:0] : 5'(keep_signed + 6'd16);
+  assign partial      = from_pending ? keep_bytes({pending, 32'b0}, keep_count)
+                                     : keep_bytes(last_block, keep_count);
+  assign need_undo    = !from_pending && !last_held;
+  assign need_last    = keep_count != 5'd0;
+  assign aad_length   = encrypted ? (explicit_sci ? 11'd28 : 11'd20) : aad_base + {7'b0, beat_bytes};
+  assign text_length  = encrypted ? text_base + {7'b0, beat_bytes} : 11'd0;
+
+  assign tail_bytes   = {history2, history1, ordered} << (8 * beat_bytes);
+  assign received_icv = tail_bytes[191:64];
+  assign unused_tail  = tail_bytes[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_held <= 1'b0;
+    end else if (beat) begin
+      if (beat_last || (beat_index == 8'd0)) begin
+        last_held <= 1'b0;
+      end else if (block_done) begin
+        last_held <= hold_block;
+      end
+    end
+  end
+
+  // The assembly registers move on every offered beat. Beats of dropped or cut frames leave
+  // them with values that the first beat of the next frame overwrites.
+  always_ff @(posedge clk) begin
+    if (beat_seen) begin
+      pending       <= next_pending;
+      pending_count <= next_count;
+      offset        <= next_offset;
+      aad_base      <= {beat_index, 3'b000} - 11'd8;
+      text_base     <= {beat_index, 3'b000} - (explicit_sci ? 11'd36 : 11'd28);
+      history2      <= history1;
+      history1      <= ordered;
+      if (block_done) begin
+        last_block <= block;
+      end
+    end
+  end
+
+  // QUEUE WRITES
+  always_comb begin
+    write_a      = 1'b0;
+    write_a_kind = KIND_DATA;
+    write_a_data = block;
+    write_a_undo = 1'b0;
+    write_b      = 1'b0;
+    if (beat && beat_last && beat_final) begin
+      if (need_last) begin
+        write_a      = 1'b1;
+        write_a_kind = KIND_LAST;
+        write_a_data = partial;
+        write_a_undo = need_undo;
+        write_b      = 1'b1;
+      end else begin
+        write_a      = 1'b1;
+        write_a_kind = KIND_LEN;
+        write_a_data = received_icv;
+      end
+    end else if (beat && !beat_last && block_done && !hold_block) begin
+      write_a = 1'b1;
+    end
+  end
+
+  assign room = queue_count < 3'(QUEUE - 1);
+
+  // HASH UNIT CONTROL
+  assign head_frame    = head_frame_q;
+  assign head_valid    = head_loaded;
+  assign switch_needed = !clean && (hashing_frame != head_frame_q);
+
+  always_comb begin
+    pop        = 1'b0;
+    unit_valid = 1'b0;
+    unit_undo  = 1'b0;
+    unit_clear = 1'b0;
+    if (waiting_final) begin
+      unit_clear = !unit_busy;
+    end else if (head_loaded && head_skip) begin
+      pop = 1'b1;
+    end else if (head_loaded && head_go) begin
+      if (switch_needed) begin
+        unit_clear = !unit_busy;
+      end else begin
+        unit_valid = 1'b1;
+        unit_undo  = head_undo;
+        pop        = unit_ready;
+      end
+    end
+  end
+
+  assign accept = unit_valid && unit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clean         <= 1'b1;
+      waiting_final <= 1'b0;
+    end else begin
+      if (unit_clear) begin
+        clean <= 1'b1;
+      end else if (accept) begin
+        clean <= 1'b0;
+      end
+      if (waiting_final && !unit_busy) begin
+        waiting_final <= 1'b0;
+      end else if (accept && (head_type == KIND_LEN)) begin
+        waiting_final <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && clean) begin
+      hashing_frame <= head_frame_q;
+      hashing_slot  <= head_slot;
+    end
+    if (accept && (head_type == KIND_LEN)) begin
+      waiting_slot  <= head_slot;
+      waiting_frame <= head_frame_q;
+    end
+  end
+
+  assign icv_valid   = accept && (head_type == KIND_LEN);
+  assign icv_slot    = head_slot;
+  assign icv_frame   = head_frame_q;
+  assign icv         = head_icv;
+  assign final_valid = waiting_final && !unit_busy;
+  assign final_slot  = waiting_slot;
+  assign final_frame = waiting_frame;
+  assign final_hash  = unit_y;
+
+  assign key_slot = clean ? head_slot : hashing_slot;
+
+  always_comb begin
+    case (key_slot)
+      2'd1:    hash_key = hash_keys[255:128];
+      2'd2:    hash_key = hash_keys[383:256];
+      default: hash_key = hash_keys[127:0];
+    endcase
+  end
+
+  msrx_ghash_unit #(
+    .DIGIT (DIGIT)
+  ) u_ghash (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hash_key  (hash_key),
+    .clear     (unit_clear),
+    .blk_valid (unit_valid),
+    .blk_ready (unit_ready),
+    .blk_data  (head_data),
+    .undo      (unit_undo),
+    .busy      (unit_busy),
+    .y         (unit_y)
+  );
+
+  // QUEUE AND HEAD STATE
+  // The head drives the hash unit. With the queue empty, a new block goes straight to the
+  // head, and a length block is built as it enters the head while its ICV waits beside it.
+  logic head_opens;
+  logic direct;
+
+  assign head_opens = !head_loaded || pop;
+  assign direct     = head_opens && (queue_count == '0) && write_a;
+
+  // A hashed beat writes its block to the place at the write pointer and a length block to
+  // the place after it, both always free because the intake keeps two places in hand. The
+  // pointers then count only what was written. A block that goes straight to the head leaves
+  // its place unused, and the read pointer steps over it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_loaded <= 1'b0;
+      queue_count <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+    end else begin
+      if (head_opens) begin
+        head_loaded <= (queue_count != '0) || write_a;
+      end
+      queue_read  <= queue_read + 2'(head_opens && (queue_count != '0)) + 2'(direct);
+      queue_count <= queue_count
+                   + 3'(write_a && !direct) + 3'(write_b)
+                   - 3'(head_opens && (queue_count != '0));
+      queue_write <= queue_write + 2'(write_a) + 2'(write_b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat && room) begin
+      queue_type[queue_write]         <= write_a_kind;
+      queue_frame[queue_write]        <= beat_frame;
+      queue_undo[queue_write]         <= write_a_undo;
+      queue_data[queue_write]         <= write_a_data;
+      queue_aad[queue_write]          <= aad_length;
+      queue_text[queue_write]         <= text_length;
+      queue_type[queue_write + 2'd1]  <= KIND_LEN;
+      queue_frame[queue_write + 2'd1] <= beat_frame;
+      queue_undo[queue_write + 2'd1]  <= 1'b0;
+      queue_data[queue_write + 2'd1]  <= received_icv;
+      queue_aad[queue_write + 2'd1]   <= aad_length;
+      queue_text[queue_write + 2'd1]  <= text_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_opens && (queue_count != '0)) begin
+      head_type    <= queue_type[queue_read];
+      head_frame_q <= queue_frame[queue_read];
+      head_undo    <= queue_undo[queue_read];
+      if (queue_type[queue_read] == KIND_LEN) begin
+        head_data <= {50'b0, queue_aad[queue_read], 3'b000, 50'b0, queue_text[queue_read], 3'b000};
+        head_icv  <= queue_data[queue_read];
+      end else begin
+        head_data <= queue_data[queue_read];
+      end
+    end else if (direct) begin
+      head_type    <= write_a_kind;
+      head_frame_q <= beat_frame;
+      head_undo    <= write_a_undo;
+      if (write_a_kind == KIND_LEN) begin
+        head_data <= {50'b0, aad_length, 3'b000, 50'b0, text_length, 3'b000};
+        head_icv  <= received_icv;
+      end else begin
+        head_data <= write_a_data;
+      end
+    end
+  end
+
+  assign busy = head_loaded || (queue_count != '0) || waiting_final || unit_busy;
+
+  // CHECKS
+  // A block held back at the beat before the last one always holds ICV bytes.
+  held_block_used: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !(beat && beat_last && beat_final && last_held && from_pending))
+    else $error("held GHASH block not closed by the last beat");
+  queue_not_overrun: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE))
+    else $error("GHASH block queue overrun");
+
+endmodule

@@ -1,0 +1,64 @@
+// Ingress FIFO in flops that holds MAC beats until their keystream is ready.
+module msrx_ingress_fifo #(
+  parameter int DEPTH = 32   // a power of two
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        offer,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  input  logic        pop,
+  output logic [63:0] head_data,
+  output logic        empty,
+  output logic        full
+);
+
+  function automatic int pointer_bits(input int depth);
+    pointer_bits = 0;
+    while ((1 << pointer_bits) < depth) begin
+      pointer_bits++;
+    end
+  endfunction
+
+  localparam int PW = pointer_bits(DEPTH);
+
+  logic [63:0] beats [DEPTH];
+  logic [PW-1:0] write_pointer;
+  logic [PW-1:0] read_pointer;
+  logic [PW:0]   count;
+
+  // Every offered beat is written to the free place at the write pointer, which moves only
+  // on a push. This keeps the push decision off the enables of the whole array.
+  always_ff @(posedge clk) begin
+    if (offer && !full) begin
+      beats[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop};
+    end
+  end
+
+  assign head_data = beats[read_pointer];
+  assign empty     = (count == '0);
+  assign full      = (count == DEPTH[PW:0]);
+
+  // CHECKS
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
+    else $error("ingress FIFO pushed while full");
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+    else $error("ingress FIFO popped while empty");
+
+endmodule
