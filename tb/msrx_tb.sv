@@ -1,4 +1,6 @@
 module msrx_tb;
+  timeunit 1ns;
+  timeprecision 100fs;
   import msrx_pkg::*;
   import msrx_tb_gcm_pkg::*;
 
@@ -60,7 +62,6 @@ module msrx_tb;
     bit              may_drop;
     bit              optional;
     bit              in_order;
-    logic [63:0]     full_pn;
     // result
     longint          cpl_edge;
     logic [3:0]      status;
@@ -117,7 +118,6 @@ module msrx_tb;
   real         clk_period_ns = 0.709;
   real         pclk_phase_ns;
   longint      cycle   = 0;
-  longint      pcycle  = 0;
 
   // DUT PORTS
   logic         mac_valid [LANES];
@@ -473,30 +473,6 @@ module msrx_tb;
       append(image, plain);
     endfunction
 
-    // The reference package does not yet treat E set with C clear, or an SL of 48 to 63, as
-    // malformed, as the specification now does; those frames are corrected here.
-    function automatic void reference_expect(inout channel_state_t state, input byte_array_t frame,
-                                             input bit mac_error, output byte_array_t out,
-                                             output completion_t cpl);
-      channel_state_t state_before;
-      int             length;
-      state_before = state;
-      expect_frame(state, frame, mac_error, 0, out, cpl);
-      length = frame.size() > MAX_FRAME_BYTES ? MAX_FRAME_BYTES : frame.size();
-      if (!is_tagged(frame) || length < 16 || cpl.status == VERDICT_MALFORMED)
-        return;
-      if (length < (frame[14][5] ? 28 : 20) + ICV_BYTES)
-        return;
-      if (frame[14][3] != frame[14][2] || frame[15] inside {[8'd48:8'd63]}) begin
-        state = state_before;
-        slice(frame, 0, 12, out);
-        cpl.association = '0;
-        cpl.length = 11'd12;
-        if (cpl.status != VERDICT_TRUNCATED && cpl.status != VERDICT_MAC_ERROR)
-          cpl.status = VERDICT_MALFORMED;
-      end
-    endfunction
-
     function automatic bit same_outcome(outcome_t a, outcome_t b);
       return a.bytes == b.bytes && a.cpl.status == b.cpl.status && a.cpl.association == b.cpl.association;
     endfunction
@@ -517,7 +493,6 @@ module msrx_tb;
 
       state_before = lane.state;
       frame_association(state_before, item.data, found, index, pn, late);
-      item.full_pn = pn;
 
       // a channel that is or may be disabled
       if (!lane.ctrl_on || lane.ctrl_window) begin
@@ -526,7 +501,7 @@ module msrx_tb;
           lane.in_order_valid[index] = 1'b0;
         if (lane.ctrl_on) begin
           scratch = lane.state;
-          reference_expect(scratch, item.data, item.mac_error, out, cpl);
+          expect_frame(scratch, item.data, item.mac_error, 0, out, cpl);
           old_outcome = new;
           old_outcome.bytes = out;
           old_outcome.cpl = cpl;
@@ -535,14 +510,14 @@ module msrx_tb;
         return;
       end
 
-      reference_expect(lane.state, item.data, item.mac_error, out, cpl);
+      expect_frame(lane.state, item.data, item.mac_error, 0, out, cpl);
       old_outcome = new;
       old_outcome.bytes = out;
       old_outcome.cpl = cpl;
       old_outcome.epoch = 0;
       item.alts.push_back(old_outcome);
       if (lane.window_open) begin
-        reference_expect(lane.state_new, item.data, item.mac_error, out, cpl);
+        expect_frame(lane.state_new, item.data, item.mac_error, 0, out, cpl);
         new_outcome = new;
         new_outcome.bytes = out;
         new_outcome.cpl = cpl;
@@ -562,7 +537,7 @@ module msrx_tb;
         note($sformatf("injected: expected verdict of %s changed", frame_name(item)));
       end
 
-      // The spec leaves the cut point of an over-length frame open, so only a prefix is checked.
+      // The specification leaves the cut point of an over-length frame open, so only a prefix is checked.
       if (item.data.size() > MAX_FRAME_BYTES) begin
         item.alts.delete();
         item.may_truncate = 1'b1;
@@ -1631,13 +1606,16 @@ module msrx_tb;
       end
       wait_quiet(6'b000001, 6000);
 
-      // two channels at once
+      // all six links at once, the highest completion rate
+      for (int c = 1; c < LANES - 1; c++)
+        configure_lane(c);
       for (int n = 0; n < 30; n++) begin
         send(tagged_frame(0, 0, pn[0], 60));
         pn[0]++;
-        send(tagged_frame(5, 0, 64'(n + 1), 60, 1'b0));
+        for (int c = 1; c < LANES; c++)
+          send(tagged_frame(c, 0, 64'(n + 1), 60, c % 2 == 0));
       end
-      wait_quiet(6'b100001, 6000);
+      wait_quiet('1, 6000);
       check_counters(0, "minimum frames");
       check_counters(5, "minimum frames");
     endtask
@@ -2492,8 +2470,8 @@ module msrx_tb;
       access_pcycles = longint'((apb_end_ns - apb_start_ns) / PCLK_NS + 0.5);
       note($sformatf("one write takes %0d clk and %0d pclk cycles", access_cycles, access_pcycles));
 
-      // rst_n starting in each clk cycle of an access: the access completes, the reset wipes it,
-      // and nothing of it is performed after the release
+      // rst_n starting in each clk cycle of an access: the access completes, and only one that
+      // ended without error may have been performed after the release
       for (offset = 0; offset <= access_cycles + 2; offset++) begin
         written = random_word() | 32'd1;
         fork
@@ -2664,7 +2642,9 @@ module msrx_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    pclk_phase_ns = real'((seed * 7919 + 3571) % 9973) / 1000.0 + 0.013;
+    // Half a picosecond off the clk grid, so that no pclk edge falls in the same time step as
+    // a clk edge and no crossing depends on the order of the two.
+    pclk_phase_ns = real'((seed * 7919 + 3571) % 9973) / 1000.0 + 0.0135;
     #(pclk_phase_ns * 1ns);
     forever begin
       #(PCLK_NS / 2.0 * 1ns) pclk = 1'b1;
@@ -2672,8 +2652,6 @@ module msrx_tb;
     end
   end
 
-  always @(posedge pclk)
-    pcycle <= pcycle + 1;
 
   always @(posedge clk) begin
     tb.sample_outputs();

@@ -1,0 +1,134 @@
+Test plan
+=========
+
+The top-level testbench, ``msrx_tb``, drives ``msrx_top`` only through its ports, from the interface document (Interface of msrx_top). It builds every frame with the GCM reference package (``msrx_tb_gcm_pkg``), predicts each frame's stream bytes and completion from a model of each channel's registers, and checks every byte, flag and field that the design puts out. It uses no DPI, writes no files and sets no parameter of the design. A run is chosen by ``+test=NAME`` and ``+seed=N``, and ``+period_ns`` sets the ``clk`` period (0.709 ns unless given). The last line of a passing run is ``BENCH PASS``.
+
+Stimulus
+--------
+
+- ``clk`` runs at the given period and ``pclk`` at 10 ns, started at a phase that the seed sets, so the two clocks never keep a fixed relation.
+- Each link sends at 50 Gb/s. A frame costs its bytes plus 24 on the wire (FCS 4, preamble 8, gap 12), so a 1,518-byte frame sends 1,514 bytes at the pins and costs 1,538. A byte budget paces the beats, and a second rule keeps them to 4 in any 7 cycles. The testbench also counts the beats it drove and fails itself if it broke that rule.
+- Protected frames are built at the moment their first beat is driven, with the keys that the far end holds at that moment. This lets a run change keys on both sides while traffic flows.
+- The APB master resets with ``presetn``: it drops an access at once and starts none while ``presetn`` is low.
+- Random numbers come from the testbench's own generator, so a seed gives the same stimulus on every simulator.
+
+Reference
+---------
+
+Each channel has a model of its SCI table, window, enables and associations, which follows every APB write that the run makes. A frame's expected stream bytes and completion are computed by the reference package when its first beat is driven, against the model as it stands then, so frames meet the model in the order that the channel sees them.
+
+Where the specification allows more than one outcome, the testbench accepts each allowed one and no other:
+
+- Writes that change an association, the SCI table or the enables while frames arrive open a window that starts 64 cycles before the first write and ends when the last write completes. A frame that starts in the window may follow the old or the new configuration, completely. Once a frame has followed the new one, a later frame that follows the old one fails the run. Frames outside the window must follow the configuration of their time.
+- A frame that starts while the channel is disabled, or while a CTRL write is under way, may leave no trace or complete in any way. Its outcome is printed.
+- While a run holds ``axis_tready`` or ``cpl_ready`` low, and for a margin around it, a frame may be delivered whole, cut (TRUNCATED, with bytes that are a prefix of what it would have delivered) or dropped without trace. The frames that left no trace must equal DROPPED.
+- A frame longer than 2,000 bytes must end TRUNCATED with a prefix of its plaintext. The specification does not say where the stream ends.
+- An APB access that meets ``rst_n`` may end normally or with PSLVERR. After an error, only a memory (keys, SA, next PN) may have changed.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - stream bytes
+     - every byte of every delivered frame equals the reference, and each frame ends with ``axis_tlast``
+   * - transfers
+     - ``axis_tid`` names a channel, ``axis_tkeep`` is contiguous from byte 0 and full except on the last transfer
+   * - AXI4-Stream
+     - a transfer held with ``axis_tready`` low keeps ``axis_tvalid``, ``axis_tkeep``, ``axis_tlast``, ``axis_tid`` and its kept bytes
+   * - completions
+     - channel, association, verdict and length equal the reference, in frame order for each channel, and ``cpl_length`` equals the bytes delivered
+   * - completion after tlast
+     - ``cpl_valid`` rises only after the cycle in which the frame's ``axis_tlast`` transfer was accepted
+   * - completion hold and rate
+     - ``cpl_valid`` and the fields hold while ``cpl_ready`` is low, and no two completions are taken in consecutive cycles
+   * - registers
+     - reads return the model's values; COUNT and DROPPED equal the testbench's counts once traffic has drained
+   * - resets
+     - ``axis_tvalid`` and ``cpl_valid`` are low from the second edge of ``rst_n`` low, ``apb_pready`` is low while ``presetn`` is low, and frames that start before the core leaves reset (4 cycles after ``rst_n`` rises) leave no trace
+   * - hangs
+     - every APB access completes within 3,000 ``pclk`` cycles, every expected frame completes, and a watchdog ends a run at about twice its passing length
+
+The completion latency (cycles from a frame's last beat at the pins to ``cpl_valid``) is measured but not bounded, because the completion waits for ``axis_tlast``. Each run prints ``FIGURE completion_cycles``, the largest value over frames that met no back-pressure, and the worst of each channel for in-order frames and for the others. The 8-cycle verdict bound for in-order traffic is asserted inside the channel. The runs that keep it busy at line rate are ``minsize`` and ``residue``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - run
+     - content
+     - covers
+   * - ``workload``
+     - All six channels configured, 12 back-to-back 1,518-byte frames on each link, then 3,000 cycles with links up and no frames. Prints ``FIGURE rx_gbps`` (the slowest link, 1,538 bytes a frame, counted between its second and last completions) and the load and idle window markers.
+     - throughput goal of 49.5 Gb/s, activity for power
+   * - ``minsize``
+     - Back-to-back 60-byte frames at line rate (one in about 19 cycles) on one association with explicit SCI, a PN jump, then four associations in turn, then all six links at once. No frame may be cut and DROPPED must stay 0.
+     - design review findings 4, 6 and 10, completion rate
+   * - ``residue``
+     - Sizes 60 to 92 bytes in every combination of encrypted or integrity-only and explicit or implied SCI, so that the secure data length takes every residue modulo 16 and the last beat every length, then ES and SCB with implied SCI and random sizes up to 124. All at line rate on one association.
+     - findings 5 and 11, SL boundaries 47 and 48
+   * - ``verdicts``
+     - ICV failures (ICV, ciphertext, header and integrity-only data corrupted), each followed by the same PN passing. MAC errors on protected, untagged and malformed frames. Every malformed rule, NO_SA by unknown explicit and implied SCI, invalid entry and disabled association, LATE, untagged frames, frames of 2,000 and 2,040 bytes, the lowest of two equal SCI entries, EXHAUSTED, and all nine counters.
+     - frame format, verdict order, restore on failure
+   * - ``replay``
+     - Window 32 and next PN 1,000: a reordered frame, a replay below the lowest PN (ICV_FAIL, since it is recovered into the next 2^32 range), the lowest PN itself. A new association with next PN 1 (PN 0 is LATE). XPN recovery across 2^32. PN 2^64 - 1 failing, then passing, the exhausted flag in EXHAUSTED and STATUS, its clearing by NEXT_PN. A recovery that wraps past 2^64 - 1 (LATE). NEXT_PN written while a 1,518-byte frame on the association owes its verdict, passing and failing. NEXT_PN reads after a low word alone.
+     - finding 2, PN table rules
+   * - ``install``
+     - Key and SA installs, SA alone, key alone, association enable off and on, and SCI entry changes, all while frames on three associations of the same channel arrive. CTRL written during a frame, while disabled, and back on, and its reserved bits.
+     - key install, SCI table and control word rules
+   * - ``stall``
+     - Minimum frames on one channel and 1,518-byte frames on another. ``axis_tready`` low for 2,000 cycles, then ``cpl_ready`` low for 2,000 cycles, then both at random, each followed by recovery. At least one frame must be cut or dropped in the first stall, and counters and DROPPED must match at the end.
+     - finding 8, back-pressure rules
+   * - ``core_reset``
+     - ``rst_n`` for 16 cycles in mid-traffic during a register write. Reset values of every register, keys kept over the reset. ``rst_n`` across a frame, with a frame and an APB write starting in the first cycle after release. ``rst_n`` for 400 cycles with accesses inside it (PSLVERR). Traffic resumes.
+     - finding 3, ``rst_n`` rules
+   * - ``apb_reset``
+     - ``presetn`` for 3 ``pclk`` cycles with nothing in flight, during a write and during a read, each followed by an access in the first cycle after. A NEXT_PN write waiting on a 1,518-byte frame's verdict is cut by ``presetn``, and the next write to another register must wait, be performed and read back, while the cut write still lands.
+     - findings 3 and 12, ``presetn`` rules
+   * - ``reset_random +seed=1``, ``+seed=2``
+     - Every input at random, APB included, with both resets released, then both resets at their minimum length at random offsets. ``rst_n`` starting in each ``clk`` cycle of a register write, ``presetn`` starting in each ``pclk`` cycle of one, both together at random points, each followed by an access. Traffic then resumes on a channel idle since the reset.
+     - findings 1 and 3, random start state
+   * - ``idle_config``
+     - A channel idle since reset is configured, read back and carries frames. After traffic it idles long enough for its clock to stop and is configured again. A channel that never saw a frame gets PN table and SCI table writes. ID, CONFIG and every kind of address outside the map.
+     - finding 1, address decoding
+
+Self-check
+----------
+
+Each check has been seen to fail. Traffic and APB faults were seen on the design itself during its bring-up. The rest can be shown with ``+inject=WHAT``, which corrupts one expectation or one observation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+inject=``
+     - what fails
+   * - ``expected_byte``
+     - a stream byte of the first frame
+   * - ``expected_status``
+     - the verdict of the first frame
+   * - ``register``
+     - the first register read
+   * - ``counter``
+     - the PASS counter
+   * - ``tkeep``
+     - the ``axis_tkeep`` of the first transfer
+   * - ``tlast_late``
+     - the completion-after-tlast rule
+   * - ``axis_hold``
+     - the AXI4-Stream hold rule
+
+``+verbose`` prints every frame start, transfer and completion.
+
+Not covered
+-----------
+
+- Frames shorter than 12 bytes plus the SecTAG plus 16 cannot be sent, since the MAC delivers at least 60 bytes.
+- The bounds for 2 or 3 round units, since the design is built with 4.
+- Findings 7 and 9 concern timing and the floorplan, and are covered by sign-off, not by simulation.
