@@ -87,7 +87,7 @@ Ports
    * - ``cpl_assoc``
      - out
      - 6
-     - association index {SC index, AN}, 0 where there is none
+     - association index {SC index, AN}, 0 where there is none (UNTAGGED, MALFORMED, NO_SA); either the index or 0 for TRUNCATED
    * - ``cpl_status``
      - out
      - 4
@@ -149,7 +149,7 @@ A frame is MACsec when its EtherType (bytes 12 and 13) is 0x88E5. The SecTAG fol
    * - 20 to 27
      - SCI, present only when SC is set
 
-Secure data follows the SecTAG, and the last 16 bytes of the frame are the ICV. A frame is malformed when V is set, when SC is set together with ES or SCB, when E and C differ, when SL is 48 or more, when SL lies in 1 to 47 and differs from the secure data length, when SL is 0 and the secure data is shorter than 48 bytes, or when the frame is shorter than 12 bytes plus the SecTAG plus 16.
+Secure data follows the SecTAG, and the last 16 bytes of the frame are the ICV. A frame is malformed when V is set, when SC is set together with ES or SCB, when E and C differ, when SL is 48 or more, when SL lies in 1 to 47 and differs from the secure data length, when SL is 0 and the secure data is shorter than 48 bytes, or when the frame is shorter than 12 bytes plus the SecTAG plus 16. Note that the last rule cannot be met by a frame of 60 bytes or more, and it is kept only for completeness.
 
 Without an explicit SCI the SCI is the source address followed by port number 0x0001. Each channel looks the SCI up in its 16-entry SCI table, where the lowest valid matching entry wins. The entry's index and the AN give the association, {SC index, AN}, one of 64. A frame with no valid matching entry, or whose association is not enabled, has no SA.
 
@@ -170,11 +170,11 @@ The IV is the salt XOR {SSCI, full PN}. J0 is the IV followed by 0x00000001, and
 Output
 ------
 
-A delivered frame is written to the AXI4-Stream as bytes 0 to 11 followed by the plaintext of its secure data, without SecTAG and ICV. An untagged frame is delivered whole and unchanged. A frame cancelled before decryption (MALFORMED, NO_SA, EXHAUSTED or LATE) delivers only bytes 0 to 11. A frame cut by a full buffer delivers what was received up to the cut.
+A delivered frame is written to the AXI4-Stream as bytes 0 to 11 followed by the plaintext of its secure data, without SecTAG and ICV. An untagged frame is delivered whole and unchanged. A frame cancelled before decryption (MALFORMED, NO_SA, EXHAUSTED or LATE) delivers only bytes 0 to 11. A frame cut by a full buffer, or at 2,000 bytes, delivers a prefix of its output, up to a point that the specification leaves free.
 
 Transfers carry up to 32 bytes, and only the last transfer of a frame (``axis_tlast``) may be partial. Bytes outside ``axis_tkeep`` are undefined. ``axis_tid`` names the channel. Transfers of different channels interleave in any order, and those of one frame come in order. The stream keeps to the AXI4-Stream rules: once ``axis_tvalid`` is asserted, it and the transfer's signals hold until ``axis_tready`` is sampled high.
 
-A completion is given for every delivered frame, and only after the frame's ``axis_tlast`` transfer has been accepted. Completions of one channel come in frame order, and those of different channels in any order (round-robin in this design). At most one completion is given every two cycles, which is over 1.5 times the rate of minimum-size frames on all six links. ``cpl_valid`` and the completion's fields hold until ``cpl_ready`` is sampled high.
+A completion is given for every delivered frame, and only in a cycle after the one in which the frame's ``axis_tlast`` transfer was accepted. Completions of one channel come in frame order, and those of different channels in any order (round-robin in this design). At most one completion is given every two cycles, which is over 1.5 times the rate of minimum-size frames on all six links. ``cpl_valid`` and the completion's fields hold until ``cpl_ready`` is sampled high.
 
 .. list-table:: Verdicts
    :header-rows: 1
@@ -232,7 +232,7 @@ The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the
    * - 0x000
      - CTRL
      - rw
-     - bit 0 enables the channel (reset 0); bits 31 to 1 are reserved, read back as written and passed to the channel
+     - bit 0 enables the channel (reset 0), and frames that start while it is clear are dropped whole and counted in DROPPED; bits 31 to 1 are reserved, read back as written and passed to the channel
    * - 0x004
      - STATUS
      - ro
@@ -298,7 +298,7 @@ The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the
      - ro
      - bits 7 to 0 channels (6), bits 15 to 8 round units per channel
 
-Writing the low word of NEXT_PN only stages it. Writing the high word writes both halves to the PN table, clears the association's exhausted flag and discards any tag mask computed ahead for it. INSTALL discards them too. A read of NEXT_PN returns the table's current word.
+Writing the low word of NEXT_PN only stages it, in one staging register per channel (reset 0), so software writes the low and then the high word of one association. KEY_STAGE and SA_STAGE keep their contents after an install. Writing the high word writes both halves to the PN table, clears the association's exhausted flag and discards any tag mask computed ahead for it. INSTALL discards them too. A read of NEXT_PN returns the table's current word.
 
 An APB access is held with ``apb_pready`` low until the core clock domain has performed it. A key install completes once both memories are written, and a NEXT_PN write once the table is written.
 
@@ -318,7 +318,7 @@ Resets
 
 The outcome of an APB access that overlaps the edges of ``rst_n`` depends on the synchronizers, and either outcome is allowed. An access near the start of the reset can complete normally. One that completes with ``apb_pslverr`` can still have written a memory (key install, SA install or NEXT_PN), since the memories are not reset. An access in the first cycle after the reset ends completes normally or with ``apb_pslverr``. An access still waiting when the reset starts completes with ``apb_pslverr`` after 8 ``pclk`` cycles of core reset, or when the reset ends if that is sooner. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``.
 
-``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that ``presetn`` cut off before the core domain captured it is not performed. An access that starts before the handshake between the two domains has come back to rest completes with ``apb_pslverr`` and no effect.
+``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that ``presetn`` cut off before the core domain captured it is not performed. An access that starts before the core domain has seen the request fall (a few cycles after ``presetn`` rises) completes with ``apb_pslverr`` and no effect. A later access waits, with ``apb_pready`` low, until any cut-off access is done, and is then performed as its own.
 
 Minimum reset lengths, with both clocks running:
 
