@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work, in passes for
      - Counting wake (1), gated stage (2), last block (3, 4), lengths (5, 6), compare (7), verdict register (8) and PN write (9) gives 9 of 8 cycles at 4 and 5 units.
      - high
      - E(K, J0) XOR ICV formed ahead, and compare, verdict register and PN write in one cycle after the last GHASH result (7 of 8).
-     - verdict-bound assertion in every run, ``minsize``, ``residue``
+     - the channel's verdict-bound assertion, active in every run, with ``minsize`` and ``residue`` at line rate
    * - 5
      - A 64-byte frame with an explicit SCI: the block at bytes 28 to 43 cannot be hashed until the last beat shows where the ICV starts, so two blocks and the lengths remain after the last beat.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, in passes for
      - Back-to-back 60-byte frames on one association, in order: a mask one PN ahead starts after the advance (about cycle 7 after the SecTAG beat) and is ready at about 35, but the next frame needs it by 32. The verdict comes about 10 cycles after the last beat.
      - high
      - Masks two PNs ahead: each advance starts the mask for the PN after the next expected one, two masks kept per association.
-     - ``minsize`` with the verdict-bound assertion
+     - ``minsize`` with the channel's verdict-bound assertion
    * - 11
      - Integrity-only frames (E = 0, C = 0) are hashed with the user data as ciphertext and XORed with keystream, so every such valid frame fails its ICV.
      - high
