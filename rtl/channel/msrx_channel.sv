@@ -2,7 +2,7 @@
 module msrx_channel
   import msrx_pkg::*;
 #(
-  parameter int ROUND_UNITS = 4
+  parameter int ROUND_UNITS = CHANNEL_ROUND_UNITS
 ) (
   input  logic                           clk,
   input  logic                           rst_n,            // synchronized at the top
