@@ -12,7 +12,7 @@ flow: channel-place channel-views top-place
 
 check-floorplan: channel-check top-check
 
-equiv: channel-eqcheck
+equiv: channel-eqcheck top-eqcheck
 
 # FUNCTION
 function: function-top function-channel
