@@ -23,29 +23,29 @@ The core then has the aspect of the architecture's estimate, 152 to 141. Its wid
 number of rows (0.54 um), so that a mirrored copy keeps VDD and VSS rails where the top expects them.
 A margin of 2.16 um (eight rows, 45 M4 tracks) lies between core and die on every side.
 
-.. list-table:: Outline from the current synthesis
+.. list-table:: Outline from the current synthesis (run c10)
    :header-rows: 1
 
    * - item
      - value
    * - cells after synthesis
-     - 91,447, of them 16,291 flops
+     - 77,554, of them 17,240 flops and 790 clock gates
    * - cell area after synthesis
-     - 12,806.0 um2
+     - 12,025.2 um2
    * - scan swap
-     - +1,187.6 um2
+     - +1,256.8 um2
    * - cell area allowed for after layout
-     - 15,393.0 um2
+     - 14,610.2 um2
    * - core
-     - 187.056 x 172.800 um (32,323.3 um2)
+     - 182.736 x 169.560 um (30,984.7 um2)
    * - die
-     - 191.376 x 177.120 um
+     - 187.056 x 173.880 um
    * - utilization at placement
-     - 55.5%
+     - 55.1%
 
 The cell count is well above the architecture's estimate of 52,000 cells and 8,500 flops, so the die
-of the top grows with it: three channels, the gaps and the east strip make about 640 um, and two
-channels, a gap and the two feed strips about 400 um, which keeps the 1.6:1 outline at about 0.26 mm2.
+of the top grows with it: three channels, the gaps and the east strip make about 632 um, and two
+channels, a gap and the two feed strips about 395 um, which keeps the 1.6:1 outline at 0.25 mm2.
 
 Memories
 ~~~~~~~~
@@ -145,9 +145,90 @@ whose test pin is driven by ``scan_mode``. Every other register is behind that g
 built, placement times the clock as ideal and estimates clock wires with the resistance of M5, on which
 the tree's trunk will run.
 
-Synthesis adds no register-group clock gates. With links up and no frames the root gate is already shut,
-so group gates would not lower idle power, and by lowering full-load power alone they would raise the
-idle-to-load ratio that the specification bounds at 15%.
+Register-group clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis adds a clock gate (ICGx1) for every enable that loads 16 register bits or more, in the wake
+stage as well as behind the root gate. ASAP7 has no flop with an enable, so without these gates every
+register with a load condition keeps a hold multiplexer on its D pin, and the enable is buffered out
+to every bit. On the RTL of run c10 the gates replace the multiplexers of 12,385 of the 17,240
+register bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without group gates
+     - with group gates
+   * - cells after synthesis
+     - 96,353
+     - 77,554
+   * - clock gates
+     - 1
+     - 790
+   * - cell area after synthesis
+     - 13,526.0 um2
+     - 12,025.2 um2
+   * - die
+     - 195.264 x 181.440 um
+     - 187.056 x 173.880 um
+   * - worst setup slack, placed
+     - +23.7 ps
+     - +18.1 ps
+
+We decided on the power of the placed netlists, with the activity of channel 0 in the bench's
+workload: back-to-back 1,518-byte frames on all links for the load, then links up and no frames for
+the idle phase. Standard cells only, clock ideal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - power
+     - without group gates
+     - with group gates
+   * - typical
+     - load
+     - 65.35 mW
+     - 44.50 mW
+   * - typical
+     - idle (of it leakage)
+     - 0.354 mW (0.126 mW)
+     - 0.211 mW (0.188 mW)
+   * - typical
+     - idle to load
+     - 0.54%
+     - 0.47%
+   * - slow
+     - load
+     - 53.11 mW
+     - 37.26 mW
+   * - slow
+     - idle (of it leakage)
+     - 1.165 mW (0.974 mW)
+     - 1.330 mW (1.312 mW)
+   * - slow
+     - idle to load
+     - 2.2%
+     - 3.6%
+
+We keep the group gates. Load power falls by a third, because most registers behind the root gate
+(the FIFO entries, keystream places, SCI table, install stages and mask store) are loaded in few
+cycles and no longer see every clock edge. Idle power falls too at the typical corner, which sign-off
+uses for power: the root gate shuts everything behind it in both cases, but the wake stage's beat and
+request registers, which are always clocked, now stop with their enables. At the slow corner idle power
+rises by 14%, since the gated netlist leaves more SLVT cells after setup repair (10,764 against 5,154)
+and leaks more. The ratio stays far under the specification's 15% at both corners, so the root gate
+alone carries the idle budget and the group gates are free to lower the load.
+
+The gates come out of synthesis with their test pin tied low, which would hold the registers behind a
+closed gate while the chains shift. The scan swap moves every such pin onto ``scan_mode``, as the root
+gate's wrapper has it, and removes the tie cells that are left without loads. A gate whose test pin is
+tied high or driven by logic stops the flow, since moving it would change the function.
+
+Placement times the gate enables against an ideal clock, where the worst has 149 ps to spare. After
+the tree is built a gate is clocked earlier than its registers by the delay of the subtree behind it,
+which the enable loses. Half of the gates drive 16 registers or fewer.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -210,8 +291,8 @@ names still pair with the RTL. ASAP7's scan flop has QN only, so each stage of a
 global placement the chains are stitched by place: the core is cut into one vertical strip of equal
 flop count per chain, and a chain enters at the north end of its strip, runs south through the west
 half of the strip and back north through the east half, so both ends lie near the scan pins. The
-package gives a channel 14 chains (``CHANNEL_SCAN_CHAINS``), about 1,160 flops each against the limit of
-1,200.
+package gives a channel 14 chains (``CHANNEL_SCAN_CHAINS``), which held about 1,160 flops each against
+the limit of 1,200 until the RTL of run c10 reached 17,240 flops, 1,232 a chain. That needs 15 chains.
 
 Feed strips
 ~~~~~~~~~~~
@@ -234,4 +315,5 @@ at most 28% of the cells, no cell in a memory's halo, the three hold-buffer band
 edge at least 20 um inside the core and the 64x256 memories on the inner edge, no signal route and no
 supply pin above M6 in the flow's scripts or the layout, and, once stitched, one chain from each
 ``scan_in[i]`` to ``scan_out[i]`` of at most 1,200 flops that hold every scan flop once, with
-``scan_en`` reaching every scan flop.
+``scan_en`` reaching every scan flop and ``scan_mode`` the test pin of every clock gate, through
+buffers and pairs of inverters only.

@@ -26,7 +26,7 @@ The die is built up from the channel outline that the channel's flow measures, t
      - size (um)
      - from
    * - channel
-     - 190.080 x 176.580
+     - 187.056 x 173.880
      - the channel's LEF view
    * - margin between core and die
      - 2.16
@@ -38,21 +38,21 @@ The die is built up from the channel outline that the channel's flow measures, t
      - 19.44
      - track count, below
    * - die height
-     - 400.680
-     - 2 x 2.16 + 2 x 19.44 + 2 x 176.580 + 4.32
+     - 395.280
+     - 2 x 2.16 + 2 x 19.44 + 2 x 173.880 + 4.32
    * - die width
-     - 641.088
-     - 1.6 x 400.680, a whole number of 0.432 um steps
+     - 632.448
+     - 1.6 x 395.280, a whole number of 0.432 um steps
    * - east strip
-     - 57.888
-     - 641.088 - 2 x 2.16 - (3 x 190.080 + 2 x 4.32)
+     - 58.320
+     - 632.448 - 2 x 2.16 - (3 x 187.056 + 2 x 4.32)
 
 The height follows from the two rows of channels, the gap between them and the two strips. The width
 follows from the specification's 1.6:1 outline, and the east strip takes what is left beside the three
 columns. The floorplan script checks that this is enough for the east strip's logic, which it estimates
 from the registers of the egress buffers, gearboxes, completion queues and merges (scan flops counted
-in), the top's ratio of all cells to registers and 10% for layout: 8,021 um2. At 55% that needs a strip
-of 36.8 um, so the 1.6:1 outline leaves room to spare. Should the channel grow, the script widens the die
+in), the top's ratio of all cells to registers and 10% for layout: 3,521 um2. At 55% that needs a strip
+of 16.4 um, so the 1.6:1 outline leaves room to spare. Should the channel grow, the script widens the die
 beyond 1.6:1 before it starves the east strip, and says so.
 
 Partition origins lie on 0.432 um steps in x, the common step of the sites, M3 and M5, so that the
@@ -132,7 +132,7 @@ East strip
 Each channel's plaintext enters its egress buffer and gearbox in the east strip, at the level of its own
 row. The stream merge and the completion merge sit in the middle of the strip, next to the AXI4-Stream
 and completion pins. Both merges reach all six channels in one cycle, across up to 200 um of the strip.
-After placement the east strip is 32% full, the feed strips 15%.
+After placement the east strip is 16% full, the feed strips 12 to 13%.
 
 Pipeline registers
 ------------------
@@ -287,11 +287,14 @@ Scan
 ----
 
 The top's flops become scan flops in the floorplan, and after global placement the top's own chains
-(``scan_in`` and ``scan_out`` after the channels' 60) are stitched by place. The flops are taken in
+(``scan_in`` and ``scan_out`` after the channels' 84) are stitched by place. The flops are taken in
 order of their angle about the die centre, clockwise from the west end of the north strip, which follows
 the north strip, the east strip and the south strip in turn, and are cut into chains of equal length.
-Each chain snakes through 4 um bands across its own extent. The port list gives the top nine chains for
-16,289 flops, 1,810 a chain, over the specification's 1,200. Fourteen chains are needed.
+Each chain snakes through 4 um bands across its own extent. The port list gives the top 15 chains for
+11,813 flops, 788 a chain, against the specification's 1,200.
+
+Synthesis gates the top's registers in groups as in the channel (``doc/floorplan.rst``), with 620 gates
+in run t06, and the scan swap moves their test pins onto ``scan_mode``.
 
 Checks
 ------
@@ -305,6 +308,6 @@ Checks
 - every pin on its edge and half as in the table above, on M7 or below,
 - no signal route above M7 in the top's scripts or the layout,
 - each of the top's chains from its ``scan_in`` to its ``scan_out`` with at most 1,200 flops, and every
-  scan flop of the top on exactly one chain.
-
-It fails now on the nine chains of 1,810 flops.
+  scan flop of the top on exactly one chain,
+- ``scan_mode`` on the test pin of every clock gate of the top, through buffers and pairs of inverters
+  only.

@@ -29,3 +29,13 @@ c08,msrx_channel,synth,92047,5,,,,,16111.7,c06-channel-setup-repair.rst
 c08,msrx_channel,place,101370,13.9,0.0,,0,,17962,c06-channel-setup-repair.rst
 c09,msrx_channel,synth,91447,4,,,,,16070.2,c06-channel-setup-repair.rst
 c09,msrx_channel,place,100341,24.6,0.0,,0,,17910,c06-channel-setup-repair.rst
+c10a,msrx_channel,synth,96353,4,,,,,16790.1,c10-channel-clock-gating.rst
+c10a,msrx_channel,place,105175,23.7,0.0,,0,,18637,c10-channel-clock-gating.rst
+c10b,msrx_channel,synth,77554,2,,,,,15289.4,c10-channel-clock-gating.rst
+c10b,msrx_channel,place,85704,18.1,0.0,,0,,17062,c10-channel-clock-gating.rst
+t06,msrx_top,synth,24415,4,,,,,106064.7,c10-channel-clock-gating.rst
+t06,msrx_top,place,36908,-310.9,-12690.3,,0,,201509,c10-channel-clock-gating.rst
+c11u2,msrx_channel,synth,56904,1,,,,,12385.1,c11-round-units.rst
+c11u3,msrx_channel,synth,67726,4,,,,,13918.2,c11-round-units.rst
+c11u4,msrx_channel,synth,77554,2,,,,,15289.4,c11-round-units.rst
+c11u5,msrx_channel,synth,88118,2,,,,,16794.4,c11-round-units.rst

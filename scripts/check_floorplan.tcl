@@ -384,30 +384,74 @@ if {$stitched == 0} {
     }
 }
 
-# The scan enable reaches every scan flop, through buffers only.
-set enable_net [[$block findBTerm scan_en] getNet]
-set reached {}
-set pending [list $enable_net]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [readers $net] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[$inst getMaster] getName]]} {
-            dict set reached [$inst getName] 1
-        } elseif {[is_repeater $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend pending [$output getNet]
+# TEST CONTROLS
+# The scan enable reaches every scan flop, and scan_mode the test pin of every clock gate, through
+# buffers and pairs of inverters only. A gate whose test pin is tied low would hold its registers while
+# the chains shift.
+proc reached {port pin pattern} {
+    global block
+    set found [dict create]
+    set pending [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inverted
+        set pending [lrange $pending 1 end]
+        foreach iterm [readers $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq $pin && [string match $pattern $master]} {
+                if {!$inverted} {
+                    dict set found [$inst getName] 1
+                }
+            } elseif {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+                    }
                 }
             }
         }
     }
+    return $found
 }
-if {[dict size $reached] != [dict size $scan_flops]} {
-    fail "scan_en reaches [dict size $reached] of [dict size $scan_flops] scan flops"
+
+set reached_flops [reached scan_en SE SDF*]
+if {[dict size $reached_flops] != [dict size $scan_flops]} {
+    fail "scan_en reaches [dict size $reached_flops] of [dict size $scan_flops] scan flops"
 } else {
     pass "scan_en reaches all [dict size $scan_flops] scan flops"
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set reached_gates [reached scan_mode SE ICG*]
+set stray 0
+foreach gate $gates {
+    if {![dict exists $reached_gates [$gate getName]]} {
+        incr stray
+        if {$stray <= 5} {
+            set net [[$gate findITerm SE] getNet]
+            set driver "nothing"
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+                    }
+                }
+            }
+            fail "clock gate [$gate getName] has its test pin on $driver, not on scan_mode"
+        }
+    }
+}
+if {[llength $gates] == 0} {
+    fail "no clock gate"
+} elseif {$stray} {
+    fail "scan_mode reaches the test pins of [expr {[llength $gates] - $stray}] of [llength $gates] clock gates"
+} else {
+    pass "scan_mode reaches the test pins of all [llength $gates] clock gates"
 }
 
 puts "check_floorplan: $failures failures"

@@ -48,27 +48,44 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A clock gate whose test pin synthesis tied off is opened by the test mode instead.
+# CLOCK GATE TEST PINS
+# Synthesis ties the test pin of each gate it infers low, which would hold the registers behind a closed
+# gate while the chains shift. Those pins move onto scan_mode, as the root gate's wrapper has it, and the
+# tie cells that are left without loads go. A gate whose test pin is tied high or driven by logic would
+# change function with the move, so it stops the flow.
 set opened 0
+set ties [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set test_pin [$inst findITerm SE]
     set net [$test_pin getNet]
-    if {$net eq "NULL" || [$net getName] eq [$test_mode getName]} {
+    if {$net ne "NULL" && [$net getName] eq [$test_mode getName]} {
         continue
     }
-    set tied 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            set tied 1
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
     }
-    if {$tied} {
-        $test_pin disconnect
-        $test_pin connect $test_mode
-        incr opened
+    if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+        error "scan_swap: the test pin of clock gate [$inst getName] is neither on scan_mode nor tied low"
+    }
+    $test_pin disconnect
+    $test_pin connect $test_mode
+    dict set ties [$driver getName] $net
+    incr opened
+}
+set removed 0
+dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+        incr removed
     }
 }
-puts "SCAN swapped $swapped flops, opened $opened clock gates to the test mode"
+puts "SCAN swapped $swapped flops, moved the test pins of $opened clock gates to scan_mode, removed $removed tie cells"

@@ -348,5 +348,52 @@ if {[dict size $seen] != $top_flops || $twice} {
     pass "all $top_flops scan flops of the top on exactly one chain"
 }
 
+# CLOCK GATE TEST PINS
+# scan_mode reaches the test pin of every clock gate of the top through buffers and pairs of inverters
+# only, so that the gates open while the chains shift.
+set reached [dict create]
+set pending [list [list [[$block findBTerm scan_mode] getNet] 0]]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+            if {!$inverted} {
+                dict set reached [$inst getName] 1
+            }
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+                }
+            }
+        }
+    }
+}
+set gates 0
+set stray 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    if {![dict exists $reached [$inst getName]]} {
+        incr stray
+        if {$stray <= 5} {
+            fail "clock gate [$inst getName] has its test pin off scan_mode"
+        }
+    }
+}
+if {$stray} {
+    fail "scan_mode reaches the test pins of [expr {$gates - $stray}] of $gates clock gates"
+} else {
+    pass "scan_mode reaches the test pins of all $gates clock gates"
+}
+
 puts "check_floorplan: $failures failures"
 exit [expr {$failures ? 1 : 0}]
