@@ -21,9 +21,13 @@ foreach macro_lib $::env(ADDITIONAL_LIBS) {
     read_liberty $macro_lib
 }
 
-# Flops without a scan twin, latches and the narrow x1p/xp cells stay out. Scan flops come in at layout,
-# and clock gates only where the RTL instantiates them.
+# Flops without a scan twin, latches and the narrow x1p/xp cells stay out. Scan flops come in at layout.
+# Of the clock gates only the one for register groups may be used.
 set_dont_use [concat $::env(DONT_USE_CELLS) SDF*]
+set gate_cell $::env(CLOCK_GATE_CELL)
+if {$gate_cell ne ""} {
+    unset_dont_use $gate_cell
+}
 
 # DESIGN
 read_rtl -top $design {*}$::env(VERILOG_FILES)
@@ -33,12 +37,21 @@ set_tie_cells -per_port
 set_keep_registers
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
+# CLOCK GATING
+# Every enable of at least CLOCK_GATE_MIN_BITS register bits gets a gate in place of a hold multiplexer
+# on each bit. The gates come with their test pin tied low, which the scan swap moves onto scan_mode.
+if {$gate_cell ne ""} {
+    set_clock_gating -cells $gate_cell -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 # Port budgets count from the registers' mean clock arrival, so the ports are timed against an ideal
 # clock. The tree still counts behind clock gates.
 set_clock_latency 0 [all_clocks]
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/eqcheck/in/stages
+write_hints $results/eqcheck/in/hints
+file delete -force $results/eqcheck/in/stages
 
 # REPORTS
 report_results > $results/synth_results.txt

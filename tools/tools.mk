@@ -10,6 +10,8 @@ export SDC_READ_DIR ?= /opt/signoff
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export SYNTH_EFFORT ?= medium
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG*
+export CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS ?= 16
 
 LAYOUT_RUN = $(LAYOUT) -exit -no_init
 comma := ,
@@ -57,8 +59,9 @@ channel-early: $(CHANNEL)/place.odb
 # The checker refuses paths through links, so it runs in the real folder of the build.
 CHANNEL_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(CHANNEL_MACRO_LIBS)
 
+# The hints name the keys that the job needs, such as the reading of clock gates as enables.
 $(CHANNEL)/eqcheck/pass: $(CHANNEL)/synth.v
-	cd $(realpath $(CHANNEL))/eqcheck && rm -f pass && { \
+	cd $(CHANNEL)/eqcheck && cd "$$(pwd -P)" && rm -f pass && { \
 	  echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
@@ -69,14 +72,16 @@ $(CHANNEL)/eqcheck/pass: $(CHANNEL)/synth.v
 	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
+	  sed -n 's/^# the job needs //p' in/hints/hints.lec; \
 	  echo "budget_wall_s: 3000"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "report_json: report.json"; \
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # The placed netlist is proved against the synthesized one, register by register, which the RTL proof
-# above then carries to the RTL. scan_en is held at 0 and the scan outputs are cut from both sides. The
+# above then carries to the RTL. scan_en and scan_mode are held at 0, since the scan swap moves the clock
+# gates' test pins from a tie cell onto scan_mode, and the scan outputs are cut from both sides. The
 # channel has one clock and no asynchronous control, so the checker's guard against pulses is off: it
 # took the held scan multiplexer in front of a flop for a pulse that the synthesized netlist lacks.
 STRIP_SCAN_OUT = python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
@@ -87,7 +92,7 @@ $(CHANNEL)/eqcheck_place/pass: $(CHANNEL)/place.odb
 	mkdir -p $(CHANNEL)/eqcheck_place/in
 	$(STRIP_SCAN_OUT) $(CHANNEL)/synth.v $(CHANNEL)/eqcheck_place/in/synth.v
 	$(STRIP_SCAN_OUT) $(CHANNEL)/place.v $(CHANNEL)/eqcheck_place/in/place.v
-	cd $(realpath $(CHANNEL))/eqcheck_place && rm -f pass && { \
+	cd $(CHANNEL)/eqcheck_place && cd "$$(pwd -P)" && rm -f pass && { \
 	  echo "input_paths: ['in/synth.v', 'in/place.v']"; \
 	  echo "verilog_design1_top: 'msrx_channel'"; \
 	  echo "verilog_design2_top: 'msrx_channel'"; \
@@ -95,7 +100,7 @@ $(CHANNEL)/eqcheck_place/pass: $(CHANNEL)/place.odb
 	  echo "registers: paired"; \
 	  echo "mode: strict"; \
 	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "budget_wall_s: 3000"; \
 	  echo "threads: $(NUM_CORES)"; \
@@ -103,7 +108,9 @@ $(CHANNEL)/eqcheck_place/pass: $(CHANNEL)/place.odb
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # One session a corner, so that no view takes another corner's delays.
-$(CHANNEL)/views/msrx_channel.lef: $(CHANNEL)/place.odb flow/channel/views.tcl flow/msrx_channel.sdc
+CHANNEL_VIEW_FILES := $(addprefix $(CHANNEL)/views/msrx_channel,.lef _slow.lib _typical.lib _fast.lib)
+
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL)/place.odb flow/channel/views.tcl flow/msrx_channel.sdc
 	for corner in SS TT FF; do \
 	  RESULTS_DIR=$(CHANNEL) CORNER=$$corner $(LAYOUT_RUN) flow/channel/views.tcl > $(CHANNEL)/views_$$corner.log 2>&1 || { tail -20 $(CHANNEL)/views_$$corner.log; exit 1; }; \
 	done

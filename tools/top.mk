@@ -1,18 +1,20 @@
 # TOP
 TOP := build/msrx_top
 TOP_RTL := rtl/common/msrx_pkg.sv $(sort $(filter-out rtl/common/msrx_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv))
-CHANNEL_VIEWS := build/msrx_channel/views
 
-# The channel's own views once its flow writes them, else a provisional abstract of its outline.
-ifneq ($(wildcard $(CHANNEL_VIEWS)/msrx_channel.lef),)
-export CHANNEL_LEF := $(CHANNEL_VIEWS)/msrx_channel.lef
-export CHANNEL_LIB := $(CHANNEL_VIEWS)/msrx_channel_slow.lib
-else
+# The top is built on the channel's own views, which makes the channel's flow run first where they are
+# missing or older than its sources. CHANNEL_ABSTRACT=1 takes the provisional abstract of the channel's
+# outline instead, for work on the top alone.
+CHANNEL_ABSTRACT ?= 0
+ifeq ($(CHANNEL_ABSTRACT),1)
 export CHANNEL_LEF := $(TOP)/abstract/msrx_channel.lef
 export CHANNEL_LIB := $(TOP)/abstract/msrx_channel.lib
+else
+export CHANNEL_LEF := $(CHANNEL)/views/msrx_channel.lef
+export CHANNEL_LIB := $(CHANNEL)/views/msrx_channel_slow.lib
 endif
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-eqcheck
 
 top-abstract: $(TOP)/abstract/msrx_channel.lef
 top-synth: $(TOP)/synth.v
@@ -20,6 +22,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/top_place.png
+top-eqcheck: $(TOP)/eqcheck/pass
 
 $(TOP)/abstract/msrx_channel.lef $(TOP)/abstract/msrx_channel.lib &: flow/top/channel_abstract.tcl \
         rtl/channel/msrx_channel.sv rtl/common/msrx_pkg.sv $(wildcard build/msrx_channel/floorplan.def)
@@ -51,3 +54,26 @@ $(TOP)/top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 
 top-check: $(TOP)/place.odb flow/top/check_floorplan.tcl
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/top/check_floorplan.tcl
+
+# The synthesized top against its RTL, with the channels compared at their pins through their timing
+# view. With two clocks and the reset synchronizers the checker's guard against pulses is off, so
+# crossings and glitches are left to sign-off.
+$(TOP)/eqcheck/pass: $(TOP)/synth.v
+	cd $(TOP)/eqcheck && cd "$$(pwd -P)" && rm -f pass && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'msrx_top'"; \
+	  echo "verilog_design2_top: 'msrx_top'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CHANNEL_LIBS) $(abspath $(CHANNEL_LIB)),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/hints']"; \
+	  sed -n 's/^# the job needs //p' in/hints/hints.lec; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
