@@ -128,6 +128,8 @@ module msrx_tb;
   logic         mac_err   [LANES];
   logic         axis_tvalid;
   logic         axis_tready = 1'b1;
+  logic         next_tready = 1'b1;
+  logic         next_cpl_ready = 1'b1;
   logic [255:0] axis_tdata;
   logic [31:0]  axis_tkeep;
   logic         axis_tlast;
@@ -925,14 +927,14 @@ module msrx_tb;
 
     task automatic drive_ready();
       case (tready_mode)
-        READY_HIGH:   axis_tready <= 1'b1;
-        READY_LOW:    axis_tready <= 1'b0;
-        READY_RANDOM: axis_tready <= random_range(1, 100) <= ready_percent;
+        READY_HIGH:   next_tready = 1'b1;
+        READY_LOW:    next_tready = 1'b0;
+        READY_RANDOM: next_tready = random_range(1, 100) <= ready_percent;
       endcase
       case (cpl_ready_mode)
-        READY_HIGH:   cpl_ready <= 1'b1;
-        READY_LOW:    cpl_ready <= 1'b0;
-        READY_RANDOM: cpl_ready <= random_range(1, 100) <= ready_percent;
+        READY_HIGH:   next_cpl_ready = 1'b1;
+        READY_LOW:    next_cpl_ready = 1'b0;
+        READY_RANDOM: next_cpl_ready = random_range(1, 100) <= ready_percent;
       endcase
     endtask
 
@@ -2658,6 +2660,11 @@ module msrx_tb;
     for (int c = 0; c < LANES; c++)
       tb.drive_lane(lanes[c]);
     tb.drive_ready();
+    // Drive the ready inputs here, not inside the class task: the simulator defers a nonblocking
+    // assignment made in a class task past the region that updates the design's logic, so the
+    // merge would act on the previous cycle's ready.
+    axis_tready <= next_tready;
+    cpl_ready <= next_cpl_ready;
     cycle <= cycle + 1;
   end
 

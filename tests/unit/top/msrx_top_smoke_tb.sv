@@ -676,6 +676,47 @@ module msrx_top_smoke_tb;
     end
     check(standin_errors() == 0, "stand-in credit and access checks");
 
+    // LONG STALL
+    // Minimum frames on channel 0 and 1,518-byte frames on channel 1 while tready is low for
+    // 2,000 cycles, so every egress buffer, transfer register and output register is full
+    // when it rises. Both readies then toggle at random, which exercises every tready edge.
+    $display("INFO %0t: %s", $time, "long stall");
+    senders_busy += 2;
+    fork
+      begin
+        for (int f = 0; f < 150; f++) begin
+          send_frame(0, 60, 8'(f % 11), 8'(f), 8'(f % 5), 2);
+        end
+        senders_busy--;
+      end
+      begin
+        for (int f = 0; f < 6; f++) begin
+          send_frame(1, 1518, 8'h01, 8'(8 + f), 8'd0, 2);
+        end
+        senders_busy--;
+      end
+    join_none
+    repeat (100) @(negedge clk);
+    axis_tready = 1'b0;
+    repeat (2000) @(negedge clk);
+    check(axis_tvalid, "a transfer waits through the stall");
+    axis_tready = 1'b1;
+    repeat (300) @(negedge clk);
+    for (int i = 0; i < 1500 || senders_busy != 0; i++) begin
+      @(negedge clk);
+      axis_tready = 1'($urandom_range(0, 1));
+      cpl_ready   = 1'($urandom_range(0, 1));
+    end
+    @(negedge clk);
+    axis_tready = 1'b1;
+    cpl_ready   = 1'b1;
+    wait_drained(3000);
+    for (int c = 0; c < 2; c++) begin
+      check(bytes_out[c] == bytes_in[c] && cpls_out[c] == cpls_in[c],
+            $sformatf("channel %0d delivered every frame and completion after the long stall", c));
+    end
+    check(standin_errors() == 0, "stand-in credit and access checks");
+
     // COMPLETION BACK-PRESSURE
     // cpl_ready follows one pattern per run: random, mostly low, every second cycle, every
     // third cycle, and long stalls with short openings.
