@@ -12,7 +12,7 @@ flow: channel-place channel-views top-place
 
 check-floorplan: channel-check top-check
 
-equiv: channel-eqcheck top-eqcheck
+equiv: channel-eqcheck channel-eqcheck-place top-eqcheck
 
 # FUNCTION
 function: function-top function-channel
