@@ -39,3 +39,4 @@ c11u2,msrx_channel,synth,56904,1,,,,,12385.1,c11-round-units.rst
 c11u3,msrx_channel,synth,67726,4,,,,,13918.2,c11-round-units.rst
 c11u4,msrx_channel,synth,77554,2,,,,,15289.4,c11-round-units.rst
 c11u5,msrx_channel,synth,88118,2,,,,,16794.4,c11-round-units.rst
+c12,msrx_channel,synth,91423,,,,,,16007,c12-channel-area-review.rst
