@@ -76,7 +76,9 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN
-set scan_budget [expr {$mode eq "shift" ? 4000 : 280}]
+# In functional mode scan_en is held at 0, so the chains carry nothing and their ports get no outside
+# budget. The shift mode gives them 40% of the 10 ns period.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 0}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
