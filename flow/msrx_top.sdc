@@ -76,13 +76,18 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN
-# In functional mode scan_en is held at 0, so the chains carry nothing and their ports get no outside
-# budget. The shift mode gives them 40% of the 10 ns period.
-set scan_budget [expr {$mode eq "shift" ? 4000 : 0}]
+set scan_budget [expr {$mode eq "shift" ? 4000 : 280}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# In functional mode scan_en is held at 0, so no flop takes its scan input and the value at scan_out
+# is not used. Setup of the chain ports is therefore checked in shift mode only; hold stays checked.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers, so only a bound applies:

@@ -21,13 +21,13 @@ name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # PORT BUDGETS
-# The specification's budgets are in the locked limits. Scan ports carry nothing in functional mode,
-# where scan_en is held at 0, and every port in shift mode gets 40% of the 10 ns period.
+# The specification's budgets are in the locked limits. Scan ports in functional mode are held like the
+# MAC inputs, and every port in shift mode gets 40% of the 10 ns period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
 
 [[timing.port]]
 name = "*"
