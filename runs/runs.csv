@@ -40,4 +40,4 @@ c11u3,msrx_channel,synth,67726,4,,,,,13918.2,c11-round-units.rst
 c11u4,msrx_channel,synth,77554,2,,,,,15289.4,c11-round-units.rst
 c11u5,msrx_channel,synth,88118,2,,,,,16794.4,c11-round-units.rst
 c12,msrx_channel,synth,91423,,,,,,16007,c12-channel-area-review.rst
-t07,msrx_top,place,30945,51.6,0.0,,1,,201544,top_t07-scan-setup-shift-only.rst
+t07,msrx_top,place,37020,51.6,0.0,,1,,201544,top_t07-scan-setup-shift-only.rst
