@@ -145,6 +145,22 @@ module msrx_tb;
   logic         apb_pwrite  = 1'b0;
   logic [15:0]  apb_paddr   = '0;
   logic [31:0]  apb_pwdata  = '0;
+  logic         apb_psel_next    = 1'b0;
+  logic         apb_penable_next = 1'b0;
+  logic         apb_pwrite_next  = 1'b0;
+  logic [15:0]  apb_paddr_next   = '0;
+  logic [31:0]  apb_pwdata_next  = '0;
+
+  // The APB tasks set these and the pins follow at the falling edge. Driven from a class task, a
+  // nonblocking assignment lands after the design's logic has been updated, so the bridge saw
+  // PSEL fall a cycle late and started a second access.
+  always @(negedge pclk) begin
+    apb_psel    <= apb_psel_next;
+    apb_penable <= apb_penable_next;
+    apb_pwrite  <= apb_pwrite_next;
+    apb_paddr   <= apb_paddr_next;
+    apb_pwdata  <= apb_pwdata_next;
+  end
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
@@ -961,29 +977,29 @@ module msrx_tb;
         @(posedge pclk);
       while (!presetn)
         @(posedge pclk);
-      apb_psel    <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite  <= write;
-      apb_paddr   <= address;
-      apb_pwdata  <= write ? wdata : random_word();
+      apb_psel_next <= 1'b1;
+      apb_penable_next <= 1'b0;
+      apb_pwrite_next <= write;
+      apb_paddr_next <= address;
+      apb_pwdata_next <= write ? wdata : random_word();
       apb_active = 1'b1;
       apb_start_edge = cycle;
       apb_start_ns = now_ns();
       @(posedge pclk or negedge presetn);
       if (!presetn) begin
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel_next <= 1'b0;
+        apb_penable_next <= 1'b0;
         apb_active = 1'b0;
         result = APB_CUT;
         return;
       end
-      apb_penable <= 1'b1;
+      apb_penable_next <= 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk or negedge presetn);
         if (!presetn) begin
-          apb_psel    <= 1'b0;
-          apb_penable <= 1'b0;
+          apb_psel_next <= 1'b0;
+          apb_penable_next <= 1'b0;
           apb_active = 1'b0;
           result = APB_CUT;
           return;
@@ -991,8 +1007,8 @@ module msrx_tb;
         if (apb_pready === 1'b1) begin
           rdata = apb_prdata;
           result = apb_pslverr === 1'b1 ? APB_ERROR : APB_OK;
-          apb_psel    <= 1'b0;
-          apb_penable <= 1'b0;
+          apb_psel_next <= 1'b0;
+          apb_penable_next <= 1'b0;
           apb_active = 1'b0;
           apb_end_edge = cycle;
           apb_end_ns = now_ns();
@@ -1003,8 +1019,8 @@ module msrx_tb;
         if (waited > APB_TIMEOUT) begin
           fail($sformatf("APB %s of %04x got no pready in %0d pclk cycles", write ? "write" : "read",
                          address, APB_TIMEOUT));
-          apb_psel    <= 1'b0;
-          apb_penable <= 1'b0;
+          apb_psel_next <= 1'b0;
+          apb_penable_next <= 1'b0;
           apb_active = 1'b0;
           result = APB_HUNG;
           return;
@@ -2377,14 +2393,14 @@ module msrx_tb;
     task automatic drive_apb_junk();
       while (junk_on) begin
         @(posedge pclk);
-        apb_psel    <= random_word() % 2 == 0;
-        apb_penable <= random_word() % 2 == 0;
-        apb_pwrite  <= random_word() % 2 == 0;
-        apb_paddr   <= reg_address(random_range(0, 7), random_range(0, 1023) & 32'h3FC);
-        apb_pwdata  <= random_word();
+        apb_psel_next <= random_word() % 2 == 0;
+        apb_penable_next <= random_word() % 2 == 0;
+        apb_pwrite_next <= random_word() % 2 == 0;
+        apb_paddr_next <= reg_address(random_range(0, 7), random_range(0, 1023) & 32'h3FC);
+        apb_pwdata_next <= random_word();
       end
-      apb_psel    <= 1'b0;
-      apb_penable <= 1'b0;
+      apb_psel_next <= 1'b0;
+      apb_penable_next <= 1'b0;
     endtask
 
     // A read soon after a reset may end in PSLVERR; one of three tries must pass.

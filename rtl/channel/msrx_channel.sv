@@ -62,6 +62,8 @@ module msrx_channel
   logic        w_sof;
   logic        w_eof;
   logic [63:0] w_data;
+  logic [63:0] w_lookup;          // the same beat, for the SCI compare
+  logic [63:0] w_hash;            // the same beat, for the GHASH blocks
   logic [3:0]  w_bytes;
   logic        w_err;
   logic        request_valid;
@@ -175,6 +177,7 @@ module msrx_channel
   logic [10:0] check_length;      // the length as received, or up to a cut
   logic [11:0] secure_length;     // may be negative on a short frame
   logic [11:0] secure_base;       // secure length up to the next beat, less the ICV
+  logic [11:0] next_base;
   logic        length_bad;
   logic        threshold;
   logic        threshold_bad;
@@ -211,6 +214,8 @@ module msrx_channel
   logic       status_skip;
   logic [1:0] status_slot;
   logic [1:0] head_slot;
+  logic [127:0] hash_key;
+  logic [2:0]   sa_record2;       // the frame whose association data arrives now
 
   sequence_t   sa_seq;
   logic [2:0]  sa_record;
@@ -283,8 +288,9 @@ module msrx_channel
   logic [63:0] advance_value;
 
   logic         mask_found;
-  logic         mask_found_ready;
-  logic [127:0] mask_found_mask;
+  logic         mask_claimed;
+  logic [1:0]   mask_claimed_slot;
+  logic [127:0] mask_claimed_mask;
   logic         mask_own_room;
   logic [2:0]   mask_slot_requests;
   logic         slot_stale [SLOTS];
@@ -334,6 +340,12 @@ module msrx_channel
   logic [7:0]   disp_count;
   logic         disp_has;
   logic         disp_go;
+  sequence_t    disp_copy_seq;
+  logic         disp_present;
+  logic         disp_current;     // the copy below belongs to disp_seq
+  logic         disp_resolved;
+  logic         disp_end;
+  logic [7:0]   disp_limit;
   logic         disp_finish;
   logic         counter_valid;
   logic         counter_take;
@@ -433,7 +445,6 @@ module msrx_channel
 
   logic [30:0]                    unused_ctrl;
   logic [CHANNEL_SCAN_CHAINS:0]   unused_scan;
-  logic                           unused_in_drop;
 
   // WAKE STAGE
 
@@ -458,6 +469,8 @@ module msrx_channel
     .beat_sof        (w_sof),
     .beat_eof        (w_eof),
     .beat_data       (w_data),
+    .lookup_data     (w_lookup),
+    .hash_data       (w_hash),
     .beat_bytes      (w_bytes),
     .beat_err        (w_err),
     .request_valid   (request_valid),
@@ -570,12 +583,13 @@ module msrx_channel
       in_len_done <= (index == 8'd0) ? 1'b0 : (in_len_done || threshold);
     end
     if (w_valid) begin
-      secure_base <= {1'b0, index + 8'd1, 3'b000} - (cur_explicit ? 12'd44 : 12'd36);
+      secure_base <= beat_start ? 12'd8 - 12'd36
+                   : (cur_explicit ? next_base - 12'd8 : next_base);
     end
     if (push && (index == 8'd0)) begin
       source_tail <= {w_data[55:48], w_data[63:56]};
     end
-    if (w_valid && (index == 8'd2)) begin
+    if (w_valid && (in_index == 8'd2)) begin
       sci_partial <= upper_match;
     end
   end
@@ -583,11 +597,13 @@ module msrx_channel
   // SCI LOOKUP
   // An implied SCI is complete at beat 1 and an explicit one at beat 3, so the table is
   // compared in two 32-bit halves as the octets arrive.
-  assign upper_operand = at_type ? {source_tail, w_data[7:0], w_data[15:8]}
-                                 : {w_data[39:32], w_data[47:40], w_data[55:48], w_data[63:56]};
-  assign lower_operand = at_type ? {w_data[23:16], w_data[31:24], 16'h0001}
-                                 : {w_data[7:0], w_data[15:8], w_data[23:16], w_data[31:24]};
-  assign sci_hits      = at_type ? (upper_match & lower_match) : (sci_partial & lower_match);
+  // The operands are chosen by the registered beat count alone, because only beats that
+  // resolve the SCI use the result.
+  assign upper_operand = in_at_type ? {source_tail, w_lookup[7:0], w_lookup[15:8]}
+                                    : {w_lookup[39:32], w_lookup[47:40], w_lookup[55:48], w_lookup[63:56]};
+  assign lower_operand = in_at_type ? {w_lookup[23:16], w_lookup[31:24], 16'h0001}
+                                    : {w_lookup[7:0], w_lookup[15:8], w_lookup[23:16], w_lookup[31:24]};
+  assign sci_hits      = in_at_type ? (upper_match & lower_match) : (sci_partial & lower_match);
   assign sci_resolve   = push && ((at_type && !tci[5]) || ((index == 8'd3) && in_explicit));
 
   // The hit vector is registered, and its lowest hit is taken in the next cycle, where the
@@ -628,6 +644,7 @@ module msrx_channel
   // Past 12 + SecTAG + 64 octets a frame is long enough that only a non-zero SL can fail, so
   // its secure data may go out before the last beat. A cut frame is checked at the length
   // it was cut to, with its last 16 octets taken as the ICV.
+  assign next_base     = {1'b0, in_index + 8'd1, 3'b000} - 12'd36;
   assign frame_length  = {index, 3'b000} + {7'b0, w_bytes};
   assign check_length  = cut_now ? {in_index, 3'b000} : frame_length;
   assign secure_length = secure_base + (cut_now ? 12'd0 : {8'b0, w_bytes});
@@ -668,7 +685,7 @@ module msrx_channel
     .beat           (push && hashed),
     .beat_frame     (target),
     .beat_index     (index),
-    .beat_data      (w_data),
+    .beat_data      (w_hash),
     .beat_last      (w_eof),
     .beat_bytes     (w_bytes),
     .beat_final     ((index >= 8'd2) && in_tagged && !in_hdr_bad && !w_err),
@@ -681,7 +698,7 @@ module msrx_channel
     .head_go        (head_go),
     .head_skip      (head_skip),
     .head_slot      (head_slot),
-    .hash_keys      ({slot_hash[2], slot_hash[1], slot_hash[0]}),
+    .hash_key       (hash_key),
     .icv_valid      (icv_valid),
     .icv_slot       (icv_slot),
     .icv_frame      (icv_frame),
@@ -717,6 +734,20 @@ module msrx_channel
                  || rec_len_bad[status_next]
                  || (rec_resolved[status_next] && (rec_cancel[status_next] || !rec_has_slot[status_next]));
     status_go    <= rec_loaded[status_next] || (sa_wait2 && (slot_record[sa_slot2] == status_next));
+  end
+
+  // The hash subkey follows the frame of the status, taken from the association read as it
+  // arrives, so that the hash unit gets it from a register.
+  always_ff @(posedge gclk) begin
+    sa_record2 <= slot_record[sa_slot1];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sa_wait2 && (sa_record2 == status_next)) begin
+      hash_key <= sa_macro_data[255:128];
+    end else begin
+      hash_key <= slot_hash[rec_slot[status_next]];
+    end
   end
 
   assign head_skip = status_valid && (status_frame == head_frame) && status_skip;
@@ -782,14 +813,18 @@ module msrx_channel
   assign pn_has    = pn_seq != sa_seq;
   assign pn_record = pn_seq[2:0];
   assign pn_skip   = pn_has && (!rec_has_slot[pn_record] || rec_cut[pn_record]);
-  assign pn_wants  = pn_has && rec_has_slot[pn_record] && !rec_cut[pn_record] && !pn_busy;
+  // With an implied SCI the association can be read before the PN field has arrived.
+  assign pn_wants  = pn_has && rec_has_slot[pn_record] && (rec_beats[pn_record] > 8'd2)
+                  && !rec_cut[pn_record] && !pn_busy;
 
-  // A later frame on the same association waits until the earlier one has written back.
-  // The compare with every pending frame is registered. A frame that starts to hold the
-  // interlock in this cycle is the one that just read, which pn_busy already stops, and a
-  // software write is never taken while the next frame is on its association.
+  // A later frame on the same association waits until the earlier one has its verdict, and so
+  // does every frame behind a NEXT_PN write to the association, from the request on.
+  // The compare with every pending frame is registered, so a frame waits one cycle after it
+  // becomes next for the PN read. A frame that starts to hold the interlock in this cycle is
+  // the one that just read, which pn_busy already stops, and a software write is never taken
+  // in the cycle a frame on its association reads.
   always_comb begin
-    interlock = software_held && (software_address == rec_assoc[pn_record]);
+    interlock = pn_write_request && (pn_assoc == rec_assoc[pn_record]);
     for (int k = 0; k < RECORDS; k++) begin
       if (rec_valid[k] && rec_pending[k] && (rec_assoc[k] == rec_assoc[pn_record])) begin
         interlock = 1'b1;
@@ -801,7 +836,7 @@ module msrx_channel
     if (!reset_n) begin
       interlock_held <= 1'b1;
     end else begin
-      interlock_held <= interlock || (pn_seq_next != pn_seq);
+      interlock_held <= interlock || (pn_seq_next != pn_seq) || !pn_has;
     end
   end
 
@@ -829,6 +864,8 @@ module msrx_channel
   always_ff @(posedge gclk) begin
     if (pn_read) begin
       pn_frame_record <= pn_record;
+      r4_slot         <= rec_slot[pn_record];
+      r4_assoc        <= rec_assoc[pn_record];
     end
     // Nothing can change this flag between the read and here, because the frame holds the interlock.
     if (read_stage1) begin
@@ -862,8 +899,6 @@ module msrx_channel
   // RESOLUTION AND ADVANCE
 
   assign r4_record     = pn_frame_record;
-  assign r4_slot       = rec_slot[r4_record];
-  assign r4_assoc      = rec_assoc[r4_record];
   // PN 2^64 - 1 only marks the association exhausted, and the table keeps its value.
   assign resolve_go    = !pn_exhausted && !late;
   assign advance_write = resolve_go && advance && !last_pn;
@@ -890,8 +925,9 @@ module msrx_channel
     .lookup_assoc     (r4_assoc),
     .lookup_pn        (lookup_pn),
     .found            (mask_found),
-    .found_ready      (mask_found_ready),
-    .found_mask       (mask_found_mask),
+    .claimed          (mask_claimed),
+    .claimed_slot     (mask_claimed_slot),
+    .claimed_mask     (mask_claimed_mask),
     .act              (resolve && resolve_go),
     .act_slot         (r4_slot),
     .act_assoc        (r4_assoc),
@@ -923,7 +959,7 @@ module msrx_channel
   );
 
   // CONTEXT SLOTS
-  // Each frame that reads its association holds one of two slots until its verdict, its
+  // Each frame that reads its association holds one of the slots until its verdict, its
   // keystream and its tag masks are done.
 
   // The usual case compares the final GHASH value with ICV xor E(K, J0), formed earlier, in the
@@ -963,7 +999,7 @@ module msrx_channel
       logic mask_event;
       icv_event  = icv_valid && slot_busy[s] && (icv_slot == 2'(s)) && (slot_record[s] == icv_frame);
       hash_event = final_valid && slot_busy[s] && (final_slot == 2'(s)) && (slot_record[s] == final_frame);
-      mask_event = (resolve && resolve_go && mask_found_ready && (r4_slot == 2'(s)))
+      mask_event = (mask_claimed && (mask_claimed_slot == 2'(s)))
                  || (own_valid && (own_slot == 2'(s)))
                  || (deliver && (deliver_slot == 2'(s)));
       if (!reset_n || (release_slot && (released_slot == 2'(s)))) begin
@@ -1000,7 +1036,7 @@ module msrx_channel
       slot_tag[s] <= ((slot_has_icv[s] || slot_has_mask[s] || slot_has_hash[s]) ? slot_tag[s] : 128'd0)
                    ^ (icv_event ? icv : 128'd0)
                    ^ (hash_event ? final_hash : 128'd0)
-                   ^ ((resolve && resolve_go && mask_found_ready && (r4_slot == 2'(s))) ? mask_found_mask : 128'd0)
+                   ^ ((mask_claimed && (mask_claimed_slot == 2'(s))) ? mask_claimed_mask : 128'd0)
                    ^ ((own_valid && (own_slot == 2'(s))) ? result_block : 128'd0)
                    ^ ((deliver && (deliver_slot == 2'(s))) ? deliver_mask : 128'd0);
       if (sa_read && (free_slot == 2'(s))) begin
@@ -1055,28 +1091,35 @@ module msrx_channel
 
   assign disp_has    = disp_seq != rec_tail;
   assign disp_record = disp_seq[2:0];
-  assign disp_go     = rec_resolved[disp_record]
-                     && rec_tagged[disp_record]
-                     && rec_encrypted[disp_record]
-                     && !rec_cancel[disp_record]
-                     && !rec_len_bad[disp_record];
-  assign disp_finish = disp_has && rec_resolved[disp_record]
-                     && (!disp_go || (rec_end[disp_record] && (disp_count >= rec_ks_limit[disp_record])));
 
-  // The request to the round units is registered, so a change of frame or limit shows a
+  // The record of the frame at the dispatcher is copied into registers a cycle ahead, and the
+  // request to the round units is registered too, so a change of frame or limit shows a
   // cycle later.
+  always_ff @(posedge gclk) begin
+    disp_copy_seq <= disp_seq;
+    disp_present  <= disp_has;
+    disp_resolved <= rec_resolved[disp_record];
+    disp_go       <= rec_resolved[disp_record]
+                  && rec_tagged[disp_record]
+                  && rec_encrypted[disp_record]
+                  && !rec_cancel[disp_record]
+                  && !rec_len_bad[disp_record];
+    disp_end      <= rec_end[disp_record];
+    disp_limit    <= rec_ks_limit[disp_record];
+    disp_slot     <= rec_slot[disp_record];
+  end
+
+  assign disp_current = disp_present && (disp_copy_seq == disp_seq);
+  assign disp_finish  = disp_current && disp_resolved
+                     && (!disp_go || (disp_end && (disp_count >= disp_limit)));
+
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       counter_valid <= 1'b0;
     end else begin
-      counter_valid <= disp_has && disp_go && !disp_finish
-                    && (counter_take ? (disp_count + 8'd1 < rec_ks_limit[disp_record])
-                                     : (disp_count < rec_ks_limit[disp_record]));
+      counter_valid <= disp_current && disp_go && !disp_finish
+                    && (counter_take ? (disp_count + 8'd1 < disp_limit) : (disp_count < disp_limit));
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    disp_slot <= rec_slot[disp_record];
   end
 
   assign disp_iv = slot_salt[disp_slot] ^ {slot_ssci[disp_slot], slot_pn[disp_slot]};
@@ -1179,10 +1222,11 @@ module msrx_channel
   // PN WRITE PORT
   // One write a cycle: a restore goes first, then an advance, then software.
 
-  // A software write is taken into a buffer when no frame on its association holds or is next
-  // for the PN table, and from then on it holds the interlock like a frame until it is written.
+  // A software write is taken into a buffer once no frame on its association holds the PN
+  // table or reads it in this cycle. New reads on the association wait from the request on,
+  // so the write waits for one frame at most.
   always_comb begin
-    software_conflict = pn_has && (rec_assoc[pn_record] == pn_assoc);
+    software_conflict = pn_read && (rec_assoc[pn_record] == pn_assoc);
     for (int k = 0; k < RECORDS; k++) begin
       if (rec_valid[k] && rec_pending[k] && (rec_assoc[k] == pn_assoc)) begin
         software_conflict = 1'b1;
@@ -1421,6 +1465,7 @@ module msrx_channel
     .rst_n           (reset_n),
     .frame_valid     (out_present && (out_copy_seq == out_seq)),
     .frame_index     (out_record),
+    .frame_age       (out_seq - rec_head),
     .record_head     (rec_head[2:0]),
     .record_live     (live),
     .frame_parsed    (out_parsed),
@@ -1632,9 +1677,6 @@ module msrx_channel
         rec_code[r]     <= pn_exhausted ? VERDICT_EXHAUSTED : VERDICT_LATE;
         rec_advanced[r] <= advance_write;
         rec_set_exh[r]  <= set_exhausted;
-        if (!advance_write && !set_exhausted) begin
-          rec_pending[r] <= 1'b0;
-        end
       end
 
       // keystream
@@ -1741,21 +1783,55 @@ module msrx_channel
   assign status_word = {30'b0, |exhausted, clock_open};
 
   // CHECKS
-  records_in_range: assert property (@(posedge gclk) disable iff (!reset_n) live <= sequence_t'(RECORDS))
+  // The checks are off while the reset is low or still unknown, as it is before the first
+  // edges of a four-state simulation.
+  records_in_range: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1) live <= sequence_t'(RECORDS))
     else $error("more frame records than there are");
-  verdict_credits_in_range: assert property (@(posedge gclk) disable iff (!reset_n)
+  verdict_credits_in_range: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1)
                                              verdict_credits <= 4'(VERDICT_CREDITS))
     else $error("more verdict credits returned than were taken");
   assign head_record_valid = rec_valid[head_frame];
 
-  queued_frame_live: assert property (@(posedge gclk) disable iff (!reset_n) !head_valid || head_record_valid)
+  queued_frame_live: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1) !head_valid || head_record_valid)
     else $error("GHASH block of a freed frame record");
+
+  // VERDICT BOUND
+  // A frame that found its tag mask computed ahead is decided, together with any restore,
+  // within VERDICT_BOUND edges of the edge that sampled its last beat at the MAC pins. The
+  // age and the flag below are read only by this check.
+  localparam logic [3:0] VERDICT_BOUND = (ROUND_UNITS < 4) ? 4'd14 : 4'd8;
+
+  logic [3:0] rec_age      [RECORDS];   // edge that would register a decision made now
+  logic       rec_mask_hit [RECORDS];
+
+  always_ff @(posedge gclk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (admit && (rec_tail[2:0] == 3'(r))) begin
+        rec_age[r]      <= '0;
+        rec_mask_hit[r] <= 1'b0;
+      end else begin
+        if (beat_open && !cut_now && w_eof && (in_record == 3'(r))) begin
+          rec_age[r] <= 4'd2;
+        end else if ((rec_age[r] != 4'd0) && (rec_age[r] != 4'd15)) begin
+          rec_age[r] <= rec_age[r] + 4'd1;
+        end
+        if (resolve && resolve_go && mask_found && (r4_record == 3'(r))) begin
+          rec_mask_hit[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  verdict_in_bound: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1)
+                                     !(dec_fire && rec_mask_hit[dec_record] && !rec_cut[dec_record])
+                                     || (rec_age[dec_record] <= VERDICT_BOUND))
+    else $error("verdict of a frame with its tag mask ahead came after the bound");
 
   // Scan chains are stitched after synthesis, which connects these ports.
   assign scan_out = '0;
 
-  assign unused_ctrl    = ctrl_word[31:1];
-  assign unused_scan    = {scan_in, scan_en};
-  assign unused_in_drop = in_drop;
+  // Control bits 31:1 reach the channel for a later change and are not read yet.
+  assign unused_ctrl = ctrl_word[31:1];
+  assign unused_scan = {scan_in, scan_en};
 
 endmodule

@@ -8,6 +8,7 @@ module msrx_egress
   // FRAME AT THE HEAD OF THE OUTPUT
   input  logic         frame_valid,
   input  logic [2:0]   frame_index,
+  input  logic [3:0]   frame_age,        // frames between the oldest record and this one
   input  logic [2:0]   record_head,
   input  logic [3:0]   record_live,
   input  logic         frame_parsed,      // the EtherType beat has arrived
@@ -64,7 +65,6 @@ module msrx_egress
   logic         needs_block;
   logic         block_here;
   logic [2:0]   stream_age;
-  logic [2:0]   frame_age;
   logic         stream_old;
   logic         emit;
   logic         drop;
@@ -74,6 +74,8 @@ module msrx_egress
   logic [63:0]  data;
   logic [3:0]   bytes;
   logic         all_taken;
+  logic [7:0]   ahead;              // beats of the frame in the FIFO, a cycle old at most
+  logic         ahead_valid;
 
   // FRAME MODE
   always_comb begin
@@ -119,14 +121,14 @@ module msrx_egress
   assign secure_beat  = (mode == MODE_DECRYPT) && (index > 8'(skip));
   assign odd_output   = index[0] ^ skip[0];
   assign first_secure = index == 8'(skip) + 8'd1;
-  assign present      = frame_valid && (index < frame_beats);
+  assign present      = frame_valid && ahead_valid && (ahead != 8'd0);
   assign is_last      = ((mode == MODE_CANCEL) && (index == 8'd1)) || (sized && (index == last_index));
   assign all_taken    = sized && (index == frame_beats);
 
   always_comb begin
     case (mode)
-      MODE_DECRYPT: settled = frame_beats > index + 8'd3;
-      default:      settled = frame_beats > index + 8'd1;
+      MODE_DECRYPT: settled = ahead > 8'd3;
+      default:      settled = ahead > 8'd1;
     endcase
   end
 
@@ -136,10 +138,11 @@ module msrx_egress
                      && !(odd_output && is_last && (last_bytes <= 4'd4));
   assign block_here  = stream_valid && (stream_frame == frame_index);
 
+  // A block is old when its frame has left the output, and is then dropped. The check holds
+  // also in the cycle in which the next frame's copy is made.
   assign stream_age = stream_frame - record_head;
-  assign frame_age  = frame_index - record_head;
   assign stream_old = stream_valid
-                    && (!frame_valid || ({1'b0, stream_age} >= record_live) || (stream_age < frame_age));
+                    && (({1'b0, stream_age} >= record_live) || ({1'b0, stream_age} < frame_age));
 
   always_comb begin
     emit = 1'b0;
@@ -221,6 +224,20 @@ module msrx_egress
                         && !odd_output && block_here);
   assign frame_done = frame_valid && all_taken;
 
+  // The beats that wait in the FIFO are counted into a register, with both outcomes of this
+  // cycle's pop formed beforehand. The count may lag new beats by a cycle, never overstate them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else begin
+      ahead_valid <= frame_valid && !frame_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead <= fifo_pop ? frame_beats - index - 8'd1 : frame_beats - index;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index <= '0;
@@ -263,7 +280,7 @@ module msrx_egress
   assign busy = (credits != 5'(PLAIN_CREDITS)) || plain_valid;
 
   // CHECKS
-  credits_in_range: assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(PLAIN_CREDITS))
+  credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 5'(PLAIN_CREDITS))
     else $error("more plaintext credits returned than were taken");
 
 endmodule

@@ -25,7 +25,7 @@ module msrx_ghash_feed #(
   input  logic         head_go,
   input  logic         head_skip,
   input  logic [1:0]   head_slot,
-  input  logic [383:0] hash_keys,        // slot s in [128s+127:128s]
+  input  logic [127:0] hash_key,         // of the frame at the head
 
   // RESULTS
   output logic         icv_valid,
@@ -115,9 +115,6 @@ module msrx_ghash_feed #(
   // HASH UNIT CONTROL
   logic         clean;             // Y is zero and no frame is under way
   logic [2:0]   hashing_frame;
-  logic [1:0]   hashing_slot;
-  logic [1:0]   key_slot;
-  logic [127:0] hash_key;
   logic         waiting_final;
   logic [1:0]   waiting_slot;
   logic [2:0]   waiting_frame;
@@ -308,7 +305,6 @@ module msrx_ghash_feed #(
   always_ff @(posedge clk) begin
     if (accept && clean) begin
       hashing_frame <= head_frame_q;
-      hashing_slot  <= head_slot;
     end
     if (accept && (head_type == KIND_LEN)) begin
       waiting_slot  <= head_slot;
@@ -324,16 +320,6 @@ module msrx_ghash_feed #(
   assign final_slot  = waiting_slot;
   assign final_frame = waiting_frame;
   assign final_hash  = unit_y;
-
-  assign key_slot = clean ? head_slot : hashing_slot;
-
-  always_comb begin
-    case (key_slot)
-      2'd1:    hash_key = hash_keys[255:128];
-      2'd2:    hash_key = hash_keys[383:256];
-      default: hash_key = hash_keys[127:0];
-    endcase
-  end
 
   msrx_ghash_unit #(
     .DIGIT (DIGIT)
@@ -426,10 +412,10 @@ module msrx_ghash_feed #(
 
   // CHECKS
   // A block held back at the beat before the last one always holds ICV bytes.
-  held_block_used: assert property (@(posedge clk) disable iff (!rst_n)
+  held_block_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                     !(beat && beat_last && beat_final && last_held && from_pending))
     else $error("held GHASH block not closed by the last beat");
-  queue_not_overrun: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE))
+  queue_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= 3'(QUEUE))
     else $error("GHASH block queue overrun");
 
 endmodule

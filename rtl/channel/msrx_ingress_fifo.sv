@@ -26,6 +26,10 @@ module msrx_ingress_fifo #(
   logic [PW-1:0] write_pointer;
   logic [PW-1:0] read_pointer;
   logic [PW:0]   count;
+  logic [PW-1:0] third_pointer;   // read_pointer + 2
+  logic [63:0]   head;            // the beat at the read pointer
+  logic [63:0]   second;          // the beat after it
+  logic [63:0]   third;
 
   // Every offered beat is written to the free place at the write pointer, which moves only
   // on a push. This keeps the push decision off the enables of the whole array.
@@ -39,26 +43,48 @@ module msrx_ingress_fifo #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      third_pointer <= PW'(2);
       count         <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer  <= read_pointer + 1'b1;
+        third_pointer <= third_pointer + 1'b1;
       end
       count <= count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop};
     end
   end
 
-  assign head_data = beats[read_pointer];
+  // HEAD REGISTERS
+  // The first two beats are kept in registers, and the array is read two places ahead, so
+  // that the output path starts at a register and the array read has a cycle of its own.
+  // A pushed beat goes straight to these registers while the FIFO holds fewer than three.
+  assign third = beats[third_pointer];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head   <= (count >= (PW+1)'(2)) ? second : push_data;
+      second <= (count >= (PW+1)'(3)) ? third : push_data;
+    end else begin
+      if (count == '0) begin
+        head <= push_data;
+      end
+      if (count <= (PW+1)'(1)) begin
+        second <= push_data;
+      end
+    end
+  end
+
+  assign head_data = head;
   assign empty     = (count == '0);
   assign full      = (count == DEPTH[PW:0]);
 
   // CHECKS
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))
     else $error("ingress FIFO pushed while full");
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
     else $error("ingress FIFO popped while empty");
 
 endmodule

@@ -251,9 +251,9 @@ module msrx_keystream #(
   assign busy = (count != '0) || stream_valid || done_valid || !(&unit_idle);
 
   // CHECKS
-  one_result_a_cycle: assert property (@(posedge clk) disable iff (!rst_n) (unit_done & (unit_done - 1'b1)) == '0)
+  one_result_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (unit_done & (unit_done - 1'b1)) == '0)
     else $error("two round units finished in one cycle");
-  no_buffer_overrun: assert property (@(posedge clk) disable iff (!rst_n) count <= 5'(DEPTH))
+  no_buffer_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 5'(DEPTH))
     else $error("keystream buffer overrun");
 
 endmodule

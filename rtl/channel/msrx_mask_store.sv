@@ -8,8 +8,9 @@ module msrx_mask_store (
   input  logic [5:0]   lookup_assoc,
   input  logic [63:0]  lookup_pn,
   output logic         found,
-  output logic         found_ready,
-  output logic [127:0] found_mask,
+  output logic         claimed,          // a ready mask was taken in the cycle before
+  output logic [1:0]   claimed_slot,
+  output logic [127:0] claimed_mask,
 
   // FRAME ACTIONS
   input  logic         act,
@@ -77,6 +78,8 @@ module msrx_mask_store (
   logic [1:0]         first_index;
   logic [1:0]         second_index;
   logic               claim_ready;
+  logic               found_ready;
+  logic [1:0]         claimed_index;
   logic               claim_pending;
   logic               take_first;
   logic               take_second;
@@ -91,11 +94,17 @@ module msrx_mask_store (
   logic [63:0]        alloc_first_pn;
   logic [63:0]        alloc_second_pn;
   logic               deliver_held;
+  logic [1:0]         victim;             // next ready entry to give up
+  logic               first_known;
+  logic               second_known;
+  logic [1:0]         first_known_at;
+  logic [1:0]         second_known_at;
 
   logic               queue_own   [QUEUE];
   logic [1:0]         queue_slot  [QUEUE];
   logic [1:0]         queue_entry [QUEUE];
   logic [2:0]         queue_count;
+  logic               queue_filled;       // queue_count is not zero, as a register
   logic [2:0]         queue_room;
   logic [1:0]         queue_head;
   logic [1:0]         queue_tail;
@@ -136,15 +145,34 @@ module msrx_mask_store (
                      && !owned[held_index]
                      && ((state[held_index] == READY) || (state[held_index] == PENDING));
   assign found_ready = found && (state[held_index] == READY);
-  assign found_mask  = mask[held_index];
+
+  // A ready mask reaches its frame a cycle after the claim. The entry is free by then, but
+  // its mask stays until a new result arrives, which takes far longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed <= 1'b0;
+    end else begin
+      claimed <= claim_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_ready) begin
+      claimed_slot  <= act_slot;
+      claimed_index <= held_index;
+    end
+  end
+
+  assign claimed_mask = mask[claimed_index];
 
   assign claim_ready   = act && claim && found_ready;
   assign claim_pending = act && claim && found && !found_ready;
 
   // ALLOCATION
   // Masks ahead are placed a cycle after the frame acts, in the entries picked when it acts.
-  // Free entries go first, with the one the frame takes now, then ready masks that no frame holds. Nothing else allocates, so the
-  // picks are still free or ready a cycle later.
+  // Free entries go first, with the one the frame takes now, then ready masks that no frame
+  // holds, oldest first. Nothing else allocates, so the picks are still free or ready a
+  // cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_first  <= 1'b0;
@@ -176,10 +204,10 @@ module msrx_mask_store (
     first_choice  = (usable != '0) ? usable : evictable;
     first_found   = 1'b0;
     first_index   = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (first_choice[i]) begin
+    for (int o = ENTRIES - 1; o >= 0; o--) begin
+      if (first_choice[2'(o) + victim]) begin
         first_found = 1'b1;
-        first_index = 2'(i);
+        first_index = 2'(o) + victim;
       end
     end
     second_choice = usable & ~(ENTRIES'(1) << first_index);
@@ -188,20 +216,61 @@ module msrx_mask_store (
     end
     second_found  = 1'b0;
     second_index  = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (second_choice[i]) begin
+    for (int o = ENTRIES - 1; o >= 0; o--) begin
+      if (second_choice[2'(o) + victim]) begin
         second_found = 1'b1;
-        second_index = 2'(i);
+        second_index = 2'(o) + victim;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim <= '0;
+    end else if (take_second) begin
+      victim <= pick_second_at + 2'd1;
+    end else if (take_first) begin
+      victim <= pick_first_at + 2'd1;
+    end
+  end
+
+  // An ask for a mask that an entry already holds or computes is not repeated, and the entry
+  // is not overwritten by the other ask of the pair.
+  always_comb begin
+    first_known     = 1'b0;
+    second_known    = 1'b0;
+    first_known_at  = '0;
+    second_known_at = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (((state[i] == READY) || (state[i] == PENDING))
+          && !owned[i]
+          && !(claim_ready && (held_index == 2'(i)))
+          && (assoc[i] == alloc_assoc)) begin
+        if (pn[i] == alloc_first_pn) begin
+          first_known    = 1'b1;
+          first_known_at = 2'(i);
+        end
+        if (pn[i] == alloc_second_pn) begin
+          second_known    = 1'b1;
+          second_known_at = 2'(i);
+        end
       end
     end
   end
 
   assign queue_room = 3'(QUEUE) - queue_count;
-  assign own_room   = queue_room != 3'd0;
 
   // An ask that finds no entry or no queue room is dropped.
-  assign take_first  = alloc_first && pick_first && (queue_room != 3'd0);
-  assign take_second = alloc_second && take_first && pick_second && (queue_room > 3'd1);
+  assign take_first  = alloc_first
+                    && pick_first
+                    && !first_known
+                    && !(second_known && (second_known_at == pick_first_at))
+                    && (queue_room != 3'd0);
+  assign take_second = alloc_second
+                    && pick_second
+                    && !second_known
+                    && !(first_known && (first_known_at == pick_second_at))
+                    && (queue_room > 3'(take_first));
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
@@ -216,6 +285,11 @@ module msrx_mask_store (
         logic       next_owned;
         next_state = state[i];
         next_owned = owned[i];
+
+        // A released slot gives up its entries before any claim in the same cycle.
+        if (release_slot && owned[i] && (owner[i] == released_slot)) begin
+          next_owned = 1'b0;
+        end
 
         if (result_valid && (result_entry == 2'(i))) begin
           if (state[i] == PENDING) begin
@@ -238,10 +312,6 @@ module msrx_mask_store (
 
         if ((take_first && (pick_first_at == 2'(i))) || (take_second && (pick_second_at == 2'(i)))) begin
           next_state = PENDING;
-          next_owned = 1'b0;
-        end
-
-        if (release_slot && next_owned && (owner[i] == released_slot)) begin
           next_owned = 1'b0;
         end
 
@@ -291,11 +361,15 @@ module msrx_mask_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
+      queue_count  <= '0;
+      queue_filled <= 1'b0;
+      own_room     <= 1'b1;
+      queue_head   <= '0;
+      queue_tail   <= '0;
     end else begin
-      queue_count <= queue_count + 3'(push_count) - 3'(request_take);
+      queue_count  <= queue_count + 3'(push_count) - 3'(request_take);
+      queue_filled <= (queue_count + 3'(push_count) - 3'(request_take)) != 3'd0;
+      own_room     <= (queue_count + 3'(push_count) - 3'(request_take)) != 3'(QUEUE);
       queue_tail  <= queue_tail + push_count;
       if (request_take) begin
         queue_head <= queue_head + 2'd1;
@@ -325,7 +399,7 @@ module msrx_mask_store (
     end
   end
 
-  assign request_valid = queue_count != '0;
+  assign request_valid = queue_filled;
   assign request_own   = queue_own[queue_head];
   assign request_slot  = queue_slot[queue_head];
   assign request_entry = queue_entry[queue_head];

@@ -20,7 +20,9 @@ module msrx_replay (
 );
 
   logic        stage1_valid;
-  logic [63:0] stage1_lowest;
+  logic [63:0] stage1_lowest;       // before the clamp at zero
+  logic        stage1_below;
+  logic [63:0] lowest;
   logic [63:0] stage1_next;
   logic [31:0] stage1_pn;
   logic        stage2_valid;
@@ -60,16 +62,17 @@ module msrx_replay (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      stage1_lowest <= below_window ? 64'd0
-                     : {lower_difference[32] ? upper_less : next_pn[63:32], lower_difference[31:0]};
+      stage1_lowest <= {lower_difference[32] ? upper_less : next_pn[63:32], lower_difference[31:0]};
+      stage1_below  <= below_window;
       stage1_next   <= next_pn;
       stage1_pn     <= pn_low;
     end
   end
 
   // XPN RECOVERY
-  assign low_reached    = stage1_pn >= stage1_lowest[31:0];
-  assign upper_plus_one = stage1_lowest[63:32] + 32'd1;
+  assign lowest         = stage1_below ? 64'd0 : stage1_lowest;
+  assign low_reached    = stage1_pn >= lowest[31:0];
+  assign upper_plus_one = lowest[63:32] + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,9 +85,9 @@ module msrx_replay (
   // A carry out of the upper half wraps past 2^64, and PN 0 is never valid, so both are late.
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      stage2_recovered <= {low_reached ? stage1_lowest[63:32] : upper_plus_one, stage1_pn};
-      stage2_late      <= (!low_reached && (&stage1_lowest[63:32]))
-                        | ((stage1_pn == 32'd0) && (stage1_lowest == 64'd0));
+      stage2_recovered <= {low_reached ? lowest[63:32] : upper_plus_one, stage1_pn};
+      stage2_late      <= (!low_reached && (&lowest[63:32]))
+                        | ((stage1_pn == 32'd0) && (lowest == 64'd0));
       stage2_next      <= stage1_next;
     end
   end

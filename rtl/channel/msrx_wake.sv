@@ -23,6 +23,8 @@ module msrx_wake (
   output logic        beat_sof,
   output logic        beat_eof,
   output logic [63:0] beat_data,
+  output logic [63:0] lookup_data,    // copies of beat_data that split its load
+  output logic [63:0] hash_data,
   output logic [3:0]  beat_bytes,
   output logic        beat_err,
   output logic        request_valid,
@@ -61,11 +63,13 @@ module msrx_wake (
 
   always_ff @(posedge clk) begin
     if (mac_valid) begin
-      beat_sof   <= mac_sof;
-      beat_eof   <= mac_eof;
-      beat_data  <= mac_data;
-      beat_bytes <= mac_bytes;
-      beat_err   <= mac_err;
+      beat_sof    <= mac_sof;
+      beat_eof    <= mac_eof;
+      beat_data   <= mac_data;
+      lookup_data <= mac_data;
+      hash_data   <= mac_data;
+      beat_bytes  <= mac_bytes;
+      beat_err    <= mac_err;
     end
   end
 

@@ -435,7 +435,7 @@ module msrx_channel_tb;
     options.explicit_sci = 1'b0;
     options.an           = 2'd1;
     for (int f = 0; f < 8; f++) begin
-      plain = random_plain(28 + 16 * f);
+      plain = random_plain(36 + 16 * f);
       for (int i = 0; i < 6; i++) begin
         plain[6 + i] = 8'(64'h0a11_2233_5566 >> (40 - 8 * i));
       end
