@@ -41,3 +41,5 @@ c11u4,msrx_channel,synth,77554,2,,,,,15289.4,c11-round-units.rst
 c11u5,msrx_channel,synth,88118,2,,,,,16794.4,c11-round-units.rst
 c12,msrx_channel,synth,91423,,,,,,16007,c12-channel-area-review.rst
 t07,msrx_top,place,37020,51.6,0.0,,1,,201544,top_t07-scan-setup-shift-only.rst
+c13,msrx_channel,place,89538,14.9,0.0,,,,,c13-ci-clean-build.rst
+t08,msrx_top,place,37238,51.8,0.0,,,,,c13-ci-clean-build.rst
