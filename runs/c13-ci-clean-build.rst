@@ -1,7 +1,7 @@
 c13: both levels from a clean checkout, as CI runs them
 =======================================================
 
-``.ci/run`` was run in a fresh clone of commit ff2cd43 with an empty HOME and an empty build folder. It
+``.ci/run`` was run in a fresh clone of commit 08b1cfa with an empty HOME and an empty build folder. It
 passed in 10 minutes 30 seconds (27 minutes of processor time): the reference model (34 passed), the
 design checks, the bench with its open runs as listed, synthesis and placement of both levels, the early
 checks, both floorplan checks and the three equivalence checks.
