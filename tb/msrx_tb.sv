@@ -384,7 +384,7 @@ module msrx_tb;
                        item.lane, item.serial, item.data.size(), item.pn, item.sof_edge, item.last_edge);
     endfunction
 
-    // MODEL HELPERS
+    // MODEL FUNCTIONS
     // Known values everywhere, so that a four-state simulator starts from the same model.
     function automatic void clear_lane(lane_t lane);
       assoc_t empty;
