@@ -216,6 +216,8 @@ module msrx_channel
   logic [1:0] head_slot;
   logic [127:0] hash_key;
   logic [2:0]   sa_record2;       // the frame whose association data arrives now
+  logic         key_direct;       // the status frame's association data arrives now
+  logic [127:0] unit_key;
 
   sequence_t   sa_seq;
   logic [2:0]  sa_record;
@@ -326,6 +328,10 @@ module msrx_channel
   logic         slot_result  [SLOTS];
   logic         slot_ok      [SLOTS];
   logic         slot_own     [SLOTS];   // its own E(K, J0) is being computed
+  logic         slot_taken   [SLOTS];   // its mask came from the mask store
+  logic         revive_mask;
+  logic [5:0]   revive_assoc;
+  logic [63:0]  revive_pn;
   logic         slot_free    [SLOTS];
   logic         slot_done    [SLOTS];
   logic         slot_now     [SLOTS];   // result known this cycle
@@ -363,6 +369,8 @@ module msrx_channel
   logic [2:0]  dec_record;
   logic        dec_has;
   logic        dec_ready;
+  logic        dec_ready_next;
+  logic        restore_next;       // the frame at the verdict next cycle may restore
   logic [1:0]  dec_slot;
   logic        dec_needs_icv;
   logic        dec_advanced;
@@ -392,6 +400,9 @@ module msrx_channel
   logic        pn_write;
   logic [5:0]  pn_write_address;
   logic [63:0] pn_write_value;
+  logic        pn_write_now;
+  logic [5:0]  pn_write_now_address;
+  logic [63:0] pn_write_now_value;
   logic        pn_read_q;
 
   logic [255:0] key_stage;
@@ -692,13 +703,17 @@ module msrx_channel
     .encrypted      (in_encrypted),
     .explicit_sci   (in_explicit),
     .next_is_last   (mac_valid && mac_eof),
+    .next_bytes     (mac_bytes),
+    .closing        (beat_open && w_eof && (in_index >= 8'd2) && in_tagged && !in_hdr_bad && !w_err),
+    .open_frame     (in_record),
+    .beat_go        (status_valid && (status_frame == in_record) && status_go && !status_skip),
     .room           (ghash_room),
     .head_frame     (head_frame),
     .head_valid     (head_valid),
     .head_go        (head_go),
     .head_skip      (head_skip),
     .head_slot      (head_slot),
-    .hash_key       (hash_key),
+    .hash_key       (unit_key),
     .icv_valid      (icv_valid),
     .icv_slot       (icv_slot),
     .icv_frame      (icv_frame),
@@ -733,11 +748,15 @@ module msrx_channel
                  || rec_mac_err[status_next]
                  || rec_len_bad[status_next]
                  || (rec_resolved[status_next] && (rec_cancel[status_next] || !rec_has_slot[status_next]));
-    status_go    <= rec_loaded[status_next] || (sa_wait2 && (slot_record[sa_slot2] == status_next));
+    status_go    <= rec_loaded[status_next]
+                 || (sa_wait2 && (slot_record[sa_slot2] == status_next))
+                 || (sa_wait1 && (slot_record[sa_slot1] == status_next));
+    key_direct   <= sa_wait1 && (slot_record[sa_slot1] == status_next);
   end
 
-  // The hash subkey follows the frame of the status, taken from the association read as it
-  // arrives, so that the hash unit gets it from a register.
+  // The hash subkey follows the frame of the status. In the cycle that the association read
+  // arrives, the hash unit takes it straight from the memory's output register, so that the
+  // first block can start a cycle earlier.
   always_ff @(posedge gclk) begin
     sa_record2 <= slot_record[sa_slot1];
   end
@@ -749,6 +768,8 @@ module msrx_channel
       hash_key <= slot_hash[rec_slot[status_next]];
     end
   end
+
+  assign unit_key  = key_direct ? sa_macro_data[255:128] : hash_key;
 
   assign head_skip = status_valid && (status_frame == head_frame) && status_skip;
   assign head_go   = status_valid && (status_frame == head_frame) && status_go && !status_skip;
@@ -941,6 +962,9 @@ module msrx_channel
     .invalidate       (invalidate),
     .invalidate_assoc (invalidate_assoc),
     .release_slot     (release_slot),
+    .revive           (revive_mask),
+    .revive_assoc     (revive_assoc),
+    .revive_pn        (revive_pn),
     .released_slot    (released_slot),
     .request_valid    (request_valid_mask),
     .request_own      (request_own),
@@ -1009,7 +1033,11 @@ module msrx_channel
         slot_complete[s] <= 1'b0;
         slot_result[s]   <= 1'b0;
         slot_own[s]      <= 1'b0;
+        slot_taken[s]    <= 1'b0;
       end else begin
+        if ((mask_claimed && (mask_claimed_slot == 2'(s))) || (deliver && (deliver_slot == 2'(s)))) begin
+          slot_taken[s] <= 1'b1;
+        end
         if (icv_event) begin
           slot_has_icv[s] <= 1'b1;
         end
@@ -1173,16 +1201,19 @@ module msrx_channel
   // Everything that the verdict needs beside the ICV result is copied into registers a cycle
   // ahead, so that the compare leads straight to the verdict and the restore. A frame is not
   // decided while its own advance still waits for the PN table.
+  assign dec_ready_next = dec_has
+                        && !dec_fire
+                        && !(advance_held && (advance_record == dec_record))
+                        && rec_end[dec_record]
+                        && rec_resolved[dec_record]
+                        && (!rec_tagged[dec_record] || rec_len_done[dec_record]);
+  assign restore_next   = dec_ready_next && rec_advanced[dec_record];
+
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       dec_ready <= 1'b0;
     end else begin
-      dec_ready <= dec_has
-                && !dec_fire
-                && !(advance_held && (advance_record == dec_record))
-                && rec_end[dec_record]
-                && rec_resolved[dec_record]
-                && (!rec_tagged[dec_record] || rec_len_done[dec_record]);
+      dec_ready <= dec_ready_next;
     end
   end
 
@@ -1219,6 +1250,21 @@ module msrx_channel
   assign dec_restore = dec_fail && dec_advanced;
   assign restore_write = dec_restore;
 
+  // A frame that restores the next PN returns its tag mask to the store a cycle after the
+  // verdict, so that a frame repeating the PN finds it.
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      revive_mask <= 1'b0;
+    end else begin
+      revive_mask <= dec_restore && slot_taken[dec_slot] && !slot_stale[dec_slot];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    revive_assoc <= dec_assoc;
+    revive_pn    <= slot_pn[dec_slot];
+  end
+
   // PN WRITE PORT
   // One write a cycle: a restore goes first, then an advance, then software.
 
@@ -1235,10 +1281,11 @@ module msrx_channel
   end
 
   assign software_take  = pn_write_request && !software_held && !software_conflict;
-  // While the frame at the verdict could restore, the port keeps the restore data selected and
-  // other writes wait, so that only the enable depends on the ICV compare.
+  // A restore is written in the cycle of its verdict, so that it reaches the table at the same
+  // edge. While the frame at the verdict could restore, the port selects the restore data and
+  // other writes are not issued, so that only the enable depends on the ICV compare.
   assign restore_possible = dec_ready && dec_advanced;
-  assign pn_write_grant   = software_held && !restore_possible && !advance_held;
+  assign pn_write_grant   = software_held && !restore_next && !advance_held;
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
@@ -1268,16 +1315,13 @@ module msrx_channel
       pn_write  <= 1'b0;
       pn_read_q <= 1'b0;
     end else begin
-      pn_write  <= restore_write || (!restore_possible && advance_held) || pn_write_grant;
+      pn_write  <= (!restore_next && advance_held) || pn_write_grant;
       pn_read_q <= pn_read || software_read;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (restore_possible) begin
-      pn_write_address <= dec_assoc;
-      pn_write_value   <= slot_old[dec_slot];
-    end else if (advance_held) begin
+    if (advance_held) begin
       pn_write_address <= advance_address;
       pn_write_value   <= advance_value;
     end else if (pn_write_grant) begin
@@ -1291,14 +1335,18 @@ module msrx_channel
     end
   end
 
+  assign pn_write_now         = pn_write || restore_write;
+  assign pn_write_now_address = restore_possible ? dec_assoc : pn_write_address;
+  assign pn_write_now_value   = restore_possible ? slot_old[dec_slot] : pn_write_value;
+
   msrx_ram_pn u_ram_pn (
     .clk           (gclk),
     .read          (pn_read_q),
     .read_address  (pn_read_address),
     .read_data     (pn_macro_data),
-    .write         (pn_write),
-    .write_address (pn_write_address),
-    .write_data    (pn_write_value)
+    .write         (pn_write_now),
+    .write_address (pn_write_now_address),
+    .write_data    (pn_write_now_value)
   );
 
   // An advance goes through a one-place buffer, so that a restore in the same cycle never
@@ -1308,7 +1356,7 @@ module msrx_channel
       advance_held <= 1'b0;
     end else if (resolve && advance_write) begin
       advance_held <= 1'b1;
-    end else if (!restore_possible) begin
+    end else if (!restore_next) begin
       advance_held <= 1'b0;
     end
   end
@@ -1796,36 +1844,70 @@ module msrx_channel
     else $error("GHASH block of a freed frame record");
 
   // VERDICT BOUND
-  // A frame that found its tag mask computed ahead is decided, together with any restore,
-  // within VERDICT_BOUND edges of the edge that sampled its last beat at the MAC pins. The
-  // age and the flag below are read only by this check.
+  // A frame that found its tag mask ready is decided within VERDICT_BOUND edges of the edge
+  // that sampled its last beat at the MAC pins, and a restore reaches the PN table at that edge.
+  // A cut frame, a frame without a ready mask and a frame that waited for a context slot
+  // (as under back-pressure) are let through. Frames in flight behind them wait in
+  // order and at the interlock, so up to RECORDS late decisions after them are let through
+  // until a frame that needs its ICV is in bound again. The registers below are read only by
+  // this check.
   localparam logic [3:0] VERDICT_BOUND = (ROUND_UNITS < 4) ? 4'd14 : 4'd8;
 
-  logic [3:0] rec_age      [RECORDS];   // edge that would register a decision made now
-  logic       rec_mask_hit [RECORDS];
+  logic [RECORDS-1:0][3:0] rec_age;            // edge that would register a decision made now
+  logic [RECORDS-1:0]      rec_mask_ready;
+  logic [RECORDS-1:0]      rec_slot_wait;
+  logic [2:0]              claim_record;
+  logic [3:0]              catch_up;
+  logic                    dec_late;
+  logic                    dec_exempt;
 
   always_ff @(posedge gclk) begin
+    if (resolve) begin
+      claim_record <= r4_record;
+    end
     for (int r = 0; r < RECORDS; r++) begin
       if (admit && (rec_tail[2:0] == 3'(r))) begin
-        rec_age[r]      <= '0;
-        rec_mask_hit[r] <= 1'b0;
+        rec_age[r]        <= '0;
+        rec_mask_ready[r] <= 1'b0;
+        rec_slot_wait[r]  <= 1'b0;
       end else begin
+        if (sa_wants && !any_free && (sa_record == 3'(r))) begin
+          rec_slot_wait[r] <= 1'b1;
+        end
         if (beat_open && !cut_now && w_eof && (in_record == 3'(r))) begin
           rec_age[r] <= 4'd2;
         end else if ((rec_age[r] != 4'd0) && (rec_age[r] != 4'd15)) begin
           rec_age[r] <= rec_age[r] + 4'd1;
         end
-        if (resolve && resolve_go && mask_found && (r4_record == 3'(r))) begin
-          rec_mask_hit[r] <= 1'b1;
+        if (mask_claimed && (claim_record == 3'(r))) begin
+          rec_mask_ready[r] <= 1'b1;
         end
       end
     end
   end
 
+  assign dec_late   = rec_age[dec_record] > VERDICT_BOUND;
+  assign dec_exempt = rec_cut[dec_record]
+                    || rec_slot_wait[dec_record]
+                    || (dec_needs_icv && !rec_mask_ready[dec_record]);
+
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      catch_up <= '0;
+    end else if (dec_fire) begin
+      if (dec_exempt) begin
+        catch_up <= 4'(RECORDS);
+      end else if (!dec_late && dec_needs_icv) begin
+        catch_up <= '0;
+      end else if (catch_up != '0) begin
+        catch_up <= catch_up - 4'd1;
+      end
+    end
+  end
+
   verdict_in_bound: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1)
-                                     !(dec_fire && rec_mask_hit[dec_record] && !rec_cut[dec_record])
-                                     || (rec_age[dec_record] <= VERDICT_BOUND))
-    else $error("verdict of a frame with its tag mask ahead came after the bound");
+                                     !(dec_fire && dec_late && !dec_exempt && (catch_up == '0)))
+    else $error("verdict after the bound with the tag mask ready and no late frame ahead");
 
   // Scan chains are stitched after synthesis, which connects these ports.
   assign scan_out = '0;

@@ -17,6 +17,10 @@ module msrx_ghash_feed #(
   input  logic         encrypted,
   input  logic         explicit_sci,
   input  logic         next_is_last,     // MAC pins show the last beat in this cycle
+  input  logic [3:0]   next_bytes,       // and its byte count
+  input  logic         closing,          // last beat of a hashed frame, unless it is cut
+  input  logic [2:0]   open_frame,       // the frame of a beat that is not its first
+  input  logic         beat_go,          // the status shows the open frame free to hash
   output logic         room,
 
   // FRAME STATUS FOR THE HEAD OF THE QUEUE
@@ -76,6 +80,11 @@ module msrx_ghash_feed #(
   logic         hold_block;
 
   logic [5:0]   keep_signed;
+  logic [5:0]   offset_after;
+  logic [5:0]   keep_ahead;
+  logic [4:0]   count_ahead;
+  logic [4:0]   keep_count_q;
+  logic         ends_pending;      // the last beat, now at the pins, ends among the pending bytes
   logic         from_pending;
   logic [4:0]   keep_count;
   logic [127:0] partial;
@@ -111,6 +120,10 @@ module msrx_ghash_feed #(
   logic         head_undo;
   logic [127:0] head_data;
   logic [127:0] head_icv;
+  logic [10:0]  head_aad;
+  logic [10:0]  head_text;
+  logic [127:0] head_block;
+  logic [127:0] closing_block;
 
   // HASH UNIT CONTROL
   logic         clean;             // Y is zero and no frame is under way
@@ -126,7 +139,10 @@ module msrx_ghash_feed #(
   logic         unit_undo;
   logic         pop;
   logic         accept;
+  logic         accept_length;
   logic         switch_needed;
+  logic         bypass;
+  logic [127:0] length_block;
 
   // BLOCK ASSEMBLY
   assign ordered = reverse_bytes(beat_data);
@@ -189,8 +205,20 @@ module msrx_ghash_feed #(
   // last completed block. If that block was hashed already, it is undone and rehashed short.
   // The offsets are kept beat by beat, so that only the byte count is added here.
   assign keep_signed  = offset + {2'b00, beat_bytes};
-  assign from_pending = !keep_signed[5];
-  assign keep_count   = from_pending ? keep_signed[4:0] : 5'(keep_signed + 6'd16);
+
+  // Where the hashed bytes end is worked out from the pins a cycle ahead, because the undo
+  // and the block selects reach every register of the hash unit and the queue.
+  assign offset_after = beat_seen ? next_offset : offset;
+  assign keep_ahead   = offset_after + {2'b00, next_bytes};
+  assign count_ahead  = keep_ahead[5] ? 5'(keep_ahead + 6'd16) : keep_ahead[4:0];
+
+  always_ff @(posedge clk) begin
+    ends_pending <= !keep_ahead[5];
+    keep_count_q <= count_ahead;
+  end
+
+  assign from_pending = ends_pending;
+  assign keep_count   = keep_count_q;
   assign partial      = from_pending ? keep_bytes({pending, 32'b0}, keep_count)
                                      : keep_bytes(last_block, keep_count);
   assign need_undo    = !from_pending && !last_held;
@@ -232,23 +260,23 @@ module msrx_ghash_feed #(
   end
 
   // QUEUE WRITES
+  // The data selects use only registers, so that the decision to write stays off them.
+  assign write_a_data = !beat_last ? block : (need_last ? partial : received_icv);
+
   always_comb begin
     write_a      = 1'b0;
     write_a_kind = KIND_DATA;
-    write_a_data = block;
     write_a_undo = 1'b0;
     write_b      = 1'b0;
     if (beat && beat_last && beat_final) begin
       if (need_last) begin
         write_a      = 1'b1;
         write_a_kind = KIND_LAST;
-        write_a_data = partial;
         write_a_undo = need_undo;
         write_b      = 1'b1;
       end else begin
         write_a      = 1'b1;
         write_a_kind = KIND_LEN;
-        write_a_data = received_icv;
       end
     end else if (beat && !beat_last && block_done && !hold_block) begin
       write_a = 1'b1;
@@ -262,27 +290,44 @@ module msrx_ghash_feed #(
   assign head_valid    = head_loaded;
   assign switch_needed = !clean && (hashing_frame != head_frame_q);
 
+  // A closing block that the unit is free to take skips the head register, so that both
+  // closing blocks fit the verdict budget. The condition avoids the frame start and queue
+  // write logic, because it reaches every register of the hash unit.
+  assign bypass = closing
+               && !head_loaded
+               && (queue_count == '0)
+               && !waiting_final
+               && (clean || (hashing_frame == open_frame))
+               && beat_go
+               && unit_ready;
+
+  assign length_block  = {50'b0, aad_length, 3'b000, 50'b0, text_length, 3'b000};
+  assign closing_block = need_last ? partial : length_block;
+  assign head_block    = (head_type == KIND_LEN) ? {50'b0, head_aad, 3'b000, 50'b0, head_text, 3'b000}
+                                                 : head_data;
+
+  assign unit_clear = !unit_busy
+                    && (waiting_final
+                        || (head_loaded && !head_skip && head_go && switch_needed));
+
   always_comb begin
     pop        = 1'b0;
     unit_valid = 1'b0;
     unit_undo  = 1'b0;
-    unit_clear = 1'b0;
-    if (waiting_final) begin
-      unit_clear = !unit_busy;
-    end else if (head_loaded && head_skip) begin
+    if (bypass) begin
+      unit_valid = 1'b1;
+      unit_undo  = write_a_undo;
+    end else if (!waiting_final && head_loaded && head_skip) begin
       pop = 1'b1;
-    end else if (head_loaded && head_go) begin
-      if (switch_needed) begin
-        unit_clear = !unit_busy;
-      end else begin
-        unit_valid = 1'b1;
-        unit_undo  = head_undo;
-        pop        = unit_ready;
-      end
+    end else if (!waiting_final && head_loaded && head_go && !switch_needed) begin
+      unit_valid = 1'b1;
+      unit_undo  = head_undo;
+      pop        = unit_ready;
     end
   end
 
-  assign accept = unit_valid && unit_ready;
+  assign accept        = unit_valid && unit_ready;
+  assign accept_length = accept && (bypass ? (write_a_kind == KIND_LEN) : (head_type == KIND_LEN));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,7 +341,7 @@ module msrx_ghash_feed #(
       end
       if (waiting_final && !unit_busy) begin
         waiting_final <= 1'b0;
-      end else if (accept && (head_type == KIND_LEN)) begin
+      end else if (accept_length) begin
         waiting_final <= 1'b1;
       end
     end
@@ -304,18 +349,18 @@ module msrx_ghash_feed #(
 
   always_ff @(posedge clk) begin
     if (accept && clean) begin
-      hashing_frame <= head_frame_q;
+      hashing_frame <= bypass ? beat_frame : head_frame_q;
     end
-    if (accept && (head_type == KIND_LEN)) begin
+    if (accept_length) begin
       waiting_slot  <= head_slot;
-      waiting_frame <= head_frame_q;
+      waiting_frame <= bypass ? beat_frame : head_frame_q;
     end
   end
 
-  assign icv_valid   = accept && (head_type == KIND_LEN);
+  assign icv_valid   = accept_length;
   assign icv_slot    = head_slot;
-  assign icv_frame   = head_frame_q;
-  assign icv         = head_icv;
+  assign icv_frame   = head_loaded ? head_frame_q : beat_frame;
+  assign icv         = head_loaded ? head_icv : received_icv;
   assign final_valid = waiting_final && !unit_busy;
   assign final_slot  = waiting_slot;
   assign final_frame = waiting_frame;
@@ -330,7 +375,7 @@ module msrx_ghash_feed #(
     .clear     (unit_clear),
     .blk_valid (unit_valid),
     .blk_ready (unit_ready),
-    .blk_data  (head_data),
+    .blk_data  (head_loaded ? head_block : closing_block),
     .undo      (unit_undo),
     .busy      (unit_busy),
     .y         (unit_y)
@@ -339,11 +384,26 @@ module msrx_ghash_feed #(
   // QUEUE AND HEAD STATE
   // The head drives the hash unit. With the queue empty, a new block goes straight to the
   // head, and a length block is built as it enters the head while its ICV waits beside it.
+  // When the unit takes a closing block past the head, the length block behind it goes to
+  // the head at once.
   logic head_opens;
   logic direct;
+  logic length_direct;
+  logic replace;
 
-  assign head_opens = !head_loaded || pop;
-  assign direct     = head_opens && (queue_count == '0) && write_a;
+  assign head_opens    = !head_loaded || pop;
+  assign direct        = head_opens && (queue_count == '0) && write_a;
+  assign length_direct = bypass && write_b;
+
+  // A closing block that would undo the block still waiting in the head takes its place.
+  assign replace = write_a
+                && (write_a_kind == KIND_LAST)
+                && write_a_undo
+                && head_loaded
+                && !pop
+                && (queue_count == '0)
+                && (head_type == KIND_DATA)
+                && (head_frame_q == beat_frame);
 
   // A hashed beat writes its block to the place at the write pointer and a length block to
   // the place after it, both always free because the intake keeps two places in hand. The
@@ -357,11 +417,15 @@ module msrx_ghash_feed #(
       queue_write <= '0;
     end else begin
       if (head_opens) begin
-        head_loaded <= (queue_count != '0) || write_a;
+        head_loaded <= (queue_count != '0) || (write_a && !bypass) || length_direct;
       end
-      queue_read  <= queue_read + 2'(head_opens && (queue_count != '0)) + 2'(direct);
+      queue_read  <= queue_read
+                   + 2'(head_opens && (queue_count != '0))
+                   + 2'(direct)
+                   + 2'(length_direct)
+                   + 2'(replace);
       queue_count <= queue_count
-                   + 3'(write_a && !direct) + 3'(write_b)
+                   + 3'(write_a && !direct && !replace) + 3'(write_b && !length_direct)
                    - 3'(head_opens && (queue_count != '0));
       queue_write <= queue_write + 2'(write_a) + 2'(write_b);
     end
@@ -389,22 +453,22 @@ module msrx_ghash_feed #(
       head_type    <= queue_type[queue_read];
       head_frame_q <= queue_frame[queue_read];
       head_undo    <= queue_undo[queue_read];
-      if (queue_type[queue_read] == KIND_LEN) begin
-        head_data <= {50'b0, queue_aad[queue_read], 3'b000, 50'b0, queue_text[queue_read], 3'b000};
-        head_icv  <= queue_data[queue_read];
-      end else begin
-        head_data <= queue_data[queue_read];
-      end
+      head_data    <= queue_data[queue_read];
+      head_icv     <= queue_data[queue_read];
+      head_aad     <= queue_aad[queue_read];
+      head_text    <= queue_text[queue_read];
     end else if (direct) begin
-      head_type    <= write_a_kind;
+      head_type    <= bypass ? KIND_LEN : write_a_kind;
       head_frame_q <= beat_frame;
-      head_undo    <= write_a_undo;
-      if (write_a_kind == KIND_LEN) begin
-        head_data <= {50'b0, aad_length, 3'b000, 50'b0, text_length, 3'b000};
-        head_icv  <= received_icv;
-      end else begin
-        head_data <= write_a_data;
-      end
+      head_undo    <= write_a_undo && !bypass;
+      head_data    <= write_a_data;
+      head_icv     <= received_icv;
+      head_aad     <= aad_length;
+      head_text    <= text_length;
+    end else if (replace) begin
+      head_type <= KIND_LAST;
+      head_undo <= 1'b0;
+      head_data <= write_a_data;
     end
   end
 
@@ -415,6 +479,15 @@ module msrx_ghash_feed #(
   held_block_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                     !(beat && beat_last && beat_final && last_held && from_pending))
     else $error("held GHASH block not closed by the last beat");
+  closing_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                   !(closing && beat) || (write_a && beat_last && (beat_frame == open_frame)))
+    else $error("closing beat differs from the queue write");
+  ending_predicted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                     !(beat && beat_last)
+                                     || ((ends_pending == !keep_signed[5])
+                                         && (keep_count_q == (keep_signed[5] ? 5'(keep_signed + 6'd16)
+                                                                             : keep_signed[4:0]))))
+    else $error("last beat ends elsewhere than the pins showed");
   queue_not_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_count <= 3'(QUEUE))
     else $error("GHASH block queue overrun");
 

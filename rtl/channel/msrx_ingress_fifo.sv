@@ -30,6 +30,7 @@ module msrx_ingress_fifo #(
   logic [63:0]   head;            // the beat at the read pointer
   logic [63:0]   second;          // the beat after it
   logic [63:0]   third;
+  logic          full_q;
 
   // Every offered beat is written to the free place at the write pointer, which moves only
   // on a push. This keeps the push decision off the enables of the whole array.
@@ -45,6 +46,7 @@ module msrx_ingress_fifo #(
       read_pointer  <= '0;
       third_pointer <= PW'(2);
       count         <= '0;
+      full_q        <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -53,7 +55,8 @@ module msrx_ingress_fifo #(
         read_pointer  <= read_pointer + 1'b1;
         third_pointer <= third_pointer + 1'b1;
       end
-      count <= count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop};
+      count  <= count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop};
+      full_q <= (count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop}) == DEPTH[PW:0];
     end
   end
 
@@ -63,23 +66,25 @@ module msrx_ingress_fifo #(
   // A pushed beat goes straight to these registers while the FIFO holds fewer than three.
   assign third = beats[third_pointer];
 
+  // The pop, which comes late from the egress, selects last between two ready candidates.
+  logic [63:0] head_popped;
+  logic [63:0] head_kept;
+  logic [63:0] second_popped;
+  logic [63:0] second_kept;
+
+  assign head_popped   = (count >= (PW+1)'(2)) ? second : push_data;
+  assign head_kept     = (count == '0) ? push_data : head;
+  assign second_popped = (count >= (PW+1)'(3)) ? third : push_data;
+  assign second_kept   = (count <= (PW+1)'(1)) ? push_data : second;
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head   <= (count >= (PW+1)'(2)) ? second : push_data;
-      second <= (count >= (PW+1)'(3)) ? third : push_data;
-    end else begin
-      if (count == '0) begin
-        head <= push_data;
-      end
-      if (count <= (PW+1)'(1)) begin
-        second <= push_data;
-      end
-    end
+    head   <= pop ? head_popped : head_kept;
+    second <= pop ? second_popped : second_kept;
   end
 
   assign head_data = head;
   assign empty     = (count == '0);
-  assign full      = (count == DEPTH[PW:0]);
+  assign full      = full_q;   // registered, since it decides the cut of an arriving beat
 
   // CHECKS
   no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))

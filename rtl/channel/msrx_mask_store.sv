@@ -29,6 +29,9 @@ module msrx_mask_store (
   input  logic [5:0]   invalidate_assoc,
   input  logic         release_slot,
   input  logic [1:0]   released_slot,
+  input  logic         revive,         // a frame that took this mask failed
+  input  logic [5:0]   revive_assoc,
+  input  logic [63:0]  revive_pn,
 
   // DISPATCH
   output logic         request_valid,
@@ -99,6 +102,7 @@ module msrx_mask_store (
   logic               second_known;
   logic [1:0]         first_known_at;
   logic [1:0]         second_known_at;
+  logic [ENTRIES-1:0] revived;
 
   logic               queue_own   [QUEUE];
   logic [1:0]         queue_slot  [QUEUE];
@@ -272,6 +276,18 @@ module msrx_mask_store (
                     && !(first_known && (first_known_at == pick_second_at))
                     && (queue_room > 3'(take_first));
 
+  // A failed frame gives its mask back, for a frame that repeats the PN, while the entry it
+  // came from is still free and unchanged. Masks of a slot that an install or NEXT_PN write
+  // made stale never come back.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      revived[i] = revive
+                && (state[i] == FREE)
+                && (assoc[i] == revive_assoc)
+                && (pn[i] == revive_pn);
+    end
+  end
+
   // ENTRY STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,6 +324,10 @@ module msrx_mask_store (
 
         if (claim_ready && (held_index == 2'(i))) begin
           next_state = FREE;
+        end
+
+        if (revived[i]) begin
+          next_state = READY;
         end
 
         if ((take_first && (pick_first_at == 2'(i))) || (take_second && (pick_second_at == 2'(i)))) begin

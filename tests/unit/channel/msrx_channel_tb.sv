@@ -162,10 +162,10 @@ module msrx_channel_tb;
     end
   end
 
-  // The restore reaches the PN table one cycle after the channel decides it.
+  // The restore is registered with the verdict, and the PN table takes it at the next edge.
   always @(posedge clk) begin
     if (dut.restore_write && restore_cycle == -2) begin
-      restore_cycle = cycle + 1;
+      restore_cycle = cycle + 2;
     end
   end
 
@@ -223,46 +223,55 @@ module msrx_channel_tb;
   // No more than BURST beats go out in any seven cycles, and a frame starts no earlier than
   // its wire time after the one before.
   logic [5:0] recent = '0;
-  int         next_start = 0;
+
+  // The link earns its bytes each cycle and spends a beat's bytes, and the first beat of a
+  // frame also pays the overhead, so a short last beat follows its predecessor closely.
+  localparam real BYTES_PER_CYCLE = BITS_PER_CYCLE / 8.0;
+
+  real link_credit = 0.0;
+
+  task automatic tick(input logic valid);
+    @(negedge clk);
+    mac_valid   = valid;
+    recent      = {recent[4:0], valid};
+    link_credit = link_credit + BYTES_PER_CYCLE;
+    if (link_credit > real'(16 + WIRE_OVERHEAD)) begin
+      link_credit = real'(16 + WIRE_OVERHEAD);
+    end
+  endtask
 
   task automatic send(input byte_array_t frame, input bit mac_error);
-    int         beats;
+    int          beats;
+    int          count;
+    int          cost;
     byte_array_t out;
     completion_t verdict;
     expect_frame(state, frame, mac_error, 0, out, verdict);
     expected_bytes.push_back(out);
     expected_verdict.push_back(verdict);
     beats = (frame.size() + 7) / 8;
-    while (cycle < next_start) begin
-      @(negedge clk);
-      mac_valid = 1'b0;
-      recent    = {recent[4:0], 1'b0};
-    end
-    next_start = cycle + int'($ceil(real'((frame.size() + WIRE_OVERHEAD) * 8) / BITS_PER_CYCLE));
     for (int b = 0; b < beats; b++) begin
-      while ($countones(recent) >= BURST) begin
-        @(negedge clk);
-        mac_valid = 1'b0;
-        recent    = {recent[4:0], 1'b0};
+      count = (frame.size() - 8 * b < 8) ? frame.size() - 8 * b : 8;
+      cost  = count + ((b == 0) ? WIRE_OVERHEAD : 0);
+      while (link_credit < real'(cost) || $countones(recent) >= BURST) begin
+        tick(1'b0);
       end
-      @(negedge clk);
-      mac_valid = 1'b1;
+      link_credit = link_credit - real'(cost);
+      tick(1'b1);
       mac_sof   = b == 0;
       mac_eof   = b == beats - 1;
       mac_err   = mac_error && (b == beats - 1);
-      mac_bytes = (b == beats - 1) ? 4'(frame.size() - 8 * b) : 4'd8;
+      mac_bytes = 4'(count);
       for (int k = 0; k < 8; k++) begin
         mac_data[8 * k +: 8] = (8 * b + k < frame.size()) ? frame[8 * b + k] : 8'd0;
       end
-      recent = {recent[4:0], 1'b1};
+      // Cycles count from the edge that samples the last beat.
       if (b == beats - 1) begin
-        last_beat_cycle.push_back(cycle);
-        last_eof = cycle;
+        last_beat_cycle.push_back(cycle + 1);
+        last_eof = cycle + 1;
       end
     end
-    @(negedge clk);
-    mac_valid = 1'b0;
-    recent    = {recent[4:0], 1'b0};
+    tick(1'b0);
   endtask
 
   task automatic drain();
@@ -392,14 +401,31 @@ module msrx_channel_tb;
       fail($sformatf("verdict bound missed: %0d cycles", worst_warm));
     end
 
+    // A failed frame at the expected PN gives its tag mask back, so the same PN sent again is
+    // decided in bound.
+    pn = state.assoc[4].next_pn;
+    build_frame(random_plain(28), state.assoc[4], pn, tag_options(1'b1, 1'b1), frame);
+    send(frame, 1'b0);
+    drain();
+    build_frame(random_plain(28), state.assoc[4], pn, tag_options(1'b1, 1'b0), frame);
+    send(frame, 1'b0);
+    drain();
+    check_next_pn(4);
+    $display("repeated PN after a failure: verdict after %0d cycles", verdict_cycles[$]);
+    checks++;
+    if (verdict_cycles[$] > BOUND) begin
+      fail($sformatf("repeated PN decided after %0d cycles", verdict_cycles[$]));
+    end
+
     // 4. Integrity only.
     build_frame(random_plain(300), state.assoc[4], state.assoc[4].next_pn, tag_options(1'b0, 1'b0), frame);
     send(frame, 1'b0);
     drain();
     check_next_pn(4);
 
-    // 5. Other outcomes: untagged, a replay below the window, an unknown SCI, a bad FCS, and
-    //    every secure length from 16 to 47 octets in both modes.
+    // 5. Other outcomes: untagged, a PN below the window (recovered into the next 2^32 range,
+    //    so ICV_FAIL), an unknown SCI, a bad FCS, and every secure length from 16 to 47 octets
+    //    in both modes.
     send(random_plain(100), 1'b0);
     pn = state.assoc[4].next_pn;
     build_frame(random_plain(80), state.assoc[4], pn - 64'd100, tag_options(1'b1, 1'b0), frame);
@@ -418,7 +444,36 @@ module msrx_channel_tb;
     drain();
     check_next_pn(4);
 
-    // 6. A new association with an implied SCI, whose first frames find no tag mask ahead.
+    // 6. Every residue of the secure length from 60 to 92 octets, with both SCI forms and in
+    //    both modes, in order at line rate.
+    verdict_cycles.delete();
+    for (int size = 60; size <= 92; size++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        options              = tag_options(kind[1], 1'b0);
+        options.explicit_sci = kind[0];
+        plain = random_plain(size - (kind[0] ? 32 : 24));
+        for (int i = 0; i < 6; i++) begin
+          plain[6 + i] = 8'(64'h0011_2233_4455 >> (40 - 8 * i));
+        end
+        build_frame(plain, state.assoc[4], state.assoc[4].next_pn, options, frame);
+        send(frame, 1'b0);
+      end
+    end
+    drain();
+    check_next_pn(4);
+    worst = 0;
+    foreach (verdict_cycles[i]) begin
+      if (i >= WARM_UP && verdict_cycles[i] > worst) begin
+        worst = verdict_cycles[i];
+      end
+    end
+    $display("residues: worst %0d cycles after frame %0d (bound %0d)", worst, WARM_UP, BOUND);
+    checks++;
+    if (worst > BOUND) begin
+      fail($sformatf("verdict bound missed on a residue: %0d cycles", worst));
+    end
+
+    // 7. A new association with an implied SCI, whose first frames find no tag mask ahead.
     assoc.key         = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     assoc.hash_subkey = aes256_encrypt(assoc.key, '0);
     assoc.next_pn     = 64'd1;
@@ -449,6 +504,16 @@ module msrx_channel_tb;
       $write(" %0d", verdict_cycles[i]);
     end
     $display(" cycles");
+
+    // 8. PN 0 recovers to 0 while the window still reaches 0, which is LATE.
+    plain = random_plain(60);
+    for (int i = 0; i < 6; i++) begin
+      plain[6 + i] = 8'(64'h0a11_2233_5566 >> (40 - 8 * i));
+    end
+    build_frame(plain, state.assoc[9], 64'd0, options, frame);
+    send(frame, 1'b0);
+    drain();
+    check_next_pn(9);
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
