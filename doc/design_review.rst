@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
+The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, and the first full testbench runs found finding 13. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -72,5 +72,10 @@ The plan was reviewed against the requirements before design work, in passes for
      - high
      - If the request falls before the acknowledge, the core side finishes the old access without acknowledging it, accepts no new request until then, and acknowledges only the access it captured.
      - ``apb_reset``
+   * - 13
+     - After a core reset, the first frame on an association has no mask ahead and is decided about 27 cycles late. A 260-byte frame behind it waits at the interlock, about 30 of its beats and the ones before it wait for keystream, and the 32-beat FIFO fills with ``axis_tready`` high, so the frame is cut as TRUNCATED.
+     - high
+     - The ingress FIFO holds 64 beats, sized for the own-mask latency, the interlock wait behind a late frame and the credit stalls of the top.
+     - ``core_reset``, ``reset_random`` (seed 2 cut a 232-byte frame with 32 beats)
 
 Two points hold only under a condition, which the plan states. The top's 2.2% IR share holds if the top is fed through the straps under each bump pad rather than at one point a bump. Each SRAM input needs room for about five hold buffers at the macro's pin edge.

@@ -212,7 +212,16 @@ A completion is given for every delivered frame, and only in a cycle after the o
 
 Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
-For traffic in order on an association (each frame's PN one above the last), the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. A frame whose PN was not expected is checked just as correctly, but its verdict can come later, and such a frame is not held to this bound.
+For traffic in order on an association (each frame's PN one above the last), the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel.
+
+The bound holds for every frame that finds its tag mask computed ahead. These frames are decided correctly but are not held to it:
+
+- a frame without a mask ahead, which computes its own mask first (a frame whose PN was not expected, and the first frame on an association after a core reset, a key install or a NEXT_PN write),
+- a truncated frame,
+- a frame that waited for a free context slot, as happens when the top holds back the plaintext stream,
+- the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 of them. Verdicts leave in frame order and a frame waits at the interlock for the verdict before it on its association, so these frames wait for the late one.
+
+The channel's assertion lets exactly these frames through, and every other frame that misses the bound fails the run.
 
 The completion itself waits for the frame's ``axis_tlast`` transfer, which follows the last MAC beat by the time that the frame's last beats wait in the channel for their keystream (about 35 cycles, set by the round units' latency) plus the egress path. The specification sets no bound on this latency. The testbench measures it and reports the largest value.
 

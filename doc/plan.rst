@@ -80,12 +80,12 @@ This needs E(K, J0) XOR ICV by cycle 6. E(K, J0) takes about 31 cycles after the
 
 For back-to-back 60-byte frames (one every 19 cycles) on one association, the mask for the next PN can only start after the advance, about 7 cycles after the SecTAG beat, and is ready about 35 cycles after that beat. The next frame's last beat arrives 26 cycles after the SecTAG beat, and its mask is needed by cycle 32. A mask one PN ahead is therefore late by about 3 cycles. The channel works two PNs ahead: at each advance it starts the mask for the PN after the next expected one, and keeps two masks per recently used association. Steady load stays one extra block per frame, and the mask for PN + 2 has a whole frame time (19 cycles or more) of extra lead.
 
-A frame whose PN was not expected (a gap, a reordered frame, the first frame after a key install) computes its mask first. It gets the correct verdict, but late. Such frames are a measured miss and are not held to the bound.
+A frame whose PN was not expected (a gap, a reordered frame, the first frame after a key install, a NEXT_PN write or a core reset) computes its mask first. It gets the correct verdict, but late, and the frames decided after it wait for it. The interface specification lists exactly which frames are not held to the bound.
 
 Ingress FIFO
 ~~~~~~~~~~~~
 
-A beat can leave only when its keystream block is ready. The first data block is dispatched with the frame's own mask when no mask was computed ahead, and is ready about 33 cycles after the SecTAG beat, during which 33 x 0.554 = 18.3 beats arrive. The FIFO holds 32 beats, which leaves 13 beats (about 24 cycles at line rate) for credit stalls from the top before a frame is cut.
+A beat can leave only when its keystream block is ready. The first data block is dispatched with the frame's own mask when no mask was computed ahead, and is ready about 33 cycles after the SecTAG beat, during which 33 x 0.554 = 18.3 beats arrive. A frame that follows a frame without a mask ahead on the same association also waits at the interlock for that frame's late verdict, up to about 20 cycles at line rate, so about 30 beats can be waiting before the first one leaves. The FIFO holds 64 beats (a power of two for the pointer wrap), which leaves 34 beats (about 60 cycles at line rate) for credit stalls from the top before a frame is cut. With 32 beats, frames of 232 bytes and more behind such a late frame were cut while the top took every beat.
 
 Credits
 ~~~~~~~

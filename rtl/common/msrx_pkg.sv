@@ -10,7 +10,7 @@ package msrx_pkg;
   localparam int PLAIN_CREDITS       = 8;    // egress buffer beats per channel, a power of two
   localparam int VERDICT_CREDITS     = 8;    // completion queue entries per channel
   localparam int MAX_FRAME_BYTES     = 2000;
-  localparam int INGRESS_BEATS       = 32;   // ingress FIFO of a channel
+  localparam int INGRESS_BEATS       = 64;   // ingress FIFO of a channel
   localparam int FRAME_RECORDS       = 8;    // frames a channel holds between first beat and verdict
 
   // VERDICT CODES
