@@ -43,3 +43,7 @@ c12,msrx_channel,synth,91423,,,,,,16007,c12-channel-area-review.rst
 t07,msrx_top,place,37020,51.6,0.0,,1,,201544,top_t07-scan-setup-shift-only.rst
 c13,msrx_channel,place,89538,14.9,0.0,,,,,c13-ci-clean-build.rst
 t08,msrx_top,place,37238,51.8,0.0,,,,,c13-ci-clean-build.rst
+c14,msrx_channel,synth,82687,2,,,,,15851.9,c14-channel-fifo-64.rst
+c14,msrx_channel,place,91098,13.8,0.0,,1,,17664,c14-channel-fifo-64.rst
+c15,msrx_channel,synth,85502,5,,,,,16615.7,c14-channel-fifo-64.rst
+c15,msrx_channel,place,94192,18.2,0.0,,0,,18602,c14-channel-fifo-64.rst
