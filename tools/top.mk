@@ -12,9 +12,15 @@ export CHANNEL_LIB := $(TOP)/abstract/msrx_channel.lib
 else
 export CHANNEL_LEF := $(CHANNEL)/views/msrx_channel.lef
 export CHANNEL_LIB := $(CHANNEL)/views/msrx_channel_slow.lib
+export CHANNEL_LIB_FAST := $(CHANNEL)/views/msrx_channel_fast.lib
 endif
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-eqcheck
+# The channel's layout, merged into the top's GDS once the channel is routed. Until then the channel
+# stands in the GDS as its abstract.
+CHANNEL_GDS ?= $(CHANNEL)/final.gds
+
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-eqcheck \
+        top-cts top-route top-gds top-route-picture
 
 top-abstract: $(TOP)/abstract/msrx_channel.lef
 top-synth: $(TOP)/synth.v
@@ -23,6 +29,10 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/top_place.png
 top-eqcheck: $(TOP)/eqcheck/pass
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-gds: $(TOP)/final.gds
+top-route-picture: $(TOP)/top_route.png
 
 $(TOP)/abstract/msrx_channel.lef $(TOP)/abstract/msrx_channel.lib &: flow/top/channel_abstract.tcl \
         rtl/channel/msrx_channel.sv rtl/common/msrx_pkg.sv $(wildcard build/msrx_channel/floorplan.def)
@@ -47,7 +57,23 @@ $(TOP)/place.odb: $(TOP)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flo
 	POST_DETAIL_PLACE_TCL=tools/hooks/top_place.tcl \
 	$(LAYOUT_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; exit 1)
 
+$(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/msrx_top.sdc $(CHANNEL_LIB)
+	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
+
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/msrx_top.sdc
+	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
+
+# KLayout merges the cells' and the channel's layouts into the routed top. Sign-off reads final.def.
+$(TOP)/final.gds: $(TOP)/route.odb flow/top/gds.py $(wildcard $(CHANNEL_GDS))
+	cp $(TOP)/route.def $(TOP)/final.def
+	klayout -zz -r flow/top/gds.py -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+	  -rd channel_gds=$(CHANNEL_GDS) > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
 # Pictures come from OpenROAD, which reads the DEF.
+$(TOP)/top_route.png: $(TOP)/route.odb flow/top/picture_route.tcl
+	RESULTS_DIR=$(TOP) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  flow/top/picture_route.tcl > $(TOP)/picture_route.log 2>&1 || (tail -20 $(TOP)/picture_route.log; exit 1)
+
 $(TOP)/top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/top/picture.tcl \
 	> $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
