@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, and the first full testbench runs found finding 13. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
+The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, the first full testbench runs found finding 13, and a review of the changes that followed found 14 and 15. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -77,5 +77,15 @@ The plan was reviewed against the requirements before design work, in passes for
      - high
      - The ingress FIFO holds 64 beats, sized for the own-mask latency, the interlock wait behind a late frame and the credit stalls of the top.
      - ``core_reset``, ``reset_random`` (seed 2 cut a 232-byte frame with 32 beats)
+   * - 14
+     - Three associations of one channel, in-order 60-byte frames in turn at 50G: the four-entry mask store serves two associations, every frame computes its own mask and is decided 37 cycles after its last beat, and the bound assertion let every frame through as one without a mask ahead.
+     - high
+     - The specification holds the bound for in-order traffic on at most two associations of a channel at a time and names the third association as a frame without a mask ahead. The assertion now holds every frame that found a mask ahead, ready or still pending.
+     - the channel's verdict-bound assertion in every run
+   * - 15
+     - One association with a PN gap before every frame, 60-byte frames at 50G: each frame computes its own mask and waits at the interlock for the one before, about 24 cycles a frame against 19 on the wire. After about 25 frames the context slots are all held, and frames are cut and dropped with ``axis_tready`` high.
+     - medium
+     - Not fixed. Taking the context slot at the PN read would remove it. It needs every frame to arrive with an unexpected PN, so the specification states it as a limit of the channel (Where requests meet).
+     - not covered by a bench run
 
 Two points hold only under a condition, which the plan states. The top's 2.2% IR share holds if the top is fed through the straps under each bump pad rather than at one point a bump. Each SRAM input needs room for about five hold buffers at the macro's pin edge.

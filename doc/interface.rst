@@ -212,14 +212,14 @@ A completion is given for every delivered frame, and only in a cycle after the o
 
 Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
-For traffic in order on an association (each frame's PN one above the last), the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel.
+For traffic in order on an association (each frame's PN one above the last), on at most two associations of a channel at a time, the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel.
 
 The bound holds for every frame that finds its tag mask computed ahead. These frames are decided correctly but are not held to it:
 
-- a frame without a mask ahead, which computes its own mask first (a frame whose PN was not expected, and the first frame on an association after a core reset, a key install or a NEXT_PN write),
+- a frame without a mask ahead, which computes its own mask first (a frame whose PN was not expected, the first frame on an association after a core reset, a key install or a NEXT_PN write, and a frame on a third association interleaved with two others, since masks are kept for the two associations that received frames last),
 - a truncated frame,
 - a frame that waited for a free context slot, as happens when the top holds back the plaintext stream,
-- the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 of them. Verdicts leave in frame order and a frame waits at the interlock for the verdict before it on its association, so these frames wait for the late one.
+- the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 after the last of the above. Verdicts leave in frame order and a frame waits at the interlock for the verdict before it on its association, so these frames wait for the late one.
 
 The channel's assertion lets exactly these frames through, and every other frame that misses the bound fails the run.
 
@@ -317,6 +317,7 @@ Where requests meet
 - PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association waits before it reads the table. A software write to a held association waits for the verdict and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for one frame at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
+- Frames without a mask ahead. When every frame on an association arrives with an unexpected PN, back to back at minimum size, the frames wait at the interlock holding context slots and frame records. Once these run out, frames are cut as TRUNCATED and dropped as in an AXI stall, although the top takes every beat.
 - Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
 - APB against either reset. See below.
 

@@ -15,7 +15,7 @@ A channel takes 64-bit beats from its MAC without back-pressure, decrypts them a
 #. Association read. The association index addresses the key memory, the SA memory and the PN table in one cycle. Their outputs are registered before any logic.
 #. Replay check. The full PN is recovered, checked against the lowest acceptable PN and the next PN is advanced at once. The old value is kept with the frame until its verdict. A later frame on the same association waits before it reads the PN table while a write-back is pending (the interlock). Frames on other associations do not wait.
 #. Keystream. Counter blocks are dispatched to the ``ROUND_UNITS`` round units in turn. Each unit computes one AES-256 round in two stages (S-box, then MixColumns and AddRoundKey) with on-the-fly key expansion, and holds two blocks, each with its own key.
-#. Tag mask ahead. E(K, J0) for the next two expected PNs of recently used associations is computed in free unit slots after each advance.
+#. Tag mask ahead. E(K, J0) for the next two expected PNs of an association is computed in free unit slots after each advance. The store holds four masks, so it serves the two associations that received frames last (one secure channel across a key change, or two secure channels).
 #. Data path. Beats wait in the ingress FIFO for their keystream, are XORed and leave on the plaintext credit stream.
 #. GHASH. A digit-serial multiply-accumulate hashes the AAD, the ciphertext and the lengths block. Each full block is hashed as it arrives, and the value before it is kept, so that a block found to hold ICV bytes can be undone and its ciphertext part rehashed.
 #. ICV compare. E(K, J0) XOR ICV is formed ahead, so the cycle after the last GHASH result compares, registers the verdict and writes any restore.
@@ -85,7 +85,7 @@ A frame whose PN was not expected (a gap, a reordered frame, the first frame aft
 Ingress FIFO
 ~~~~~~~~~~~~
 
-A beat can leave only when its keystream block is ready. The first data block is dispatched with the frame's own mask when no mask was computed ahead, and is ready about 33 cycles after the SecTAG beat, during which 33 x 0.554 = 18.3 beats arrive. A frame that follows a frame without a mask ahead on the same association also waits at the interlock for that frame's late verdict, up to about 20 cycles at line rate, so about 30 beats can be waiting before the first one leaves. The FIFO holds 64 beats (a power of two for the pointer wrap), which leaves 34 beats (about 60 cycles at line rate) for credit stalls from the top before a frame is cut. With 32 beats, frames of 232 bytes and more behind such a late frame were cut while the top took every beat.
+A beat can leave only when its keystream block is ready. The first data block is dispatched with the frame's own mask when no mask was computed ahead, and is ready about 33 cycles after the SecTAG beat, during which 33 x 0.554 = 18.3 beats arrive. A frame that follows a frame without a mask ahead on the same association also waits at the interlock for that frame's late verdict, up to about 20 cycles at line rate. In simulation the FIFO then peaked at 39 beats (a late 60-byte frame after a NEXT_PN write, followed by 1,518-byte frames), and the backlog drains slowly, because four round units make keystream only a little faster than the MAC's fastest pacing of 4 beats in 7 cycles. The FIFO holds 64 beats (a power of two for the pointer wrap), which leaves 25 beats (about 44 cycles at 4 beats in 7) for credit stalls from the top before a frame is cut. With 32 beats, frames of 232 bytes and more behind such a late frame were cut while the top took every beat.
 
 Credits
 ~~~~~~~
@@ -96,6 +96,8 @@ Overflow
 ~~~~~~~~
 
 One FIFO entry, one egress credit and one verdict slot stay reserved for an end marker. When the FIFO fills because the top has stopped taking beats, the frame being received is cut, ended with the reserved entries and cancelled as TRUNCATED. Frames that start while the FIFO is still full are dropped whole at the wake stage, before the replay check, with no output and no completion, and are counted in DROPPED. This bounds the per-frame state under an AXI stall of any length.
+
+Frames without a mask ahead can also run out of context slots. Each one waits at the interlock for the one before it on its association while it holds a context slot, and back-to-back 60-byte frames that each need their own mask take about 24 cycles a frame against 19 on the wire. After about 25 such frames every slot is held, the next frame cannot be hashed and is cut, and when the frame records run out, frames are dropped. This needs every frame on an association to arrive with an unexpected PN (a PN gap before every frame), which in-order traffic never shows. Taking the context slot at the PN read instead of the SA read would remove it, and is left for a later revision.
 
 Memories
 --------

@@ -293,6 +293,7 @@ module msrx_channel
   logic         mask_claimed;
   logic [1:0]   mask_claimed_slot;
   logic [127:0] mask_claimed_mask;
+  logic [1:0]   mask_claimed_entry;
   logic         mask_own_room;
   logic [2:0]   mask_slot_requests;
   logic         slot_stale [SLOTS];
@@ -305,6 +306,7 @@ module msrx_channel
   logic         deliver;
   logic [1:0]   deliver_slot;
   logic [127:0] deliver_mask;
+  logic [1:0]   deliver_entry;
   logic         mask_busy;
   logic         request_valid_mask;
   logic         request_own;
@@ -329,6 +331,8 @@ module msrx_channel
   logic         slot_ok      [SLOTS];
   logic         slot_own     [SLOTS];   // its own E(K, J0) is being computed
   logic         slot_taken   [SLOTS];   // its mask came from the mask store
+  logic [1:0]   slot_entry   [SLOTS];   // and from this entry
+  logic [1:0]   revive_entry;
   logic         revive_mask;
   logic [5:0]   revive_assoc;
   logic [63:0]  revive_pn;
@@ -949,6 +953,7 @@ module msrx_channel
     .claimed          (mask_claimed),
     .claimed_slot     (mask_claimed_slot),
     .claimed_mask     (mask_claimed_mask),
+    .claimed_entry    (mask_claimed_entry),
     .act              (resolve && resolve_go),
     .act_slot         (r4_slot),
     .act_assoc        (r4_assoc),
@@ -965,6 +970,7 @@ module msrx_channel
     .revive           (revive_mask),
     .revive_assoc     (revive_assoc),
     .revive_pn        (revive_pn),
+    .revive_entry     (revive_entry),
     .released_slot    (released_slot),
     .request_valid    (request_valid_mask),
     .request_own      (request_own),
@@ -979,6 +985,7 @@ module msrx_channel
     .deliver          (deliver),
     .deliver_slot     (deliver_slot),
     .deliver_mask     (deliver_mask),
+    .deliver_entry    (deliver_entry),
     .busy             (mask_busy)
   );
 
@@ -1263,6 +1270,17 @@ module msrx_channel
   always_ff @(posedge gclk) begin
     revive_assoc <= dec_assoc;
     revive_pn    <= slot_pn[dec_slot];
+    revive_entry <= slot_entry[dec_slot];
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (mask_claimed && (mask_claimed_slot == 2'(s))) begin
+        slot_entry[s] <= mask_claimed_entry;
+      end else if (deliver && (deliver_slot == 2'(s))) begin
+        slot_entry[s] <= deliver_entry;
+      end
+    end
   end
 
   // PN WRITE PORT
@@ -1844,10 +1862,10 @@ module msrx_channel
     else $error("GHASH block of a freed frame record");
 
   // VERDICT BOUND
-  // A frame that found its tag mask ready is decided within VERDICT_BOUND edges of the edge
-  // that sampled its last beat at the MAC pins, and a restore reaches the PN table at that edge.
-  // A cut frame, a frame without a ready mask and a frame that waited for a context slot
-  // (as under back-pressure) are let through. Frames in flight behind them wait in
+  // A frame that found its tag mask computed ahead, ready or still pending, is decided within
+  // VERDICT_BOUND edges of the edge that sampled its last beat at the MAC pins, and a restore
+  // reaches the PN table at that edge. A cut frame, a frame without a mask ahead and a frame
+  // that waited for a context slot (as under back-pressure) are let through. Frames in flight behind them wait in
   // order and at the interlock, so up to RECORDS late decisions after them are let through
   // until a frame that needs its ICV is in bound again. The registers below are read only by
   // this check.
@@ -1856,15 +1874,11 @@ module msrx_channel
   logic [RECORDS-1:0][3:0] rec_age;            // edge that would register a decision made now
   logic [RECORDS-1:0]      rec_mask_ready;
   logic [RECORDS-1:0]      rec_slot_wait;
-  logic [2:0]              claim_record;
   logic [3:0]              catch_up;
   logic                    dec_late;
   logic                    dec_exempt;
 
   always_ff @(posedge gclk) begin
-    if (resolve) begin
-      claim_record <= r4_record;
-    end
     for (int r = 0; r < RECORDS; r++) begin
       if (admit && (rec_tail[2:0] == 3'(r))) begin
         rec_age[r]        <= '0;
@@ -1879,7 +1893,7 @@ module msrx_channel
         end else if ((rec_age[r] != 4'd0) && (rec_age[r] != 4'd15)) begin
           rec_age[r] <= rec_age[r] + 4'd1;
         end
-        if (mask_claimed && (claim_record == 3'(r))) begin
+        if (resolve && resolve_go && mask_found && (r4_record == 3'(r))) begin
           rec_mask_ready[r] <= 1'b1;
         end
       end

@@ -11,6 +11,7 @@ module msrx_mask_store (
   output logic         claimed,          // a ready mask was taken in the cycle before
   output logic [1:0]   claimed_slot,
   output logic [127:0] claimed_mask,
+  output logic [1:0]   claimed_entry,
 
   // FRAME ACTIONS
   input  logic         act,
@@ -32,6 +33,7 @@ module msrx_mask_store (
   input  logic         revive,         // a frame that took this mask failed
   input  logic [5:0]   revive_assoc,
   input  logic [63:0]  revive_pn,
+  input  logic [1:0]   revive_entry,   // the entry that the frame took its mask from
 
   // DISPATCH
   output logic         request_valid,
@@ -49,6 +51,7 @@ module msrx_mask_store (
   output logic         deliver,
   output logic [1:0]   deliver_slot,
   output logic [127:0] deliver_mask,
+  output logic [1:0]   deliver_entry,
   output logic         busy
 );
 
@@ -103,6 +106,7 @@ module msrx_mask_store (
   logic [1:0]         first_known_at;
   logic [1:0]         second_known_at;
   logic [ENTRIES-1:0] revived;
+  logic [ENTRIES-1:0] kept;               // free, and its mask was taken by a frame under the current key
 
   logic               queue_own   [QUEUE];
   logic [1:0]         queue_slot  [QUEUE];
@@ -167,7 +171,8 @@ module msrx_mask_store (
     end
   end
 
-  assign claimed_mask = mask[claimed_index];
+  assign claimed_mask  = mask[claimed_index];
+  assign claimed_entry = claimed_index;
 
   assign claim_ready   = act && claim && found_ready;
   assign claim_pending = act && claim && found && !found_ready;
@@ -277,12 +282,14 @@ module msrx_mask_store (
                     && (queue_room > 3'(take_first));
 
   // A failed frame gives its mask back, for a frame that repeats the PN, while the entry it
-  // came from is still free and unchanged. Masks of a slot that an install or NEXT_PN write
-  // made stale never come back.
+  // came from is still free and unchanged. An entry freed any other way, or touched by an
+  // install or NEXT_PN write since, holds no mask that may come back.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       revived[i] = revive
+                && (revive_entry == 2'(i))
                 && (state[i] == FREE)
+                && kept[i]
                 && (assoc[i] == revive_assoc)
                 && (pn[i] == revive_pn);
     end
@@ -294,13 +301,16 @@ module msrx_mask_store (
       for (int i = 0; i < ENTRIES; i++) begin
         state[i] <= FREE;
         owned[i] <= 1'b0;
+        kept[i]  <= 1'b0;
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         logic [1:0] next_state;
         logic       next_owned;
+        logic       next_kept;
         next_state = state[i];
         next_owned = owned[i];
+        next_kept  = kept[i];
 
         // A released slot gives up its entries before any claim in the same cycle.
         if (release_slot && owned[i] && (owner[i] == released_slot)) begin
@@ -312,11 +322,13 @@ module msrx_mask_store (
             if (owned[i] || (claim_pending && (held_index == 2'(i)))) begin
               next_state = FREE;
               next_owned = 1'b0;
+              next_kept  = 1'b1;
             end else begin
               next_state = READY;
             end
           end else if (state[i] == STALE) begin
             next_state = FREE;
+            next_kept  = 1'b0;
           end
         end else if (claim_pending && (held_index == 2'(i))) begin
           next_owned = 1'b1;
@@ -324,15 +336,22 @@ module msrx_mask_store (
 
         if (claim_ready && (held_index == 2'(i))) begin
           next_state = FREE;
+          next_kept  = 1'b1;
         end
 
         if (revived[i]) begin
           next_state = READY;
+          next_kept  = 1'b0;
         end
 
         if ((take_first && (pick_first_at == 2'(i))) || (take_second && (pick_second_at == 2'(i)))) begin
           next_state = PENDING;
           next_owned = 1'b0;
+          next_kept  = 1'b0;
+        end
+
+        if (invalidate && (assoc[i] == invalidate_assoc)) begin
+          next_kept = 1'b0;
         end
 
         if (invalidate && !next_owned && (assoc[i] == invalidate_assoc)) begin
@@ -345,6 +364,7 @@ module msrx_mask_store (
 
         state[i] <= next_state;
         owned[i] <= next_owned;
+        kept[i]  <= next_kept;
       end
     end
   end
@@ -374,7 +394,8 @@ module msrx_mask_store (
                      || (result_valid && (state[result_entry] == PENDING)
                          && claim_pending && (held_index == result_entry));
   assign deliver_slot = deliver_held ? owner[result_entry] : act_slot;
-  assign deliver_mask = result_block;
+  assign deliver_mask  = result_block;
+  assign deliver_entry = result_entry;
 
   // REQUEST QUEUE
   assign push_count = 2'(act && own_request) + 2'(take_first) + 2'(take_second);
