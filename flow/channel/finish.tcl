@@ -1,0 +1,62 @@
+# One corner a session: with several corners loaded, every view would get the slow clock-to-output.
+set corner $::env(CORNER)
+source flow/common/libraries.tcl
+set results build/msrx_channel
+if {[info exists ::env(RESULTS_DIR)]} {
+    set results $::env(RESULTS_DIR)
+}
+set role [dict get {SS slow TT typical FF fast} $corner]
+set handoff $results/final
+file mkdir $handoff
+read_db $results/route.odb
+source $platform/setRC.tcl
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so the SPEF of every corner holds the same wires. Each corner
+# still gets its own file, so that the top reads views and parasitics in pairs.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $handoff/msrx_channel_$role.spef
+read_spef $handoff/msrx_channel_$role.spef
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# write_timing_model counts the driving cell of the clock port into every arc, and the top counts its
+# own drivers again, so the views are timed from a copy of the constraints without those lines. The
+# port budgets follow the extracted tree, and the SPEF is read again after the constraints' loads.
+set source [open flow/msrx_channel.sdc]
+set filtered [open $handoff/msrx_channel_views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $filtered $line
+    }
+}
+close $source
+close $filtered
+set ::clock_tree_built 1
+read_sdc $handoff/msrx_channel_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $handoff/msrx_channel_$role.spef
+
+# VIEWS
+write_timing_model -library_name msrx_channel_$role -cell_name msrx_channel $handoff/msrx_channel_$role.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/msrx_channel.lef
+    write_verilog $handoff/msrx_channel.v
+    write_def $results/final.def
+}
+
+# TIMING WITH DRIVING CELLS
+read_sdc flow/msrx_channel.sdc
+set_propagated_clock [all_clocks]
+read_spef $handoff/msrx_channel_$role.spef
+if {$corner eq "SS"} {
+    write_sdc $handoff/msrx_channel.sdc
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "FINISH $role failing setup endpoints [sta::endpoint_violation_count max], hold endpoints [sta::endpoint_violation_count min]"
+report_clock_skew -digits 1 > $results/final_${role}_skew.txt
+report_clock_latency -digits 1 >> $results/final_${role}_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_${role}_rules.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/final_${role}_paths.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/final_${role}_hold_paths.txt
