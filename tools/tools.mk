@@ -22,6 +22,7 @@ CHANNEL_RTL := rtl/common/msrx_pkg.sv $(sort $(filter-out rtl/common/msrx_pkg.sv
 CHANNEL_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 .PHONY: channel-synth channel-floorplan channel-pdn channel-place channel-check channel-early channel-views channel-eqcheck channel-eqcheck-place channel-picture
+.PHONY: channel-cts channel-route channel-final-views channel-gds channel-route-picture
 
 channel-synth: $(CHANNEL)/synth.v
 channel-floorplan: $(CHANNEL)/floorplan.odb
@@ -31,6 +32,11 @@ channel-views: $(CHANNEL)/views/msrx_channel.lef
 channel-eqcheck: $(CHANNEL)/eqcheck/pass
 channel-eqcheck-place: $(CHANNEL)/eqcheck_place/pass
 channel-picture: $(CHANNEL)/place.png
+channel-cts: $(CHANNEL)/cts.odb
+channel-route: $(CHANNEL)/route.odb
+channel-final-views: $(CHANNEL)/final/msrx_channel.lef
+channel-gds: $(CHANNEL)/final.gds
+channel-route-picture: $(CHANNEL)/route.png
 
 $(CHANNEL)/synth.v: tools/synth.tcl flow/msrx_channel.sdc $(CHANNEL_RTL)
 	mkdir -p $(CHANNEL)
@@ -49,6 +55,15 @@ $(CHANNEL)/pdn.odb: $(CHANNEL)/floorplan.odb flow/channel/pdn.tcl
 $(CHANNEL)/place.odb: $(CHANNEL)/pdn.odb flow/channel/place.tcl flow/common/scan_stitch.tcl tools/hooks/place.tcl
 	RESULTS_DIR=$(CHANNEL) POST_DETAIL_PLACE_TCL=tools/hooks/place.tcl \
 	$(LAYOUT_RUN) flow/channel/place.tcl > $(CHANNEL)/place.log 2>&1 || (tail -20 $(CHANNEL)/place.log; exit 1)
+
+# The tree is built and repaired at the slow corner, and hold is repaired again in a session of the fast
+# corner, which writes the stage's database anew.
+$(CHANNEL)/cts.odb: $(CHANNEL)/place.odb flow/channel/cts.tcl flow/channel/hold.tcl flow/msrx_channel.sdc
+	RESULTS_DIR=$(CHANNEL) $(LAYOUT_RUN) flow/channel/cts.tcl > $(CHANNEL)/cts.log 2>&1 || (tail -20 $(CHANNEL)/cts.log; exit 1)
+	RESULTS_DIR=$(CHANNEL) $(LAYOUT_RUN) flow/channel/hold.tcl > $(CHANNEL)/hold.log 2>&1 || (tail -20 $(CHANNEL)/hold.log; rm -f $@; exit 1)
+
+$(CHANNEL)/route.odb: $(CHANNEL)/cts.odb flow/channel/route.tcl flow/msrx_channel.sdc
+	RESULTS_DIR=$(CHANNEL) $(LAYOUT_RUN) flow/channel/route.tcl > $(CHANNEL)/route.log 2>&1 || (tail -20 $(CHANNEL)/route.log; exit 1)
 
 channel-check: $(CHANNEL)/place.odb
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -115,7 +130,24 @@ $(CHANNEL_VIEW_FILES) &: $(CHANNEL)/place.odb flow/channel/views.tcl flow/msrx_c
 	  RESULTS_DIR=$(CHANNEL) CORNER=$$corner $(LAYOUT_RUN) flow/channel/views.tcl > $(CHANNEL)/views_$$corner.log 2>&1 || { tail -20 $(CHANNEL)/views_$$corner.log; exit 1; }; \
 	done
 
+# The routed hand-off: views, parasitics and timing one corner a session, as above, and the DEF for the GDS.
+CHANNEL_FINAL_FILES := $(CHANNEL)/final.def $(addprefix $(CHANNEL)/final/msrx_channel,.lef .v .sdc \
+                       $(foreach role,slow typical fast,_$(role).lib _$(role).spef))
+
+$(CHANNEL_FINAL_FILES) &: $(CHANNEL)/route.odb flow/channel/finish.tcl flow/msrx_channel.sdc
+	for corner in SS TT FF; do \
+	  RESULTS_DIR=$(CHANNEL) CORNER=$$corner $(LAYOUT_RUN) flow/channel/finish.tcl > $(CHANNEL)/finish_$$corner.log 2>&1 || { tail -20 $(CHANNEL)/finish_$$corner.log; exit 1; }; \
+	done
+
+# KLayout merges the kit's cell layouts into the routed DEF.
+$(CHANNEL)/final.gds: $(CHANNEL)/final.def flow/channel/gds.py
+	RESULTS_DIR=$(CHANNEL) klayout -zz -r flow/channel/gds.py > $(CHANNEL)/gds.log 2>&1 || (tail -20 $(CHANNEL)/gds.log; exit 1)
+
 # Pictures come from OpenROAD, which reads the DEF.
 $(CHANNEL)/place.png: $(CHANNEL)/place.odb flow/channel/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/channel/picture.tcl \
+	RESULTS_DIR=$(CHANNEL) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/channel/picture.tcl \
 	> $(CHANNEL)/picture.log 2>&1 || (tail -20 $(CHANNEL)/picture.log; exit 1)
+
+$(CHANNEL)/route.png: $(CHANNEL)/route.odb flow/channel/picture.tcl
+	RESULTS_DIR=$(CHANNEL) STAGE=route QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/channel/picture.tcl \
+	> $(CHANNEL)/route_picture.log 2>&1 || (tail -20 $(CHANNEL)/route_picture.log; exit 1)
