@@ -291,8 +291,9 @@ names still pair with the RTL. ASAP7's scan flop has QN only, so each stage of a
 global placement the chains are stitched by place: the core is cut into one vertical strip of equal
 flop count per chain, and a chain enters at the north end of its strip, runs south through the west
 half of the strip and back north through the east half, so both ends lie near the scan pins. The
-package gives a channel 14 chains (``CHANNEL_SCAN_CHAINS``), which held about 1,160 flops each against
-the limit of 1,200 until the RTL of run c10 reached 17,240 flops, 1,232 a chain. That needs 15 chains.
+package gives a channel 18 chains (``CHANNEL_SCAN_CHAINS``). With 15, the RTL of run c15 (64-beat
+FIFO) put 1,322 flops on a chain against the limit of 1,200. Eighteen chains hold about 1,100 each and
+leave room for the flops of a later functional change.
 
 Feed strips
 ~~~~~~~~~~~

@@ -287,7 +287,7 @@ Scan
 ----
 
 The top's flops become scan flops in the floorplan, and after global placement the top's own chains
-(``scan_in`` and ``scan_out`` after the channels' 84) are stitched by place. The flops are taken in
+(``scan_in`` and ``scan_out`` after the channels' 108) are stitched by place. The flops are taken in
 order of their angle about the die centre, clockwise from the west end of the north strip, which follows
 the north strip, the east strip and the south strip in turn, and are cut into chains of equal length.
 Each chain snakes through 4 um bands across its own extent. The port list gives the top 15 chains for

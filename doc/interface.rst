@@ -118,8 +118,8 @@ Ports
      - scan shift enable and test mode, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 105, 105
-     - scan chains of at most about 1,200 flops: 15c to 15c + 14 in channel c, 90 to 104 in the top (104 on ``pclk``)
+     - 123, 123
+     - scan chains of at most about 1,200 flops: 18c to 18c + 17 in channel c, 108 to 122 in the top (122 on ``pclk``)
 
 Time budgets at the ports, against ``clk``: MAC inputs arrive 280 ps after the edge, ``axis_*`` outputs must be valid 355 ps before it and ``axis_tready`` arrives 355 ps after it, ``cpl_*`` 320 ps both ways, and APB 4 ns against ``pclk``.
 

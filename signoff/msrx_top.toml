@@ -8,9 +8,9 @@ gds = "build/msrx_top/final.gds"
 
 [[macro]]
 name = "msrx_channel"
-lef = "build/msrx_channel/views/msrx_channel.lef"
+lef = "build/msrx_channel/final/msrx_channel.lef"
 gds = "build/msrx_channel/final.gds"
-lib = { slow = "build/msrx_channel/views/msrx_channel_slow.lib", typical = "build/msrx_channel/views/msrx_channel_typical.lib", fast = "build/msrx_channel/views/msrx_channel_fast.lib" }
+lib = { slow = "build/msrx_channel/final/msrx_channel_slow.lib", typical = "build/msrx_channel/final/msrx_channel_typical.lib", fast = "build/msrx_channel/final/msrx_channel_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

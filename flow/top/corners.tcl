@@ -20,8 +20,8 @@ foreach vt $::env(ASAP7_USE_VT) {
 # The fast view lies beside the slow one. The provisional abstract has a single view, which then serves
 # both corners and leaves hold across the channel pins unchecked.
 if {![info exists ::env(CHANNEL_LEF)]} {
-    set ::env(CHANNEL_LEF) build/msrx_channel/views/msrx_channel.lef
-    set ::env(CHANNEL_LIB) build/msrx_channel/views/msrx_channel_slow.lib
+    set ::env(CHANNEL_LEF) build/msrx_channel/final/msrx_channel.lef
+    set ::env(CHANNEL_LIB) build/msrx_channel/final/msrx_channel_slow.lib
 }
 if {![info exists ::env(CHANNEL_LIB_FAST)]} {
     set ::env(CHANNEL_LIB_FAST) [string map {_slow.lib _fast.lib} $::env(CHANNEL_LIB)]

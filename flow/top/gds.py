@@ -13,7 +13,7 @@ if not def_file or not out_file:
 
 platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
 flavours = [vt.replace("VT", "") for vt in os.environ.get("ASAP7_USE_VT", "LVT RVT SLVT").split()]
-channel_lef = os.environ.get("CHANNEL_LEF", "build/msrx_channel/views/msrx_channel.lef")
+channel_lef = os.environ.get("CHANNEL_LEF", "build/msrx_channel/final/msrx_channel.lef")
 
 # READ THE ROUTED TOP
 # Every macro is first drawn from its LEF, so that a cell without a GDS shows as its abstract.

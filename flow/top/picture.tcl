@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
 }
-set channel_lef build/msrx_channel/views/msrx_channel.lef
+set channel_lef build/msrx_channel/final/msrx_channel.lef
 if {[info exists ::env(CHANNEL_LEF)]} {
     set channel_lef $::env(CHANNEL_LEF)
 }

@@ -1,7 +1,7 @@
 # The channel's own views once its flow has written them, else the provisional abstract.
 if {![info exists ::env(CHANNEL_LEF)]} {
-    set ::env(CHANNEL_LEF) build/msrx_channel/views/msrx_channel.lef
-    set ::env(CHANNEL_LIB) build/msrx_channel/views/msrx_channel_slow.lib
+    set ::env(CHANNEL_LEF) build/msrx_channel/final/msrx_channel.lef
+    set ::env(CHANNEL_LIB) build/msrx_channel/final/msrx_channel_slow.lib
     if {![file exists $::env(CHANNEL_LEF)]} {
         set ::env(CHANNEL_LEF) build/msrx_top/abstract/msrx_channel.lef
         set ::env(CHANNEL_LIB) build/msrx_top/abstract/msrx_channel.lib

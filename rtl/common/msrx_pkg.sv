@@ -4,7 +4,7 @@ package msrx_pkg;
   // SIZES
   localparam int CHANNELS            = 6;
   localparam int CHANNEL_ROUND_UNITS = 4;    // sets ROUND_UNITS of every channel
-  localparam int CHANNEL_SCAN_CHAINS = 15;
+  localparam int CHANNEL_SCAN_CHAINS = 18;
   localparam int TOP_SCAN_CHAINS     = 15;
   localparam int SCAN_CHAINS         = CHANNELS * CHANNEL_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int PLAIN_CREDITS       = 8;    // egress buffer beats per channel, a power of two
