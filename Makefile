@@ -7,12 +7,12 @@ JOBS    ?= 4
 # CONTINUOUS INTEGRATION
 ci: refmodel function flow early check-floorplan equiv
 
-# LAYOUT AT FULL SIZE, AS FAR AS IT GOES
-flow: channel-place channel-views top-place
+# LAYOUT AT FULL SIZE, TO GDS
+flow: channel-gds top-gds
 
 check-floorplan: channel-check top-check
 
-equiv: channel-eqcheck channel-eqcheck-place top-eqcheck
+equiv: channel-eqcheck channel-eqcheck-route top-eqcheck top-eqcheck-route
 
 # FUNCTION
 function: function-top function-channel
@@ -40,3 +40,69 @@ clean:
 
 include tools/tools.mk
 include tools/top.mk
+
+# OWN CHECKS
+# Targets of the specification that sign-off does not measure. Layout checks take the routed DEF of a
+# level where there is one, else the placed one. Power takes the placed DEFs, whose netlists the
+# workload's activity comes from.
+CHECKS ?= build/own_checks
+POWER := $(CHECKS)/power
+POWER_CORNER ?= TT
+POWER_CHANNELS ?= 0
+POWER_PERIOD_PS := 709
+CHANNEL_LAYOUT_DEF = $(firstword $(wildcard $(CHANNEL)/route.def) $(CHANNEL)/place.def)
+TOP_LAYOUT_DEF = $(firstword $(wildcard $(TOP)/route.def) $(TOP)/place.def)
+OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+.PHONY: own-checks check-slvt check-partitions check-power-ratio
+
+own-checks: check-slvt check-partitions check-power-ratio check-xprop check-scan-shift
+
+check-slvt:
+	CHANNEL_DEF=$(CHANNEL_LAYOUT_DEF) TOP_DEF=$(TOP_LAYOUT_DEF) $(OPENROAD_RUN) scripts/check_cells.tcl
+
+check-partitions:
+	CHECK_DEF=$(CHANNEL_LAYOUT_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl; channel=$$?; \
+	CHECK_DEF=$(TOP_LAYOUT_DEF) $(OPENROAD_RUN) flow/top/check_floorplan.tcl && test $$channel -eq 0
+
+# The first table of a window is the top's, then one for each channel in POWER_CHANNELS.
+POWER_TABLES = $(shell seq $(words $(POWER_CHANNELS)))
+
+$(POWER)/%.tables: $(POWER)/%.saif scripts/saif_activity.py
+	$(PYTHON) scripts/saif_activity.py $< --period-ps $(POWER_PERIOD_PS) --output $(POWER)/$* \
+	  --scope msrx_tb/dut $(foreach channel,$(POWER_CHANNELS),--scope msrx_tb/dut/u_channel$(channel))
+	touch $@
+
+$(POWER)/msrx_channel_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
+                                           $(CHANNEL)/place.def
+	POWER_LEVEL=msrx_channel POWER_DEF=$(CHANNEL)/place.def POWER_CORNER=$(POWER_CORNER) \
+	POWER_LOAD="$(foreach index,$(POWER_TABLES),$(POWER)/load.$(index).tsv)" \
+	POWER_IDLE="$(foreach index,$(POWER_TABLES),$(POWER)/idle.$(index).tsv)" \
+	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
+	mv $@.run $@
+
+$(POWER)/msrx_top_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
+                                       $(TOP)/place.def
+	POWER_LEVEL=msrx_top POWER_DEF=$(TOP)/place.def POWER_CORNER=$(POWER_CORNER) \
+	CHANNEL_LIB=$(CHANNEL)/final/msrx_channel_typical.lib \
+	POWER_LOAD=$(POWER)/load.0.tsv POWER_IDLE=$(POWER)/idle.0.tsv \
+	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
+	mv $@.run $@
+
+check-power-ratio: $(POWER)/msrx_channel_$(POWER_CORNER).log $(POWER)/msrx_top_$(POWER_CORNER).log
+	$(PYTHON) scripts/power_ratio.py --rtl $(POWER)/rtl.log --gates $(POWER)/idle.log \
+	  --channel $(POWER)/msrx_channel_$(POWER_CORNER).log --top $(POWER)/msrx_top_$(POWER_CORNER).log
+
+include tools/checks.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the channel and then the top, and the
+# project's own checks. Each part runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff: flow
+	status=0; \
+	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -49,6 +49,12 @@ if {[catch {
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# A routed layout has wires in its NETS section. The hold-buffer bands are gone by then.
+source [file join [file dirname [info script]] routed_layers.tcl]
+lassign [routed_layers $def] segments vias
+set routed [expr {[dict size $segments] > 0}]
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} {
@@ -84,6 +90,9 @@ if {$utilization > $max_utilization} {
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        continue
+    }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
         incr cells
         if {$flavour eq "SL"} {
@@ -192,7 +201,9 @@ foreach blockage [$block getBlockages] {
         pass [format "hold-buffer band %s is %.0f%% full" $where $share]
     }
 }
-if {$bands != 3} {
+if {$routed && $bands == 0} {
+    pass "no hold-buffer band is left in the routed layout"
+} elseif {$bands != 3} {
     fail "expected 3 hold-buffer bands, found $bands"
 }
 
@@ -260,19 +271,32 @@ foreach net [$block getNets] {
         }
     }
 }
-set file [open $def]
-set text [read $file]
-close $file
-set nets_start [string first "\nNETS " $text]
-if {$nets_start >= 0} {
-    foreach layer [lrange {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} $top_level end] {
-        incr high_wires [regexp -all "\\m(ROUTED|NEW) $layer\\M" [string range $text $nets_start end]]
+dict for {layer count} $segments {
+    if {[[[$block getTech] findLayer $layer] getRoutingLevel] > $top_level} {
+        incr high_wires $count
+    }
+}
+dict for {via count} $vias {
+    if {[via_top_level $block $via] > $top_level} {
+        incr high_wires $count
     }
 }
 if {$high_wires} {
     fail "$high_wires wires above $top_layer"
 } else {
     pass "no wire above $top_layer"
+}
+
+# M1 holds the cell pins and rails, so a signal reaches it only by a via at a pin.
+if {$routed} {
+    set summary [join [lmap layer [lsort -dictionary [dict keys $segments]] {
+        string cat "$layer [dict get $segments $layer]"
+    }] ", "]
+    if {[dict exists $segments M1]} {
+        fail "[dict get $segments M1] signal wires on M1"
+    } else {
+        pass "signal wires by layer: $summary"
+    }
 }
 
 # SCAN CHAINS

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform $::env(PLATFORM_DIR)
 }
-set channel_lef build/msrx_channel/views/msrx_channel.lef
+set channel_lef build/msrx_channel/final/msrx_channel.lef
 if {[info exists ::env(CHANNEL_LEF)]} {
     set channel_lef $::env(CHANNEL_LEF)
 }
@@ -248,19 +248,34 @@ foreach net [$block getNets] {
         }
     }
 }
-set file [open $def]
-set text [read $file]
-close $file
-set nets_start [string first "\nNETS " $text]
-if {$nets_start >= 0} {
-    foreach layer $supply_layers {
-        incr stray [regexp -all "\\m(ROUTED|NEW) $layer\\M" [string range $text $nets_start end]]
+source scripts/routed_layers.tcl
+lassign [routed_layers $def] segments vias
+dict for {layer count} $segments {
+    if {[[[$block getTech] findLayer $layer] getRoutingLevel] > $top_level} {
+        incr stray $count
+    }
+}
+dict for {via count} $vias {
+    if {[via_top_level $block $via] > $top_level} {
+        incr stray $count
     }
 }
 if {$stray} {
     fail "$stray signal wires on $supply_layers"
 } else {
     pass "no signal wire above $top_layer"
+}
+
+# M1 holds the cell pins and rails, so a signal reaches it only by a via at a pin.
+if {[dict size $segments]} {
+    set summary [join [lmap layer [lsort -dictionary [dict keys $segments]] {
+        string cat "$layer [dict get $segments $layer]"
+    }] ", "]
+    if {[dict exists $segments M1]} {
+        fail "[dict get $segments M1] signal wires on M1"
+    } else {
+        pass "signal wires by layer: $summary"
+    }
 }
 
 # SCAN CHAINS OF THE TOP
