@@ -22,7 +22,7 @@ CHANNEL_RTL := rtl/common/msrx_pkg.sv $(sort $(filter-out rtl/common/msrx_pkg.sv
 CHANNEL_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 .PHONY: channel-synth channel-floorplan channel-pdn channel-place channel-check channel-early channel-views channel-eqcheck channel-eqcheck-place channel-picture
-.PHONY: channel-cts channel-route channel-final-views channel-gds channel-route-picture
+.PHONY: channel-cts channel-route channel-final-views channel-gds channel-route-picture channel-eqcheck-route
 
 channel-synth: $(CHANNEL)/synth.v
 channel-floorplan: $(CHANNEL)/floorplan.odb
@@ -37,6 +37,7 @@ channel-route: $(CHANNEL)/route.odb
 channel-final-views: $(CHANNEL)/final/msrx_channel.lef
 channel-gds: $(CHANNEL)/final.gds
 channel-route-picture: $(CHANNEL)/route.png
+channel-eqcheck-route: $(CHANNEL)/eqcheck_route/pass
 
 $(CHANNEL)/synth.v: tools/synth.tcl flow/msrx_channel.sdc $(CHANNEL_RTL)
 	mkdir -p $(CHANNEL)
@@ -109,6 +110,27 @@ $(CHANNEL)/eqcheck_place/pass: $(CHANNEL)/place.odb
 	$(STRIP_SCAN_OUT) $(CHANNEL)/place.v $(CHANNEL)/eqcheck_place/in/place.v
 	cd $(CHANNEL)/eqcheck_place && cd "$$(pwd -P)" && rm -f pass && { \
 	  echo "input_paths: ['in/synth.v', 'in/place.v']"; \
+	  echo "verilog_design1_top: 'msrx_channel'"; \
+	  echo "verilog_design2_top: 'msrx_channel'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CHANNEL_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
+
+# The routed netlist against the synthesized one, as for the placed netlist above. Tree, hold and fill
+# cells carry no state, so the registers still pair one to one.
+$(CHANNEL)/eqcheck_route/pass: $(CHANNEL)/route.odb
+	mkdir -p $(CHANNEL)/eqcheck_route/in
+	$(STRIP_SCAN_OUT) $(CHANNEL)/synth.v $(CHANNEL)/eqcheck_route/in/synth.v
+	$(STRIP_SCAN_OUT) $(CHANNEL)/route.v $(CHANNEL)/eqcheck_route/in/route.v
+	cd $(CHANNEL)/eqcheck_route && cd "$$(pwd -P)" && rm -f pass && { \
+	  echo "input_paths: ['in/synth.v', 'in/route.v']"; \
 	  echo "verilog_design1_top: 'msrx_channel'"; \
 	  echo "verilog_design2_top: 'msrx_channel'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CHANNEL_LIBS),'$(lib)'))]"; \

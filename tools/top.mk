@@ -2,17 +2,17 @@
 TOP := build/msrx_top
 TOP_RTL := rtl/common/msrx_pkg.sv $(sort $(filter-out rtl/common/msrx_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv))
 
-# The top is built on the channel's own views, which makes the channel's flow run first where they are
-# missing or older than its sources. CHANNEL_ABSTRACT=1 takes the provisional abstract of the channel's
+# The top is built on the channel's routed hand-off views, which makes the channel's flow run to routing
+# first where they are missing or older than its sources. CHANNEL_ABSTRACT=1 takes the provisional abstract of the channel's
 # outline instead, for work on the top alone.
 CHANNEL_ABSTRACT ?= 0
 ifeq ($(CHANNEL_ABSTRACT),1)
 export CHANNEL_LEF := $(TOP)/abstract/msrx_channel.lef
 export CHANNEL_LIB := $(TOP)/abstract/msrx_channel.lib
 else
-export CHANNEL_LEF := $(CHANNEL)/views/msrx_channel.lef
-export CHANNEL_LIB := $(CHANNEL)/views/msrx_channel_slow.lib
-export CHANNEL_LIB_FAST := $(CHANNEL)/views/msrx_channel_fast.lib
+export CHANNEL_LEF := $(CHANNEL)/final/msrx_channel.lef
+export CHANNEL_LIB := $(CHANNEL)/final/msrx_channel_slow.lib
+export CHANNEL_LIB_FAST := $(CHANNEL)/final/msrx_channel_fast.lib
 endif
 
 # The channel's layout, merged into the top's GDS once the channel is routed. Until then the channel
@@ -20,7 +20,7 @@ endif
 CHANNEL_GDS ?= $(CHANNEL)/final.gds
 
 .PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-eqcheck \
-        top-cts top-route top-gds top-route-picture
+        top-cts top-route top-gds top-route-picture top-eqcheck-route
 
 top-abstract: $(TOP)/abstract/msrx_channel.lef
 top-synth: $(TOP)/synth.v
@@ -64,7 +64,7 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/ms
 	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 
 # KLayout merges the cells' and the channel's layouts into the routed top. Sign-off reads final.def.
-$(TOP)/final.gds: $(TOP)/route.odb flow/top/gds.py $(wildcard $(CHANNEL_GDS))
+$(TOP)/final.gds: $(TOP)/route.odb flow/top/gds.py $(CHANNEL_GDS)
 	cp $(TOP)/route.def $(TOP)/final.def
 	klayout -zz -r flow/top/gds.py -rd def=$(TOP)/final.def -rd out=$(TOP)/final.gds \
 	  -rd channel_gds=$(CHANNEL_GDS) > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
@@ -103,3 +103,47 @@ $(TOP)/eqcheck/pass: $(TOP)/synth.v
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "report_json: report.json"; \
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
+
+# The routed top against its synthesized netlist, register by register, with the channels compared at
+# their pins. Scan is held off, and the outputs of the top's own chains, which follow the channels'
+# chains, are cut from both sides.
+top-eqcheck-route: $(TOP)/eqcheck_route/pass
+
+TOP_SCAN_FIRST = $(shell echo $$((6 * $$(sed -n 's/.*CHANNEL_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/common/msrx_pkg.sv))))
+
+$(TOP)/eqcheck_route/pass: $(TOP)/route.odb scripts/cut_scan_outputs.py
+	mkdir -p $(TOP)/eqcheck_route/in
+	$(PYTHON) scripts/cut_scan_outputs.py $(TOP)/synth.v $(TOP)/eqcheck_route/in/synth.v --first $(TOP_SCAN_FIRST)
+	$(PYTHON) scripts/cut_scan_outputs.py $(TOP)/route.v $(TOP)/eqcheck_route/in/route.v --first $(TOP_SCAN_FIRST)
+	cd $(TOP)/eqcheck_route && cd "$$(pwd -P)" && rm -f pass && { \
+	  echo "input_paths: ['in/synth.v', 'in/route.v']"; \
+	  echo "verilog_design1_top: 'msrx_top'"; \
+	  echo "verilog_design2_top: 'msrx_top'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CHANNEL_LIBS) $(abspath $(CHANNEL_LIB)),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, one session for each corner and mode.
+FLAT := build/flat_timing
+FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT)/$(corner)_$(mode).rpt))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT)/%.rpt: $(TOP)/route.odb $(CHANNEL)/final/msrx_channel.lef scripts/flat_timing.tcl flow/msrx_top.sdc
+	mkdir -p $(FLAT)
+	corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	role=$$(test $$corner = SS && echo slow || echo fast); \
+	CORNER=$$corner SIGNOFF_MODE=$$mode REPORT=$(FLAT)/$*.txt \
+	TOP_NETLIST=$(TOP)/route.v TOP_SPEF=$(TOP)/route_$$role.spef \
+	CHANNEL_NETLIST=$(CHANNEL)/final/msrx_channel.v CHANNEL_SPEF=$(CHANNEL)/final/msrx_channel_$$role.spef \
+	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
+	cp $(FLAT)/$*.txt $@
