@@ -204,5 +204,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/cts_hold_paths.txt
 
+# SUPPLY PINS
+# Cells put in with insert_buffer, such as the memories' clock buffers, are not tied to the rails, so the
+# grid's connection rules are applied again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $results/cts.odb
 write_def $results/cts.def

@@ -53,6 +53,9 @@ foreach vt $::env(ASAP7_USE_VT) {
     }
 }
 filler_placement $fill
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
