@@ -19,8 +19,9 @@ Each channel has a model of its SCI table, window, enables and associations, whi
 
 Where the specification allows more than one outcome, the testbench accepts each allowed one and no other:
 
-- Writes that change an association, the SCI table or the enables while frames arrive open a window that starts 64 cycles before the first write and ends when the last write completes. A frame that starts in the window may follow the old or the new configuration, completely. Once a frame has followed the new one, a later frame that follows the old one fails the run. Frames outside the window must follow the configuration of their time.
-- A frame that starts while the channel is disabled, or while a CTRL write is under way, may leave no trace or complete in any way. Its outcome is printed.
+- Writes that change an association, the SCI table or the enables while frames arrive open a window that starts 64 cycles before the first write and ends when the last write completes. The channel can act on a write at any point of its access, and a frame held at the interlock reads its association well after its first beat, so a frame that starts in the window may follow the old or the new configuration, completely. Once a frame has followed the new one, a later frame that follows the old one fails the run. Frames outside the window must follow the configuration of their time.
+- The far end changes its key when the install is acknowledged, so every frame in an install's window is sent under the old key. It either passes with its plaintext, or is read after the install and fails its ICV with the bytes that the new key gives and its PN restored. The model's next PN follows the outcome that was seen.
+- A frame that starts while the channel is disabled must leave no trace and is counted in DROPPED. One that starts while a CTRL write is under way may leave no trace or complete in any way, and its outcome is printed.
 - While a run holds ``axis_tready`` or ``cpl_ready`` low, and for a margin around it, a frame may be delivered whole, cut (TRUNCATED, with bytes that are a prefix of what it would have delivered) or dropped without trace. The frames that left no trace must equal DROPPED.
 - A frame longer than 2,000 bytes must end TRUNCATED with a prefix of its plaintext. The specification does not say where the stream ends.
 - An APB access that meets ``rst_n`` may end normally or with PSLVERR. After an error, only a memory (keys, SA, next PN) may have changed.
@@ -72,7 +73,7 @@ Runs
      - Back-to-back 60-byte frames at line rate (one in about 19 cycles) on one association with explicit SCI, a PN jump, then four associations in turn, then all six links at once. No frame may be cut and DROPPED must stay 0.
      - design review findings 4, 6 and 10, completion rate
    * - ``residue``
-     - Sizes 60 to 92 bytes in every combination of encrypted or integrity-only and explicit or implied SCI, so that the secure data length takes every residue modulo 16 and the last beat every length, then ES and SCB with implied SCI and random sizes up to 124. All at line rate on one association.
+     - Sizes 60 to 92 bytes in every combination of encrypted or integrity-only and explicit or implied SCI, so that the secure data length takes every residue modulo 16 and the last beat every length, then ES and SCB with implied SCI and random sizes up to 124. All at line rate on one association, which the last PN then exhausts.
      - findings 5 and 11, SL boundaries 47 and 48
    * - ``verdicts``
      - ICV failures (ICV, ciphertext, header and integrity-only data corrupted), each followed by the same PN passing. MAC errors on protected, untagged and malformed frames. Every malformed rule, NO_SA by unknown explicit and implied SCI, invalid entry and disabled association, LATE, untagged frames, frames of 2,000 and 2,040 bytes, the lowest of two equal SCI entries, EXHAUSTED, and all nine counters.
@@ -81,7 +82,7 @@ Runs
      - Window 32 and next PN 1,000: a reordered frame, a replay below the lowest PN (ICV_FAIL, since it is recovered into the next 2^32 range), the lowest PN itself. A new association with next PN 1 (PN 0 is LATE). XPN recovery across 2^32. PN 2^64 - 1 failing, then passing, the exhausted flag in EXHAUSTED and STATUS, its clearing by NEXT_PN. A recovery that wraps past 2^64 - 1 (LATE). NEXT_PN written while a 1,518-byte frame on the association owes its verdict, passing and failing. NEXT_PN reads after a low word alone.
      - finding 2, PN table rules
    * - ``install``
-     - Key and SA installs, SA alone, key alone, association enable off and on, and SCI entry changes, all while frames on three associations of the same channel arrive. CTRL written during a frame, while disabled, and back on, and its reserved bits.
+     - Key and SA installs, SA alone, key alone, association enable off and on, and SCI entry changes, all while frames on three associations of the same channel arrive. The same three installs between in-order 60- to 92-byte frames, whose tag masks computed ahead under the old key must be dropped. CTRL written during a frame, while disabled, and back on, and its reserved bits.
      - key install, SCI table and control word rules
    * - ``stall``
      - Minimum frames on one channel and 1,518-byte frames on another. ``axis_tready`` low for 2,000 cycles, then ``cpl_ready`` low for 2,000 cycles, then both at random, each followed by recovery. At least one frame must be cut or dropped in the first stall, and counters and DROPPED must match at the end.
@@ -93,10 +94,10 @@ Runs
      - ``presetn`` for 3 ``pclk`` cycles with nothing in flight, during a write and during a read, each followed by an access in the first cycle after. A NEXT_PN write waiting on a 1,518-byte frame's verdict is cut by ``presetn``, and the next write to another register must wait, be performed and read back, while the cut write still lands.
      - findings 3 and 12, ``presetn`` rules
    * - ``reset_random +seed=1``, ``+seed=2``
-     - Every input at random, APB included, with both resets released, then both resets at their minimum length at random offsets. ``rst_n`` starting in each ``clk`` cycle of a register write, ``presetn`` starting in each ``pclk`` cycle of one, both together at random points, each followed by an access. Traffic then resumes on a channel idle since the reset.
+     - Every input at random, APB included, with both resets released, then both resets at their minimum length at random offsets. ``rst_n`` starting in each ``clk`` cycle of a register write, ``presetn`` starting in each ``pclk`` cycle of one, both together at random points, each followed by an access. CTRL, SCI_VALID and SCI entries 0 and 15 of every channel read 0 after the first resets. Traffic then resumes on a channel idle since the reset.
      - findings 1 and 3, random start state
    * - ``idle_config``
-     - A channel idle since reset is configured, read back and carries frames. After traffic it idles long enough for its clock to stop and is configured again. A channel that never saw a frame gets PN table and SCI table writes. ID, CONFIG and every kind of address outside the map.
+     - STATUS shows every channel's clock stopped after reset. A channel idle since reset is configured, read back and carries frames, with its clock running during a 1,518-byte frame and stopped after it. It is configured again, with an association above 31, and frames sent after CTRL is cleared are dropped. A channel that never saw a frame gets PN table and SCI table writes. ID, CONFIG, every kind of address outside the map, and the reserved CTRL bits of every channel.
      - finding 1, address decoding
 
 Self-check
@@ -123,6 +124,8 @@ Each check has been seen to fail. Traffic and APB faults were seen on the design
      - the completion-after-tlast rule
    * - ``axis_hold``
      - the AXI4-Stream hold rule
+
+The install checks were also seen to fail on two faulty copies of the design: one whose install never writes the key memory, and one that keeps the tag masks computed ahead under the old key.
 
 ``+verbose`` prints every frame start, transfer and completion.
 

@@ -28,7 +28,21 @@ module msrx_tb;
     byte_array_t bytes;
     completion_t cpl;
     int          epoch;                                  // 0 old configuration, 1 new
+    int          assoc_index;                            // -1 for a frame that reads no association
+    logic [63:0] next_pn;                                // that association's next PN after the frame
   endclass
+
+  // CONFIGURATION CHANGES
+  typedef enum int {SET_KEY, SET_NEXT_PN, SET_SCI, SET_SCI_VALID, SET_ENABLES, SET_WINDOW} change_kind_t;
+
+  typedef struct {
+    change_kind_t kind;
+    int           index;
+    logic [63:0]  value;
+    assoc_t       sa;
+    bit           key;
+    bit           salt;
+  } change_t;
 
   // FRAME AS DELIVERED ON THE STREAM
   class delivery_t;
@@ -126,6 +140,12 @@ module msrx_tb;
   logic [63:0]  mac_data  [LANES];
   logic [3:0]   mac_bytes [LANES];
   logic         mac_err   [LANES];
+  logic         mac_valid_next [LANES];
+  logic         mac_sof_next   [LANES];
+  logic         mac_eof_next   [LANES];
+  logic [63:0]  mac_data_next  [LANES];
+  logic [3:0]   mac_bytes_next [LANES];
+  logic         mac_err_next   [LANES];
   logic         axis_tvalid;
   logic         axis_tready = 1'b1;
   logic         next_tready = 1'b1;
@@ -174,6 +194,12 @@ module msrx_tb;
       mac_data[c]  = '0;
       mac_bytes[c] = 4'd8;
       mac_err[c]   = 1'b0;
+      mac_valid_next[c] = 1'b0;
+      mac_sof_next[c]   = 1'b0;
+      mac_eof_next[c]   = 1'b0;
+      mac_data_next[c]  = '0;
+      mac_bytes_next[c] = 4'd8;
+      mac_err_next[c]   = 1'b0;
     end
   end
 
@@ -505,18 +531,27 @@ module msrx_tb;
       outcome_t       old_outcome;
       outcome_t       new_outcome;
       bit             found;
+      bit             new_found;
       bit             late;
       int             index;
+      int             new_index;
       logic [63:0]    pn;
+      logic [63:0]    new_pn;
+      bit             new_late;
 
       state_before = lane.state;
       frame_association(state_before, item.data, found, index, pn, late);
 
-      // a channel that is or may be disabled
+      // a channel that is disabled drops the frame whole, and one whose CTRL is being written may
+      // do anything with it
       if (!lane.ctrl_on || lane.ctrl_window) begin
-        item.optional = 1'b1;
         if (found)
           lane.in_order_valid[index] = 1'b0;
+        if (!lane.ctrl_window) begin
+          item.may_drop = 1'b1;
+          return;
+        end
+        item.optional = 1'b1;
         if (lane.ctrl_on) begin
           scratch = lane.state;
           expect_frame(scratch, item.data, item.mac_error, 0, out, cpl);
@@ -533,13 +568,18 @@ module msrx_tb;
       old_outcome.bytes = out;
       old_outcome.cpl = cpl;
       old_outcome.epoch = 0;
+      old_outcome.assoc_index = found ? index : -1;
+      old_outcome.next_pn = lane.state.assoc[index].next_pn;
       item.alts.push_back(old_outcome);
       if (lane.window_open) begin
+        frame_association(lane.state_new, item.data, new_found, new_index, new_pn, new_late);
         expect_frame(lane.state_new, item.data, item.mac_error, 0, out, cpl);
         new_outcome = new;
         new_outcome.bytes = out;
         new_outcome.cpl = cpl;
         new_outcome.epoch = 1;
+        new_outcome.assoc_index = new_found ? new_index : -1;
+        new_outcome.next_pn = lane.state_new.assoc[new_index].next_pn;
         if (!same_outcome(old_outcome, new_outcome))
           item.alts.push_back(new_outcome);
       end
@@ -637,12 +677,12 @@ module msrx_tb;
           word = {random_word(), random_word()};
           for (int b = 0; b < count; b++)
             word[8 * b +: 8] = item.data[first + b];
-          mac_valid[c] <= 1'b1;
-          mac_sof[c]   <= lane.beat == 0;
-          mac_eof[c]   <= last;
-          mac_bytes[c] <= last ? 4'(count) : 4'd8;
-          mac_err[c]   <= last && item.mac_error;
-          mac_data[c]  <= word;
+          mac_valid_next[c] = 1'b1;
+          mac_sof_next[c]   = lane.beat == 0;
+          mac_eof_next[c]   = last;
+          mac_bytes_next[c] = last ? 4'(count) : 4'd8;
+          mac_err_next[c]   = last && item.mac_error;
+          mac_data_next[c]  = word;
           lane.credit -= real'(cost);
           for (int i = 0; i < 3; i++)
             lane.beat_edges[i] = lane.beat_edges[i + 1];
@@ -656,19 +696,19 @@ module msrx_tb;
           return;
         end
       end
-      mac_valid[c] <= junk_on && random_word() % 3 == 0;
+      mac_valid_next[c] = junk_on && random_word() % 3 == 0;
       if (lane.idle_junk) begin
-        mac_sof[c]   <= random_word() % 2 == 0;
-        mac_eof[c]   <= random_word() % 2 == 0;
-        mac_bytes[c] <= 4'(random_word());
-        mac_err[c]   <= random_word() % 2 == 0;
-        mac_data[c]  <= {random_word(), random_word()};
+        mac_sof_next[c]   = random_word() % 2 == 0;
+        mac_eof_next[c]   = random_word() % 2 == 0;
+        mac_bytes_next[c] = 4'(random_word());
+        mac_err_next[c]   = random_word() % 2 == 0;
+        mac_data_next[c]  = {random_word(), random_word()};
       end else begin
-        mac_sof[c]   <= 1'b0;
-        mac_eof[c]   <= 1'b0;
-        mac_bytes[c] <= 4'd8;
-        mac_err[c]   <= 1'b0;
-        mac_data[c]  <= '0;
+        mac_sof_next[c]   = 1'b0;
+        mac_eof_next[c]   = 1'b0;
+        mac_bytes_next[c] = 4'd8;
+        mac_err_next[c]   = 1'b0;
+        mac_data_next[c]  = '0;
       end
     endtask
 
@@ -849,6 +889,7 @@ module msrx_tb;
         else if (lane.window_switched)
           fail($sformatf("%s used the old configuration after an earlier frame used the new one",
                          frame_name(item)));
+        follow_outcome(lane, item.alts[result]);
       end
       // Completion latency is measured, not bounded: the completion waits for tlast, and the
       // specification leaves that wait open.
@@ -864,6 +905,19 @@ module msrx_tb;
           lane.other_worst = latency;
         end
       end
+    endfunction
+
+    // The model ran both configurations through the window, and the new one's PNs stand once it
+    // closes. A frame that passed under the old one still moved next PN in the channel.
+    function automatic void follow_outcome(lane_t lane, outcome_t outcome);
+      int a;
+      a = outcome.assoc_index;
+      if (a < 0)
+        return;
+      if (lane.state.assoc[a].next_pn < outcome.next_pn)
+        lane.state.assoc[a].next_pn = outcome.next_pn;
+      if (lane.state_new.assoc[a].next_pn < outcome.next_pn)
+        lane.state_new.assoc[a].next_pn = outcome.next_pn;
     endfunction
 
     task automatic sample_outputs();
@@ -1058,17 +1112,60 @@ module msrx_tb;
     endtask
 
     // CONFIGURATION
-    // Writes change the pending model, which becomes the model at once or when the window closes.
-    function automatic void model_begin(lane_t lane);
-      if (!lane.window_open)
-        lane.state_new = lane.state;
+    function automatic void apply_change(inout channel_state_t state, input change_t change);
+      case (change.kind)
+        SET_KEY: begin
+          if (change.key)
+            state.assoc[change.index].key = change.sa.key;
+          if (change.salt) begin
+            state.assoc[change.index].hash_subkey = change.sa.hash_subkey;
+            state.assoc[change.index].salt = change.sa.salt;
+            state.assoc[change.index].ssci = change.sa.ssci;
+          end
+        end
+        SET_NEXT_PN: begin
+          state.assoc[change.index].next_pn = change.value;
+          state.assoc[change.index].exhausted = 1'b0;
+        end
+        SET_SCI:
+          state.sci[change.index] = change.value;
+        SET_SCI_VALID:
+          for (int i = 0; i < 16; i++)
+            state.sci_valid[i] = change.value[i];
+        SET_ENABLES:
+          for (int a = 0; a < 64; a++)
+            state.assoc[a].enable = change.value[a];
+        SET_WINDOW:
+          state.window = change.value[31:0];
+      endcase
     endfunction
 
-    function automatic void model_commit(lane_t lane);
-      if (!lane.window_open)
-        lane.state = lane.state_new;
+    function automatic change_t make_change(change_kind_t kind, int index, logic [63:0] value);
+      change_t change;
+      change.kind = kind;
+      change.index = index;
+      change.value = value;
+      change.key = 1'b0;
+      change.salt = 1'b0;
+      return change;
     endfunction
 
+    // With a window open the new model takes a change before its write starts, because the channel
+    // may act on it at any point of the access. Otherwise the model changes once the write is done.
+    function automatic void model_before_write(lane_t lane, change_t change);
+      if (lane.window_open)
+        apply_change(lane.state_new, change);
+    endfunction
+
+    function automatic void model_after_write(lane_t lane, change_t change);
+      if (!lane.window_open)
+        apply_change(lane.state, change);
+    endfunction
+
+    // A change that meets traffic gets a window. The channel performs the write some cycles after
+    // the access starts and acknowledges it to pclk later still, and a frame held at the interlock
+    // reads its association well after its start, so a frame that starts in the window may meet
+    // either configuration. Frames outside it are checked against one.
     function automatic void open_window(lane_t lane);
       lane.state_new = lane.state;
       lane.window_open = 1'b1;
@@ -1125,18 +1222,16 @@ module msrx_tb;
     endtask
 
     task automatic write_install(int c, int a, assoc_t sa, bit key, bit salt);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_KEY, a, '0);
+      change.sa = sa;
+      change.key = key;
+      change.salt = salt;
+      model_before_write(lane, change);
       reg_write(c, {REG_INSTALL, 2'b00}, {22'd0, salt, key, 2'b00, 6'(a)});
-      model_begin(lane);
-      if (key)
-        lane.state_new.assoc[a].key = sa.key;
-      if (salt) begin
-        lane.state_new.assoc[a].hash_subkey = sa.hash_subkey;
-        lane.state_new.assoc[a].salt = sa.salt;
-        lane.state_new.assoc[a].ssci = sa.ssci;
-      end
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.in_order_valid[a] = 1'b0;
     endtask
 
@@ -1146,14 +1241,14 @@ module msrx_tb;
     endtask
 
     task automatic write_next_pn(int c, int a, logic [63:0] pn);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_NEXT_PN, a, pn);
+      model_before_write(lane, change);
       reg_write(c, {REG_NEXT_PN, 2'b00} + 8 * a, pn[31:0]);
       reg_write(c, {REG_NEXT_PN, 2'b00} + 8 * a + 4, pn[63:32]);
-      model_begin(lane);
-      lane.state_new.assoc[a].next_pn = pn;
-      lane.state_new.assoc[a].exhausted = 1'b0;
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.in_order_valid[a] = 1'b0;
     endtask
 
@@ -1163,48 +1258,50 @@ module msrx_tb;
     endtask
 
     task automatic set_sci(int c, int sc, logic [63:0] sci);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_SCI, sc, sci);
+      model_before_write(lane, change);
       reg_write(c, {REG_SCI_TABLE, 2'b00} + 8 * sc, sci[31:0]);
       reg_write(c, {REG_SCI_TABLE, 2'b00} + 8 * sc + 4, sci[63:32]);
-      model_begin(lane);
-      lane.state_new.sci[sc] = sci;
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.sci_of[sc] = sci;
     endtask
 
     task automatic set_sci_valid(int c, logic [15:0] mask);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_SCI_VALID, 0, 64'(mask));
+      model_before_write(lane, change);
       reg_write(c, {REG_SCI_VALID, 2'b00}, {16'd0, mask});
-      model_begin(lane);
-      for (int i = 0; i < 16; i++)
-        lane.state_new.sci_valid[i] = mask[i];
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.sci_valid_mask = mask;
     endtask
 
     task automatic set_enables(int c, logic [63:0] mask);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_ENABLES, 0, mask);
+      model_before_write(lane, change);
       if (mask[31:0] != lane.enable_mask[31:0])
         reg_write(c, {REG_ASSOC_ENABLE0, 2'b00}, mask[31:0]);
       if (mask[63:32] != lane.enable_mask[63:32])
         reg_write(c, {REG_ASSOC_ENABLE1, 2'b00}, mask[63:32]);
-      model_begin(lane);
-      for (int a = 0; a < 64; a++)
-        lane.state_new.assoc[a].enable = mask[a];
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.enable_mask = mask;
     endtask
 
     task automatic set_window(int c, logic [31:0] window);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_WINDOW, 0, 64'(window));
+      model_before_write(lane, change);
       reg_write(c, {REG_REPLAY_WINDOW, 2'b00}, window);
-      model_begin(lane);
-      lane.state_new.window = window;
-      model_commit(lane);
+      model_after_write(lane, change);
     endtask
 
     // A change of CTRL is taken at the next frame start, so frames that start while the write is
@@ -1663,6 +1760,13 @@ module msrx_tb;
         pn++;
       end
       wait_quiet(6'b000100, 8000);
+
+      // the last PN passes and exhausts the association
+      write_next_pn(2, 0, '1);
+      send(tagged_frame(2, 0, '1, 80));
+      send(tagged_frame(2, 0, '1, 80));
+      wait_quiet(6'b000100, 4000);
+      reg_expect(2, {REG_EXHAUSTED0, 2'b00}, 32'd1, "EXHAUSTED low word");
       check_counters(2, "residues");
     endtask
 
@@ -1824,13 +1928,13 @@ module msrx_tb;
 
     // The high word of NEXT_PN alone, after the low word was staged.
     task automatic write_next_pn_high(int c, int a, logic [63:0] pn);
-      lane_t lane;
+      lane_t   lane;
+      change_t change;
       lane = lanes[c];
+      change = make_change(SET_NEXT_PN, a, pn);
+      model_before_write(lane, change);
       reg_write(c, {REG_NEXT_PN, 2'b00} + 8 * a + 4, pn[63:32]);
-      model_begin(lane);
-      lane.state_new.assoc[a].next_pn = pn;
-      lane.state_new.assoc[a].exhausted = 1'b0;
-      model_commit(lane);
+      model_after_write(lane, change);
       lane.in_order_valid[a] = 1'b0;
     endtask
 
@@ -2038,6 +2142,31 @@ module msrx_tb;
       streams[C].running = 1'b0;
       wait_quiet(6'b010000, 6000);
 
+      // Installs between in-order frames. The channel has tag masks ahead for the next PNs under
+      // the old key and salt, and must drop them, so short frames are used.
+      for (int kind = 1; kind <= 3; kind++) begin
+        for (int n = 0; n < 3; n++) begin
+          send(tagged_frame(C, 0, streams[C].pn[0], 60 + 16 * n, n % 2 == 0));
+          streams[C].pn[0]++;
+        end
+        wait_quiet(6'b010000, 4000, 100);
+        sa = lane.tx_sa[0];
+        if (kind[0])
+          sa.key = random_bits256();
+        if (kind[1]) begin
+          sa.hash_subkey = aes256_encrypt(sa.key, '0);
+          sa.salt = random_bits256()[95:0];
+          sa.ssci = random_word();
+        end
+        install(C, 0, sa, kind[0], kind[1]);
+        lane.tx_sa[0] = sa;
+        for (int n = 0; n < 3; n++) begin
+          send(tagged_frame(C, 0, streams[C].pn[0], 60 + 16 * n, n % 2 == 1));
+          streams[C].pn[0]++;
+        end
+        wait_quiet(6'b010000, 4000, 100);
+      end
+
       // CTRL off during a frame, which still completes as usual
       watched = tagged_frame(C, 0, streams[C].pn[0], FULL_SIZE);
       streams[C].pn[0]++;
@@ -2073,11 +2202,9 @@ module msrx_tb;
         streams[C].pn[4]++;
       end
       wait_quiet(6'b010000, 4000);
-      note($sformatf("channel %0d: %0d frames on the disabled channel completed, %0d left no trace", C,
+      note($sformatf("channel %0d: %0d frames met a CTRL write and completed, %0d left no trace", C,
                      lane.optional_seen, lane.optional_absent));
-      for (int v = 0; v < 9; v++)
-        reg_expect(C, {REG_COUNTERS, 2'b00} + 4 * v, lane.counts[v],
-                   $sformatf("channel %0d COUNT %s", C, status_name(4'(v))));
+      check_counters(C, "installs");
     endtask
 
     // BACK-PRESSURE
@@ -2267,7 +2394,9 @@ module msrx_tb;
             fail($sformatf("read during rst_n: %s, expected PSLVERR", apb_result_name(result)));
         end
       join
-      reg_expect(2, {REG_REPLAY_WINDOW, 2'b00}, '0, "REPLAY_WINDOW written during rst_n");
+      read_after_reset(2, {REG_REPLAY_WINDOW, 2'b00}, value, "REPLAY_WINDOW written during rst_n");
+      if (value !== '0)
+        fail($sformatf("REPLAY_WINDOW reads %08x after a write during rst_n", value));
 
       // traffic resumes
       base = 64'd200000;
@@ -2377,9 +2506,7 @@ module msrx_tb;
       begin
         lane_t lane;
         lane = lanes[C];
-        model_begin(lane);
-        lane.state_new.assoc[0].next_pn = written;
-        model_commit(lane);
+        model_after_write(lane, make_change(SET_NEXT_PN, 0, written));
         lane.in_order_valid[0] = 1'b0;
       end
       send(tagged_frame(C, 0, written, 100));
@@ -2415,17 +2542,19 @@ module msrx_tb;
       fail($sformatf("%s: no access succeeded after the reset", what));
     endtask
 
-    // A register write that met rst_n: reset wiped it, or, only if it completed without error,
-    // it was performed after the release.
+    // A register write that met rst_n: reset wiped it, or it was performed after the release. The
+    // latter only if it completed without error or presetn cut it off, since the core still
+    // performs an access that lost its acknowledge.
     task automatic expect_window_after_reset(int c, logic [31:0] written, apb_result_t result, string what);
       logic [31:0] value;
       read_after_reset(c, {REG_REPLAY_WINDOW, 2'b00}, value, what);
-      if (value !== '0 && !(result == APB_OK && value === written))
+      if (value !== '0 && !((result == APB_OK || result == APB_CUT) && value === written))
         fail($sformatf("%s: REPLAY_WINDOW reads %08x after a write of %08x that ended %s", what, value, written,
                        apb_result_name(result)));
     endtask
 
     task automatic test_reset_random();
+      localparam int SCI_SAMPLES [4] = '{0, 1, 30, 31};   // words of entries 0 and 15
       longint      release_edge;
       longint      access_cycles;
       longint      access_pcycles;
@@ -2475,6 +2604,12 @@ module msrx_tb;
       if (value !== ID_VALUE)
         fail($sformatf("ID reads %08x after both resets", value));
       expect_reset_values(0);
+      for (int c = 0; c < LANES; c++) begin
+        reg_expect(c, {REG_CTRL, 2'b00}, '0, "CTRL after both resets");
+        reg_expect(c, {REG_SCI_VALID, 2'b00}, '0, "SCI_VALID after both resets");
+        foreach (SCI_SAMPLES[i])
+          reg_expect(c, {REG_SCI_TABLE, 2'b00} + 4 * SCI_SAMPLES[i], '0, "SCI entry after both resets");
+      end
 
       // a channel idle since the reset is configured and carries frames
       configure_lane(0);
@@ -2576,8 +2711,13 @@ module msrx_tb;
       localparam int C = 3;
       assoc_t      sa;
       logic [31:0] value;
+      frame_item   item;
       power_on();
       repeat (600) @(posedge clk);
+
+      // no channel's clock runs while it is idle
+      for (int c = 0; c < LANES; c++)
+        reg_expect(c, {REG_STATUS, 2'b00}, '0, "STATUS of a channel idle since reset");
 
       // idle since reset
       configure_lane(C);
@@ -2591,21 +2731,30 @@ module msrx_tb;
         send(tagged_frame(C, 0, 64'(n), 60 + 200 * n));
       wait_quiet(6'b001000, 4000);
 
+      // the clock runs during a frame and stops after it
+      item = tagged_frame(C, 0, 64'd4, FULL_SIZE);
+      send(item);
+      wait_started(item, 20);
+      reg_read(C, {REG_STATUS, 2'b00}, value);
+      if (value !== 32'd1)
+        fail($sformatf("STATUS reads %08x during a frame", value));
+      wait_quiet(6'b001000, 4000);
+
       // idle again after traffic
       repeat (800) @(posedge clk);
-      reg_read(C, {REG_STATUS, 2'b00}, value);
-      note($sformatf("STATUS of the idle channel %08x", value));
+      reg_expect(C, {REG_STATUS, 2'b00}, '0, "STATUS of a channel idle after traffic");
       sa = random_sa();
       install(C, 0, sa);
       lanes[C].tx_sa[0] = sa;
       write_next_pn(C, 0, 64'd500);
       set_window(C, 16);
-      add_association(C, 2, 1, 64'd7);
+      add_association(C, 10, 1, 64'd7);
       expect_next_pn(C, 0, 64'd500, "idle channel after traffic");
       reg_expect(C, {REG_REPLAY_WINDOW, 2'b00}, 32'd16, "REPLAY_WINDOW");
+      reg_expect(C, {REG_ASSOC_ENABLE1, 2'b00}, 32'h200, "ASSOC_ENABLE high");
       for (int n = 0; n < 4; n++) begin
         send(tagged_frame(C, 0, 64'(500 + n), 80));
-        send(tagged_frame(C, 9, 64'(7 + n), 80, 1'b0));
+        send(tagged_frame(C, 41, 64'(7 + n), 80, 1'b0));
       end
       wait_quiet(6'b001000, 4000);
 
@@ -2615,7 +2764,14 @@ module msrx_tb;
       set_sci(4, 3, 64'hFEDC_BA98_7654_3210);
       reg_expect(4, {REG_SCI_TABLE, 2'b00} + 24, 32'h7654_3210, "SCI entry 3 low");
       reg_expect(4, {REG_SCI_TABLE, 2'b00} + 28, 32'hFEDC_BA98, "SCI entry 3 high");
+
+      // frames on the disabled channel are dropped whole
+      set_ctrl(C, 32'h0);
+      send(tagged_frame(C, 0, 64'd504, 80));
+      send(tagged_frame(C, 41, 64'd11, 200, 1'b0));
+      wait_quiet(6'b001000, 4000);
       check_counters(C, "idle configuration");
+      set_ctrl(C, 32'h1);
     endtask
 
     // REGISTER MAP
@@ -2638,6 +2794,14 @@ module msrx_tb;
           fail($sformatf("read of unmapped address %04x: %s, %08x", unmapped[i], apb_result_name(result), value));
       end
       reg_expect(3, {REG_CTRL, 2'b00}, 32'h1, "CTRL of channel 3 after writes to unmapped addresses");
+
+      // reserved CTRL bits of every channel read back as written
+      for (int c = 0; c < LANES; c++)
+        for (int n = 0; n < 2; n++) begin
+          value = (n == 0 ? 32'h5A5A_5A5A : 32'hA5A5_A5A4) | 32'(lanes[c].ctrl_on);
+          set_ctrl(c, value);
+          reg_expect(c, {REG_CTRL, 2'b00}, value, "CTRL with reserved bits");
+        end
     endtask
 
   endclass
@@ -2676,9 +2840,18 @@ module msrx_tb;
     for (int c = 0; c < LANES; c++)
       tb.drive_lane(lanes[c]);
     tb.drive_ready();
-    // Drive the ready inputs here, not inside the class task: the simulator defers a nonblocking
+    // Drive the inputs here, not inside the class tasks: the simulator defers a nonblocking
     // assignment made in a class task past the region that updates the design's logic, so the
-    // merge would act on the previous cycle's ready.
+    // merge would act on the previous cycle's ready. The MAC pins feed registers alone in the
+    // RTL, but a netlist can put buffers in front of them.
+    for (int c = 0; c < LANES; c++) begin
+      mac_valid[c] <= mac_valid_next[c];
+      mac_sof[c]   <= mac_sof_next[c];
+      mac_eof[c]   <= mac_eof_next[c];
+      mac_bytes[c] <= mac_bytes_next[c];
+      mac_err[c]   <= mac_err_next[c];
+      mac_data[c]  <= mac_data_next[c];
+    end
     axis_tready <= next_tready;
     cpl_ready <= next_cpl_ready;
     cycle <= cycle + 1;
