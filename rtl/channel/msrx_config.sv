@@ -89,11 +89,15 @@ module msrx_config
       if (address == REG_ASSOC_ENABLE1) begin
         assoc_enable[63:32] <= request_data;
       end
-      if (address[7:3] == REG_KEY_STAGE[7:3]) begin
-        key_stage[255 - 32 * address[2:0] -: 32] <= request_data;
-      end
-      if (address[7:3] == REG_SA_STAGE[7:3]) begin
-        sa_stage[255 - 32 * address[2:0] -: 32] <= request_data;
+      // Each staging word has its own constant slice, because a part-select with a variable
+      // base was read by one synthesis front end as a write that can fall off the vector.
+      for (int word = 0; word < 8; word++) begin
+        if ((address[7:3] == REG_KEY_STAGE[7:3]) && (address[2:0] == 3'(word))) begin
+          key_stage[255 - 32 * word -: 32] <= request_data;
+        end
+        if ((address[7:3] == REG_SA_STAGE[7:3]) && (address[2:0] == 3'(word))) begin
+          sa_stage[255 - 32 * word -: 32] <= request_data;
+        end
       end
       if (next_pn_word && !address[0]) begin
         pn_low_stage <= request_data;
