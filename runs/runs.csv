@@ -47,3 +47,7 @@ c14,msrx_channel,synth,82687,2,,,,,15851.9,c14-channel-fifo-64.rst
 c14,msrx_channel,place,91098,13.8,0.0,,1,,17664,c14-channel-fifo-64.rst
 c15,msrx_channel,synth,85502,5,,,,,16615.7,c14-channel-fifo-64.rst
 c15,msrx_channel,place,94192,18.2,0.0,,0,,18602,c14-channel-fifo-64.rst
+c16,msrx_channel,route,99259,20.3,0.0,7.6,0,0,19383,c16-first-route-and-signoff.rst
+c16s,msrx_channel,signoff,,28.0,,6.9,0,0,15939,c16-first-route-and-signoff.rst
+t09,msrx_top,route,,-30.7,-2612.1,-34.5,0,0,,c16-first-route-and-signoff.rst
+c17,msrx_channel,route,100071,19.2,0.0,3.4,0,0,19422,c16-first-route-and-signoff.rst
