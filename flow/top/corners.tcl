@@ -53,3 +53,32 @@ if {![info exists ::env(DONT_USE_CELLS)]} {
     set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG*}
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PORT CONES
+# The nets of an input port's cone that lead to more than one timing end, so that a cell put on one of
+# them delays several paths at once.
+proc shared_cone_nets {port} {
+    set front [get_nets -of_objects [get_ports $port]]
+    set nets $front
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+                    continue
+                }
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    set fanout [get_nets -of_objects $output]
+                    if {[llength $fanout] > 0 && [get_full_name $fanout] ni [lmap net $nets {get_full_name $net}]
+                            && [llength [get_fanout -from $fanout -endpoints_only]] > 1} {
+                        lappend next {*}$fanout
+                        lappend nets {*}$fanout
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}

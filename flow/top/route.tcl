@@ -13,6 +13,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M5
 
+# The shared nets of axis_tready's cone stay closed to the repairs, as after the tree.
+set axis_tready_front [shared_cone_nets axis_tready]
+set_dont_touch $axis_tready_front
+
 proc worst_slack {delay scene} {
     set worst inf
     foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
@@ -106,11 +110,64 @@ report_slack $results/route_first_slack.txt "extracted from the first detailed r
 
 # REPAIR ON EXTRACTED WIRES
 # Hold is repaired here alone, on extracted wires and against the reference register that the port
-# budgets take from the routed tree. The router then mends the nets that the repair touched.
+# budgets take from the routed tree. Hold goes first and keeps 5 ps of setup in hand, then setup. The
+# router then mends the nets that the repair touched.
 remove_fillers
 global_route -start_incremental
+repair_timing -hold -hold_margin 10 -setup_margin 5
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+
+# HOLD PADS
+# Hold repair leaves a few ends (RSZ-0064), so far all in axis_tready's cone, whose short paths join the
+# long ones only at the last gate or at the register. Walking back from the register along the short
+# path, a buffer goes on the first input pin through which setup keeps 40 ps in hand, the cost of one
+# pad. That is the register's own pin where its long paths allow it, else the pin at which the short
+# path enters the last gate.
+proc path_pins {path} {
+    lmap point [get_property $path points] {get_property $point pin}
+}
+proc worst_path {delay args} {
+    lindex [find_timing_paths -path_delay $delay {*}$args] 0
+}
+proc pad_hold_ends {hold_margin closed_nets} {
+    set closed_names [lmap net $closed_nets {get_full_name $net}]
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        set end [get_full_name [get_property $path endpoint]]
+        for {set round 0} {$round < 4} {incr round} {
+            set path [worst_path min -to $end]
+            if {[get_property $path slack] >= $hold_margin} {
+                break
+            }
+            set place ""
+            foreach pin [lreverse [path_pins $path]] {
+                if {![get_property $pin is_port] && [get_property $pin direction] eq "input"
+                        && [get_property [worst_path max -through $pin -to $end] slack] >= 40.0} {
+                    set place $pin
+                    break
+                }
+            }
+            if {$place eq ""} {
+                break
+            }
+            set net [get_nets -of_objects $place]
+            set closed [expr {[get_full_name $net] in $closed_names}]
+            if {$closed} {
+                unset_dont_touch $net
+            }
+            insert_buffer -load_pins $place -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
+            if {$closed} {
+                set_dont_touch $net
+            }
+            incr padded
+            puts [format "ROUTE hold pad at %s: hold %.1f to %.1f ps" [get_full_name $place] [get_property $path slack] \
+                [get_property [worst_path min -to $end] slack]]
+        }
+    }
+    return $padded
+}
+puts "ROUTE [pad_hold_ends 5.0 $axis_tready_front] hold pads"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -157,6 +214,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/route_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $results/route_hold_paths.txt
 
+unset_dont_touch $axis_tready_front
 write_db $results/route.odb
 write_def $results/route.def
 write_verilog $results/route.v
