@@ -21,9 +21,10 @@ source flow/common/libraries.tcl
 # each copy is timed on its own cells and wires.
 read_verilog $::env(CHANNEL_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design msrx_top
+link_design -hier msrx_top
 
-set channels [get_cells -filter "ref_name == msrx_channel" *]
+# Linking the hierarchy gives each copy a module name of its own, such as msrx_channel_u_channel1.
+set channels [get_cells -filter "ref_name =~ msrx_channel*" *]
 if {[llength $channels] != 6} {
     error "flat_timing: [llength $channels] copies of msrx_channel, expected 6"
 }
@@ -40,21 +41,42 @@ read_sdc flow/msrx_top.sdc
 set_propagated_clock [all_clocks]
 
 # REPORTS
+# Paths from register to register are judged, inside each copy and across its boundary. The port budgets
+# count from the register nearest the mean clock arrival, which here can be a channel's register with no
+# clock path in common with the top's own, so port paths are reported and left to the top's sign-off.
+proc worst_slack {delay from to} {
+    set paths [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "flat_timing: no $delay path between registers"
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+proc failing_ends {delay from to} {
+    set paths [find_timing_paths -path_delay $delay -from $from -to $to -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
+    return [llength $paths]
+}
+set registers [all_registers]
+set setup [worst_slack max $registers $registers]
+set hold [worst_slack min $registers $registers]
+set setup_failing [failing_ends max $registers $registers]
+set hold_failing [failing_ends min $registers $registers]
+set port_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set port_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
 set report $::env(REPORT)
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set setup_failing [sta::endpoint_violation_count max]
-set hold_failing [sta::endpoint_violation_count min]
-report_checks -path_delay max -group_path_count 10 -digits 1 > $report.setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.txt
+report_checks -path_delay max -from $registers -to $registers -group_path_count 10 -digits 1 > $report.setup.txt
+report_checks -path_delay min -from $registers -to $registers -group_path_count 10 -digits 1 > $report.hold.txt
+report_checks -path_delay max_min -group_path_count 10 -digits 1 > $report.all.txt
 
 set file [open $report w]
 puts $file [format "corner %s mode %s" $corner $mode]
-puts $file [format "setup worst %.1f ps, %d endpoints failing" $setup $setup_failing]
-puts $file [format "hold worst %.1f ps, %d endpoints failing" $hold $hold_failing]
+puts $file [format "register paths: setup worst %.1f ps, %d endpoints failing" $setup $setup_failing]
+puts $file [format "register paths: hold worst %.1f ps, %d endpoints failing" $hold $hold_failing]
+puts $file [format "all paths, ports included: setup worst %.1f ps, hold worst %.1f ps" $port_setup $port_hold]
 close $file
-puts [format "FLAT %s %s setup %.1f ps (%d failing), hold %.1f ps (%d failing)" \
-    $corner $mode $setup $setup_failing $hold $hold_failing]
+puts [format "FLAT %s %s registers: setup %.1f ps (%d failing), hold %.1f ps (%d failing); with ports: setup %.1f ps, hold %.1f ps" \
+    $corner $mode $setup $setup_failing $hold $hold_failing $port_setup $port_hold]
 
 if {$setup < 0 || $hold < 0} {
     puts "FLAT FAIL"
