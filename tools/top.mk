@@ -54,7 +54,7 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
 
 $(TOP)/place.odb: $(TOP)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/views.tcl flow/msrx_top.sdc \
                   tools/hooks/top_place.tcl
-	POST_DETAIL_PLACE_TCL=tools/hooks/top_place.tcl \
+	RESULTS_DIR=$(TOP) POST_DETAIL_PLACE_TCL=tools/hooks/top_place.tcl \
 	$(LAYOUT_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; exit 1)
 
 $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/msrx_top.sdc $(CHANNEL_LIB)
@@ -132,7 +132,7 @@ $(TOP)/eqcheck_route/pass: $(TOP)/route.odb scripts/cut_scan_outputs.py
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, one session for each corner and mode.
-FLAT := build/flat_timing
+FLAT := $(TOP)/flat_timing
 FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT)/$(corner)_$(mode).rpt))
 
 .PHONY: flat-timing
