@@ -67,7 +67,8 @@ set port_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report $::env(REPORT)
 report_checks -path_delay max -from $registers -to $registers -group_path_count 10 -digits 1 > $report.setup.txt
 report_checks -path_delay min -from $registers -to $registers -group_path_count 10 -digits 1 > $report.hold.txt
-report_checks -path_delay max_min -group_path_count 10 -digits 1 > $report.all.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report.ports_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report.ports_hold.txt
 
 set file [open $report w]
 puts $file [format "corner %s mode %s" $corner $mode]
