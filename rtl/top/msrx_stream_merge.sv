@@ -4,6 +4,7 @@ module msrx_stream_merge
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_mode,
 
   // TRANSFERS OF THE CHANNELS
   input  logic [CHANNELS-1:0]          xfer_valid,
@@ -29,16 +30,10 @@ module msrx_stream_merge
   logic [CHANNELS-1:0] grant;
   logic [CHANNELS-1:0] selected;          // granted last cycle, read this cycle
   logic                moving;
-  logic [1:0]          count;
-  logic [1:0]          queued;            // registers in use once the transfer in flight is written
-  logic                pop;
+  logic [1:0]          count;             // transfers waiting in the skid registers
+  logic [2:0]          queued;            // registers in use once the transfer in flight is written
   logic                room;
   logic [ENTRY-1:0]    chosen;
-  logic                out_valid;
-  logic                out_free;
-  logic                skid_valid;
-  logic                skid_load;
-  logic [ENTRY-1:0]    skid;
   logic [255:0]        chosen_data;
   logic                chosen_last;
   logic [1:0]          chosen_end_lane;
@@ -47,13 +42,13 @@ module msrx_stream_merge
   logic [31:0]         chosen_keep;
 
   // ARBITRATION
-  // The output and skid registers hold two transfers and each grant reaches them one
-  // cycle later. A grant is made only if there is still room after the transfer in
-  // flight, counting the one that leaves this cycle, so a steady stream needs no bubble.
+  // The output register and two skid registers hold three transfers, and each grant
+  // reaches them one cycle later. A grant is made only if the three still have room for
+  // it when nothing leaves, so axis_tready stays out of the arbiter and the channels'
+  // take signals, and a steady stream still moves one transfer a cycle.
   assign moving = |selected;
-  assign count  = {1'b0, out_valid} + {1'b0, skid_valid};
-  assign queued = count + {1'b0, moving};
-  assign room   = queued <= 2'd1 || (queued == 2'd2 && axis_tready);
+  assign queued = {2'b00, axis_tvalid} + {1'b0, count} + {2'b00, moving};
+  assign room   = queued <= 3'd2;
 
   msrx_rr_arbiter #(.N(CHANNELS)) u_arbiter (
     .clk     (clk),
@@ -107,42 +102,63 @@ module msrx_stream_merge
   assign chosen = {chosen_data, chosen_keep, chosen_last, chosen_id};
 
   // OUTPUT REGISTERS
-  // The ports are driven straight from registers. A skid register takes the transfer in
-  // flight when the output register is full and not accepted.
-  assign pop       = out_valid && axis_tready;
-  assign out_free  = !out_valid || axis_tready;
-  assign skid_load = moving && (skid_valid || !out_free);
+  // The ports are driven straight from registers. A transfer in flight is always written
+  // to the free skid register, and kept there unless it goes straight to the output. The
+  // output data registers load through a clock gate, so that axis_tready reaches only the
+  // gate's enable and a few control flops, and its short paths need little hold repair.
+  logic             out_free;
+  logic             pop;
+  logic             from_skid;
+  logic             direct;
+  logic             out_load;
+  logic             out_clk;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [ENTRY-1:0] skid [2];
+  logic [ENTRY-1:0] next_out;
+
+  assign out_free  = !axis_tvalid || axis_tready;
+  assign pop       = axis_tvalid && axis_tready;
+  assign from_skid = out_free && (count != 2'd0);
+  assign direct    = out_free && (count == 2'd0) && moving;
+  assign out_load  = out_free && ((count != 2'd0) || moving);
+  assign next_out  = (count != 2'd0) ? skid[read_pointer] : chosen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      frame_sent <= '0;
+      axis_tvalid   <= 1'b0;
+      count         <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      frame_sent    <= '0;
     end else begin
       if (out_free) begin
-        out_valid <= skid_valid || moving;
+        axis_tvalid <= (count != 2'd0) || moving;
       end
-      skid_valid <= (skid_valid && !out_free) || skid_load;
+      count         <= count + {1'b0, moving && !direct} - {1'b0, from_skid};
+      write_pointer <= write_pointer ^ (moving && !direct);
+      read_pointer  <= read_pointer ^ from_skid;
       for (int c = 0; c < CHANNELS; c++) begin
-        frame_sent[c] <= pop && axis_tlast && axis_tid == 3'(c);
+        frame_sent[c] <= pop && axis_tlast && (axis_tid == 3'(c));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
-      {axis_tdata, axis_tkeep, axis_tlast, axis_tid} <= skid;
-    end else if (out_free && moving) begin
-      {axis_tdata, axis_tkeep, axis_tlast, axis_tid} <= chosen;
+    if (moving) begin
+      skid[write_pointer] <= chosen;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid <= chosen;
-    end
-  end
+  msrx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_mode),
+    .gated_clk   (out_clk)
+  );
 
-  assign axis_tvalid = out_valid;
+  always_ff @(posedge out_clk) begin
+    {axis_tdata, axis_tkeep, axis_tlast, axis_tid} <= next_out;
+  end
 
 endmodule

@@ -679,6 +679,7 @@ module msrx_top
   msrx_stream_merge u_stream_merge (
     .clk            (clk),
     .rst_n          (merge_rst_n),
+    .scan_mode      (scan_mode),
     .xfer_valid     (xfer_valid),
     .xfer_data      (xfer_data),
     .xfer_last      (xfer_last),
