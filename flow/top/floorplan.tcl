@@ -1,6 +1,9 @@
 source flow/common/libraries.tcl
 source flow/top/views.tcl
 set results build/msrx_top
+if {[info exists ::env(RESULTS_DIR)]} {
+    set results $::env(RESULTS_DIR)
+}
 
 read_verilog $results/synth.v
 link_design msrx_top

@@ -1,6 +1,9 @@
 source flow/common/libraries.tcl
 source flow/top/views.tcl
 set results build/msrx_top
+if {[info exists ::env(RESULTS_DIR)]} {
+    set results $::env(RESULTS_DIR)
+}
 read_db $results/floorplan.odb
 read_sdc flow/msrx_top.sdc
 source $platform/setRC.tcl

@@ -42,7 +42,7 @@ set flops [lsort -real -index 3 $flops]
 set total [llength $flops]
 
 set band [expr {round(4.0 * $dbu)}]
-set report [open build/msrx_top/scan_chains.txt w]
+set report [open $results/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
     set xs [lsort -integer [lmap entry $members {lindex $entry 1}]]
