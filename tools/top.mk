@@ -47,10 +47,10 @@ $(TOP)/synth.v: tools/synth.tcl flow/msrx_top.sdc $(TOP_RTL) $(CHANNEL_LIB)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(CHANNEL_LEF) flow/top/floorplan.tcl flow/top/views.tcl \
                       flow/common/libraries.tcl flow/common/scan_swap.tcl flow/msrx_top.sdc
-	$(LAYOUT_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
+	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
 
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
-	$(LAYOUT_RUN) flow/top/pdn.tcl > $(TOP)/pdn.log 2>&1 || (tail -20 $(TOP)/pdn.log; exit 1)
+	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/pdn.tcl > $(TOP)/pdn.log 2>&1 || (tail -20 $(TOP)/pdn.log; exit 1)
 
 $(TOP)/place.odb: $(TOP)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/views.tcl flow/msrx_top.sdc \
                   tools/hooks/top_place.tcl

@@ -1,1 +1,1 @@
-report_failing_paths -format tsv -max_count 200 -file build/msrx_top/place_failing.tsv
+report_failing_paths -format tsv -max_count 200 -file $::env(RESULTS_DIR)/place_failing.tsv
