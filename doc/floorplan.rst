@@ -9,8 +9,9 @@ these the outer (north) and inner (south) edges of the channel.
 Channel outline
 ~~~~~~~~~~~~~~~
 
-The outline is worked out by ``flow/channel/floorplan.tcl`` from the synthesized netlist, so it follows
-the RTL. We hold the cells at 58% of the core after layout, with the macros counted as cells:
+The outline was worked out by ``flow/channel/floorplan.tcl`` from the synthesized netlist, and is frozen
+with the RTL at the figures below. We hold the cells at 58% of the core after layout, with the macros
+counted as cells:
 
 - the synthesized cell area, summed from the netlist,
 - the growth from swapping each flop for its scan twin, counted flop by flop (an SDFHx1 is 1.35 um wide
@@ -21,31 +22,32 @@ the RTL. We hold the cells at 58% of the core after layout, with the macros coun
 The core then has the aspect of the architecture's estimate, 152 to 141. Its width is a whole number of
 0.432 um steps, which fall on sites (0.054 um) and on the M3 and M5 tracks, and its height is an even
 number of rows (0.54 um), so that a mirrored copy keeps VDD and VSS rails where the top expects them.
-A margin of 2.16 um (eight rows, 45 M4 tracks) lies between core and die on every side.
+A margin of 2.16 um (eight rows, 45 M4 tracks) lies between core and die on every side. The script
+still works the sum out, and stops if the cells ever need 2% more core than the frozen one.
 
-.. list-table:: Outline from the current synthesis (run c10)
+.. list-table:: Frozen outline (run c17, RTL freeze)
    :header-rows: 1
 
    * - item
      - value
    * - cells after synthesis
-     - 77,554, of them 17,240 flops and 790 clock gates
+     - 84,373, of them 19,835 registers
    * - cell area after synthesis
-     - 12,025.2 um2
+     - 13,221.8 um2
    * - scan swap
-     - +1,256.8 um2
+     - +1,446.0 um2
    * - cell area allowed for after layout
-     - 14,610.2 um2
+     - 16,134.6 um2
    * - core
-     - 182.736 x 169.560 um (30,984.7 um2)
+     - 190.512 x 176.580 um (33,640.6 um2)
    * - die
-     - 187.056 x 173.880 um
-   * - utilization at placement
-     - 55.1%
+     - 194.832 x 180.900 um (35,245.1 um2)
+   * - utilization after routing
+     - 58%
 
 The cell count is well above the architecture's estimate of 52,000 cells and 8,500 flops, so the die
-of the top grows with it: three channels, the gaps and the east strip make about 632 um, and two
-channels, a gap and the two feed strips about 395 um, which keeps the 1.6:1 outline at 0.25 mm2.
+of the top grows with it: three channels, the gaps and the east strip make about 655 um, and two
+channels, a gap and the two feed strips about 409 um, which keeps the 1.6:1 outline at 0.27 mm2.
 
 Memories
 ~~~~~~~~

@@ -26,7 +26,7 @@ The die is built up from the channel outline that the channel's flow measures, t
      - size (um)
      - from
    * - channel
-     - 187.056 x 173.880
+     - 194.832 x 180.900
      - the channel's LEF view
    * - margin between core and die
      - 2.16
@@ -38,14 +38,14 @@ The die is built up from the channel outline that the channel's flow measures, t
      - 19.44
      - track count, below
    * - die height
-     - 395.280
-     - 2 x 2.16 + 2 x 19.44 + 2 x 173.880 + 4.32
+     - 409.320
+     - 2 x 2.16 + 2 x 19.44 + 2 x 180.900 + 4.32
    * - die width
-     - 632.448
-     - 1.6 x 395.280, a whole number of 0.432 um steps
+     - 654.912
+     - 1.6 x 409.320, a whole number of 0.432 um steps
    * - east strip
-     - 58.320
-     - 632.448 - 2 x 2.16 - (3 x 187.056 + 2 x 4.32)
+     - 57.456
+     - 654.912 - 2 x 2.16 - (3 x 194.832 + 2 x 4.32)
 
 The height follows from the two rows of channels, the gap between them and the two strips. The width
 follows from the specification's 1.6:1 outline, and the east strip takes what is left beside the three

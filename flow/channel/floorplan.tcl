@@ -65,10 +65,22 @@ set core_area [expr {($grown_area + $macro_area) / $utilization}]
 set margin 2.16
 set core_width [expr {0.432 * ceil(sqrt($core_area * $aspect) / 0.432)}]
 set core_height [expr {0.54 * ceil($core_area / $core_width / 0.54)}]
+puts [format "OUTLINE cells %.1f scan %+.1f grown %.1f macros %.1f core for 58%%: %.2f x %.2f" \
+    $cell_area $scan_growth $grown_area $macro_area $core_width $core_height]
+
+# The outline was frozen with the RTL at the core that the sum above gave then, so that a later change
+# keeps the pins, the top's floorplan and the placed copies. It stops here if the cells outgrow it.
+set frozen_width 190.512
+set frozen_height 176.58
+if {$core_width * $core_height > 1.02 * $frozen_width * $frozen_height} {
+    error [format "floorplan: the cells need a core of %.2f x %.2f um, over the frozen %.3f x %.2f um" \
+        $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "OUTLINE cells %.1f scan %+.1f grown %.1f macros %.1f core %.2f x %.2f die %.2f x %.2f" \
-    $cell_area $scan_growth $grown_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "OUTLINE frozen core %.3f x %.2f die %.3f x %.2f" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
