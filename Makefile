@@ -2,10 +2,10 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 JOBS    ?= 4
 
-.PHONY: ci function function-channel function-top refmodel model flow early check-floorplan equiv clean
+.PHONY: ci function function-channel function-top refmodel model flow early check-floorplan equiv routed clean
 
 # CONTINUOUS INTEGRATION
-ci: refmodel function flow early check-floorplan equiv
+ci: refmodel function flow early check-floorplan equiv routed
 
 # LAYOUT AT FULL SIZE, TO GDS
 flow: channel-gds top-gds
@@ -29,6 +29,13 @@ refmodel:
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -f formal/Makefile.model model
+
+# SIGN-OFF CHECKS OF THE ROUTED LAYOUTS
+# Supplies, unrouted nets, router DRC, macros and slack at every corner and mode, each level alone, as the
+# whole sign-off run judges them; a failure passes only where signoff/pending lists it.
+routed: flow
+	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) --only grid,routing,macros,slack --out build/signoff/routed-channel
+	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only grid,routing,macros,slack --out build/signoff/routed-top
 
 # EARLY CONSTRAINT CHECKS ON THE PLACED DESIGNS
 early:

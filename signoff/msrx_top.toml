@@ -53,3 +53,57 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_apb_target.ack", "u_apb_target.armed", "u_apb_target.core_up"]
+reason = "levels of the four-phase APB handshake and each side's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
+reason = "core reset synchronizers: asserted at once, released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "APB reset synchronizer: asserted at once, released after two pclk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_word", "u_apb_bridge.req_wdata", "u_apb_bridge.req_block"]
+to = ["u_apb_target.bus_write", "u_apb_target.bus_word", "u_apb_target.bus_wdata", "u_apb_target.bus_block", "u_apb_target.bus_valid", "u_apb_target.local_valid"]
+reason = "access held by the bridge while its request is high; the core side takes it only once its synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.ack_rdata"]
+to = ["u_apb_bridge.apb_prdata"]
+reason = "read data held while the acknowledge is high; the bridge takes it only once its synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_lane[*].u_channel_reset.stage", "u_east_reset.stage", "u_target_reset.stage"]
+reason = "the synchronized core reset is asserted asynchronously and released on a clk edge; these pipelines carry it to the channels and merges, and an assertion that meets an edge only reaches them a cycle later"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb_bridge.*"]
+reason = "the synchronized APB reset is asserted asynchronously and released on a pclk edge; the bridge's registers take the asserted reset at the next pclk edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_channel*.status_word"]
+to = ["g_lane[*].u_slice.rsp_rdata"]
+reason = "bits 31 to 2 of the status word are tied low in the channel, reserved for a later functional change, so its view has no arc for them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan inputs, which the functional SDC leaves untimed for setup; with scan_en at 0 no flop takes them"
