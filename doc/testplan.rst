@@ -10,7 +10,7 @@ Stimulus
 - Each link sends at 50 Gb/s. A frame costs its bytes plus 24 on the wire (FCS 4, preamble 8, gap 12), so a 1,518-byte frame sends 1,514 bytes at the pins and costs 1,538. A byte budget paces the beats, and a second rule keeps them to 4 in any 7 cycles. The testbench also counts the beats it drove and fails itself if it broke that rule.
 - Protected frames are built at the moment their first beat is driven, with the keys that the far end holds at that moment. This lets a run change keys on both sides while traffic flows.
 - The APB master resets with ``presetn``: it drops an access at once and starts none while ``presetn`` is low.
-- Random numbers come from the testbench's own generator, so a seed gives the same stimulus on every simulator.
+- Random numbers come from the testbench's own generator, seeded by ``+seed``, so a run repeats exactly on the same simulator. Processes that wake on the same edge (the MAC drivers, the traffic streams, the ready drivers and the test itself) draw from that one generator and share the transmit queues in an order that the simulator chooses, so another simulator can give other stimulus for the same seed.
 
 Reference
 ---------
@@ -45,6 +45,8 @@ Checks
      - channel, association, verdict and length equal the reference, in frame order for each channel, and ``cpl_length`` equals the bytes delivered
    * - completion after tlast
      - ``cpl_valid`` rises only after the cycle in which the frame's ``axis_tlast`` transfer was accepted
+   * - shares
+     - while every channel is backed up behind the stream or the completions, each channel gets at least half of an even share of the transfers and of the completions taken, since both merges are round-robin
    * - completion hold and rate
      - ``cpl_valid`` and the fields hold while ``cpl_ready`` is low, and no two completions are taken in consecutive cycles
    * - registers
@@ -85,8 +87,8 @@ Runs
      - Key and SA installs, SA alone, key alone, association enable off and on, and SCI entry changes, all while frames on three associations of the same channel arrive. The same three installs between in-order 60- to 92-byte frames, whose tag masks computed ahead under the old key must be dropped. CTRL written during a frame, while disabled, and back on, and its reserved bits.
      - key install, SCI table and control word rules
    * - ``stall``
-     - Minimum frames on one channel and 1,518-byte frames on another. ``axis_tready`` low for 2,000 cycles, then ``cpl_ready`` low for 2,000 cycles, then both at random, each followed by recovery. At least one frame must be cut or dropped in the first stall, and counters and DROPPED must match at the end.
-     - finding 8, back-pressure rules
+     - Minimum frames on one channel and 1,518-byte frames on another. ``axis_tready`` low for 2,000 cycles, then ``cpl_ready`` low for 2,000 cycles, then both at random, each followed by recovery. At least one frame must be cut or dropped in the first stall, and counters and DROPPED must match at the end. Then all six channels carry 60- to 200-byte frames on three associations in turn, so that no frame finds a tag mask ahead, with next PNs from 1, 2^30 and 2^40 and 30% of the frames integrity-only, corrupted or on an unknown SCI. ``axis_tready`` is high in 40% of cycles for 2,800 cycles and then ``cpl_ready`` in 10%, and the shares are counted over the last 2,500 of each. Three stalls of 300 cycles under 60-byte frames follow, then 60-byte integrity-only frames, whose last transfer leaves before their verdict, with ``cpl_ready`` at random. One in-order frame on every association closes the run, and its next PN is read back.
+     - finding 8, back-pressure rules, merge shares, association reads and PN write-back while frames queue for context slots
    * - ``core_reset``
      - ``rst_n`` for 16 cycles in mid-traffic during a register write. Reset values of every register, keys kept over the reset. ``rst_n`` across a frame, with a frame and an APB write starting in the first cycle after release. ``rst_n`` for 400 cycles with accesses inside it (PSLVERR). Traffic resumes.
      - finding 3, ``rst_n`` rules
@@ -94,11 +96,11 @@ Runs
      - ``presetn`` for 3 ``pclk`` cycles with nothing in flight, during a write and during a read, each followed by an access in the first cycle after. A NEXT_PN write waiting on a 1,518-byte frame's verdict is cut by ``presetn``, and the next write to another register must wait, be performed and read back, while the cut write still lands.
      - findings 3 and 12, ``presetn`` rules
    * - ``reset_random +seed=1``, ``+seed=2``
-     - Every input at random, APB included, with both resets released, then both resets at their minimum length at random offsets. ``rst_n`` starting in each ``clk`` cycle of a register write, ``presetn`` starting in each ``pclk`` cycle of one, both together at random points, each followed by an access. CTRL, SCI_VALID and SCI entries 0 and 15 of every channel read 0 after the first resets. Traffic then resumes on a channel idle since the reset.
+     - Every input at random, APB included, with both resets released, then both resets at their minimum length at random offsets. ``rst_n`` starting in each ``clk`` cycle of a register write, ``presetn`` starting in each ``pclk`` cycle of one, both together at random points, each followed by an access. The reset value of every register of every channel, with SCI entries 0 and 15, is read after the first resets. Traffic then resumes on a channel idle since the reset.
      - findings 1 and 3, random start state
    * - ``idle_config``
-     - STATUS shows every channel's clock stopped after reset. A channel idle since reset is configured, read back and carries frames, with its clock running during a 1,518-byte frame and stopped after it. It is configured again, with an association above 31, and frames sent after CTRL is cleared are dropped. A channel that never saw a frame gets PN table and SCI table writes. ID, CONFIG, every kind of address outside the map, and the reserved CTRL bits of every channel.
-     - finding 1, address decoding
+     - STATUS shows every channel's clock stopped after reset. A channel idle since reset is configured, read back and carries frames, with its clock running during a 1,518-byte frame and stopped after it. It is configured again, with an association above 31, and frames sent after CTRL is cleared are dropped. A channel that never saw a frame gets PN table and SCI table writes. ID, CONFIG, every kind of address outside the map, and the reserved CTRL bits of every channel. Last, every word of every SCI table is written with its own value and read back, and after a 16-cycle ``rst_n`` every word reads 0.
+     - finding 1, address decoding, SCI table reset
 
 Self-check
 ----------
@@ -125,7 +127,13 @@ Each check has been seen to fail. Traffic and APB faults were seen on the design
    * - ``axis_hold``
      - the AXI4-Stream hold rule
 
-The install checks were also seen to fail on two faulty copies of the design: one whose install never writes the key memory, and one that keeps the tag masks computed ahead under the old key.
+The install checks were also seen to fail on two faulty copies of the design: one whose install never writes the key memory, and one that keeps the tag masks computed ahead under the old key. Faulty copies showed the later checks too:
+
+- a stream merge with fixed priority fails the transfer shares, and a completion merge with fixed priority the completion shares,
+- a NEXT_PN read that returns association 5 for association 4 fails the read-back after the loaded phase of ``stall``,
+- a completion queue that keeps its head ready after releasing its last verdict fails on the integrity-only frames of ``stall``,
+- a channel that takes the association's hit flag from the SCI compare of the current beat fails on the queued frames of ``stall``,
+- an SCI table whose reset write to one entry is inverted fails the table check that ends ``idle_config``.
 
 ``+verbose`` prints every frame start, transfer and completion.
 

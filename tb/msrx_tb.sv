@@ -115,6 +115,8 @@ module msrx_tb;
     delivery_t       delivered [$];
     int unsigned     counts [9];
     int unsigned     dropped;
+    int unsigned     transfers;
+    int unsigned     completed;
     int unsigned     optional_absent;
     int unsigned     optional_seen;
     longint          last_activity;
@@ -322,6 +324,9 @@ module msrx_tb;
     int          size_min;
     int          size_max;
     int          sci_mode;                               // 0 implied, 1 explicit, 2 either
+    int          integrity_percent;                      // frames sent integrity-only
+    int          fault_percent;                          // frames corrupted or on an unknown SCI
+    logic [63:0] unknown_sci;
     logic [63:0] pn [64];
     int          turn;
   endclass
@@ -757,6 +762,7 @@ module msrx_tb;
       for (int b = 0; b < 32; b++)
         if (keep[b])
           lane.gather.push_back(axis_tdata[8 * b +: 8]);
+      lane.transfers++;
       lane.last_activity = cycle;
       if (axis_tlast) begin
         delivery = new;
@@ -837,6 +843,7 @@ module msrx_tb;
         fail($sformatf("channel %0d: cpl_length %0d but %0d bytes delivered", cpl_channel, cpl_length,
                        delivery.bytes.size()));
       lane.counts[cpl_status < 4'd9 ? cpl_status : 4'd8]++;
+      lane.completed++;
       lane.completion_ns.push_back(now_ns());
 
       // optional frames long past their time left no trace
@@ -1590,13 +1597,24 @@ module msrx_tb;
       stream_t   stream;
       frame_item item;
       int        a;
+      int        kind;
       stream = streams[c];
       while (stream.running) begin
         if (lanes[c].tx.size() < 2) begin
           a = stream.assocs[stream.turn % stream.assocs.size()];
           stream.turn++;
+          // 1 integrity only, 2 ICV corrupted, 3 unknown SCI
+          kind = 0;
+          if (stream.integrity_percent != 0 && random_range(1, 100) <= stream.integrity_percent)
+            kind = 1;
+          else if (stream.fault_percent != 0 && random_range(1, 100) <= stream.fault_percent)
+            kind = random_range(2, 3);
           item = tagged_frame(c, a, stream.pn[a], random_range(stream.size_min, stream.size_max),
-                              stream.sci_mode == 2 ? random_word() % 2 == 0 : stream.sci_mode == 1);
+                              kind == 3 || (stream.sci_mode == 2 ? random_word() % 2 == 0 : stream.sci_mode == 1),
+                              kind != 1);
+          item.options.corrupt_icv = kind == 2;
+          if (kind == 3)
+            item.options.sci = stream.unknown_sci;
           stream.pn[a]++;
           send(item);
         end
@@ -2214,9 +2232,39 @@ module msrx_tb;
           lanes[c].relaxed = value;
     endfunction
 
+    function automatic void take_tally(bit completions, output int unsigned tally [LANES]);
+      for (int c = 0; c < LANES; c++)
+        tally[c] = completions ? lanes[c].completed : lanes[c].transfers;
+    endfunction
+
+    // With every channel backed up behind the stream or the completions, each one must get at
+    // least half of an even share of what was taken.
+    function automatic void check_shares(string what, int unsigned start_tally [LANES], int unsigned end_tally [LANES]);
+      int unsigned total;
+      string       shares;
+      total = 0;
+      shares = "";
+      for (int c = 0; c < LANES; c++) begin
+        total += end_tally[c] - start_tally[c];
+        shares = {shares, $sformatf(" %0d", end_tally[c] - start_tally[c])};
+      end
+      note($sformatf("%s by channel:%s", what, shares));
+      if (total < 20 * LANES)
+        fail($sformatf("only %0d %s while every channel was loaded", total, what));
+      for (int c = 0; c < LANES; c++)
+        if (2 * LANES * (end_tally[c] - start_tally[c]) < total)
+          fail($sformatf("channel %0d got %0d of %0d %s while every channel was loaded, under half an even share",
+                         c, end_tally[c] - start_tally[c], total, what));
+    endfunction
+
     task automatic test_stall();
+      localparam logic [63:0] SECOND_PN = 64'h0000_0000_4000_0000;
+      localparam logic [63:0] THIRD_PN  = 64'h0000_0100_0000_0000;
       int unsigned truncated;
       int unsigned dropped;
+      int unsigned start_tally [LANES];
+      int unsigned end_tally [LANES];
+      int          assocs [3];
       for (int c = 0; c < 2; c++) begin
         streams[c].assocs = '{0};
         streams[c].pn[0] = 1;
@@ -2274,6 +2322,93 @@ module msrx_tb;
       wait_quiet(6'b000011, 8000);
       check_counters(0, "after the stalls");
       check_counters(1, "after the stalls");
+
+      // ALL SIX CHANNELS LOADED
+      // Three associations in turn leave no frame a tag mask ahead, so verdicts come late and
+      // frames queue for context slots. Their PNs lie far apart, so that a next PN written to
+      // the wrong association turns the later frames LATE.
+      assocs = '{0, 1, 4};
+      for (int c = 2; c < LANES; c++) begin
+        configure_lane(c);
+        streams[c].pn[0] = 1;
+      end
+      for (int c = 0; c < LANES; c++) begin
+        add_association(c, 0, 1, SECOND_PN);
+        add_association(c, 1, 0, THIRD_PN);
+        streams[c].assocs = '{0, 1, 4};
+        streams[c].pn[1] = SECOND_PN;
+        streams[c].pn[4] = THIRD_PN;
+        streams[c].sci_mode = 2;
+        streams[c].integrity_percent = 10;
+        streams[c].fault_percent = 20;
+        streams[c].unknown_sci = random_sci();
+      end
+      relax('1, 1'b1);
+      for (int c = 0; c < LANES; c++)
+        start_stream(c, 60, 200);
+      repeat (1000) @(posedge clk);
+
+      // the stream is the limit
+      ready_percent = 40;
+      tready_mode = READY_RANDOM;
+      repeat (300) @(posedge clk);
+      take_tally(1'b0, start_tally);
+      repeat (2500) @(posedge clk);
+      take_tally(1'b0, end_tally);
+      check_shares("transfers", start_tally, end_tally);
+      tready_mode = READY_HIGH;
+      repeat (600) @(posedge clk);
+
+      // the completions are the limit
+      ready_percent = 10;
+      cpl_ready_mode = READY_RANDOM;
+      repeat (300) @(posedge clk);
+      take_tally(1'b1, start_tally);
+      repeat (2500) @(posedge clk);
+      take_tally(1'b1, end_tally);
+      check_shares("completions", start_tally, end_tally);
+      cpl_ready_mode = READY_HIGH;
+      ready_percent = 70;
+      repeat (600) @(posedge clk);
+
+      // short stalls under minimum frames, which wait for context slots
+      for (int c = 0; c < LANES; c++) begin
+        streams[c].size_min = 60;
+        streams[c].size_max = 60;
+        streams[c].integrity_percent = 50;
+      end
+      for (int n = 0; n < 3; n++) begin
+        tready_mode = READY_LOW;
+        repeat (300) @(posedge clk);
+        tready_mode = READY_HIGH;
+        repeat (300) @(posedge clk);
+      end
+
+      // Integrity-only minimum frames have their last transfer out before their late verdict.
+      for (int c = 0; c < LANES; c++)
+        streams[c].integrity_percent = 100;
+      ready_percent = 50;
+      cpl_ready_mode = READY_RANDOM;
+      repeat (1500) @(posedge clk);
+      cpl_ready_mode = READY_HIGH;
+      ready_percent = 70;
+      repeat (300) @(posedge clk);
+      for (int c = 0; c < LANES; c++)
+        stop_stream(c);
+      wait_quiet('1, 8000);
+      relax('1, 1'b0);
+
+      // one frame in order on every association, then its next PN
+      for (int c = 0; c < LANES; c++)
+        foreach (assocs[i])
+          send(tagged_frame(c, assocs[i], streams[c].pn[assocs[i]], 80));
+      wait_quiet('1, 4000);
+      for (int c = 0; c < LANES; c++) begin
+        foreach (assocs[i])
+          expect_next_pn(c, assocs[i], streams[c].pn[assocs[i]] + 64'd1,
+                         $sformatf("channel %0d association %0d after the loaded phase", c, assocs[i]));
+        check_counters(c, "after the loaded phase");
+      end
     endtask
 
     // CORE RESET ALONE
@@ -2603,10 +2738,8 @@ module msrx_tb;
       read_after_reset(GLOBAL_BLOCK, 0, value, "ID after both resets");
       if (value !== ID_VALUE)
         fail($sformatf("ID reads %08x after both resets", value));
-      expect_reset_values(0);
       for (int c = 0; c < LANES; c++) begin
-        reg_expect(c, {REG_CTRL, 2'b00}, '0, "CTRL after both resets");
-        reg_expect(c, {REG_SCI_VALID, 2'b00}, '0, "SCI_VALID after both resets");
+        expect_reset_values(c);
         foreach (SCI_SAMPLES[i])
           reg_expect(c, {REG_SCI_TABLE, 2'b00} + 4 * SCI_SAMPLES[i], '0, "SCI entry after both resets");
       end
@@ -2804,6 +2937,34 @@ module msrx_tb;
         end
     endtask
 
+    // SCI TABLES
+    // Every word of every table takes its own value and reads it back, and a core reset then
+    // clears them all. This ends a run, since the frames' model no longer matches the tables.
+    function automatic logic [31:0] sci_pattern(int c, int w);
+      return 32'h5CA1_0000 | 32'(c << 8) | 32'(w);
+    endfunction
+
+    task automatic check_sci_tables();
+      longint      release_edge;
+      logic [31:0] value;
+      for (int c = 0; c < LANES; c++)
+        for (int w = 0; w < 32; w++)
+          reg_write(c, {REG_SCI_TABLE, 2'b00} + 4 * w, sci_pattern(c, w));
+      for (int c = 0; c < LANES; c++)
+        for (int w = 0; w < 32; w++)
+          reg_expect(c, {REG_SCI_TABLE, 2'b00} + 4 * w, sci_pattern(c, w),
+                     $sformatf("channel %0d SCI entry %0d word %0d", c, w / 2, w % 2));
+      core_reset_pulse(CORE_RESET_MIN, release_edge);
+      read_after_reset(0, {REG_SCI_TABLE, 2'b00}, value, "SCI table after rst_n");
+      if (value !== '0)
+        fail($sformatf("channel 0 SCI entry 0 word 0 reads %08x after rst_n", value));
+      for (int c = 0; c < LANES; c++)
+        for (int w = 0; w < 32; w++)
+          if (c != 0 || w != 0)
+            reg_expect(c, {REG_SCI_TABLE, 2'b00} + 4 * w, '0,
+                       $sformatf("channel %0d SCI entry %0d word %0d after rst_n", c, w / 2, w % 2));
+    endtask
+
   endclass
 
   bench_t tb = new;
@@ -2891,6 +3052,8 @@ module msrx_tb;
     case (test_name)
       "workload":     watchdog_us = 60;
       "install":      watchdog_us = 60;
+      "stall":        watchdog_us = 90;
+      "idle_config":  watchdog_us = 150;
       "reset_random": watchdog_us = 150;
       default:        watchdog_us = 50;
     endcase
@@ -2918,6 +3081,7 @@ module msrx_tb;
       "idle_config": begin
         tb.test_idle_config();
         tb.check_register_map();
+        tb.check_sci_tables();
       end
       default:       tb.fail($sformatf("unknown test %s", test_name));
     endcase
