@@ -51,3 +51,5 @@ c16,msrx_channel,route,99259,20.3,0.0,7.6,0,0,19383,c16-first-route-and-signoff.
 c16s,msrx_channel,signoff,,28.0,,6.9,0,0,15939,c16-first-route-and-signoff.rst
 t09,msrx_top,route,,-30.7,-2612.1,-34.5,0,0,,c16-first-route-and-signoff.rst
 c17,msrx_channel,route,100071,19.2,0.0,3.4,0,0,19422,c16-first-route-and-signoff.rst
+t10,msrx_top,route,,18.2,0.0,5.6,0,0,,t10-top-closure.rst
+t11,msrx_top,route,51480,5.0,0.0,0.1,0,0,,t10-top-closure.rst
