@@ -5,7 +5,7 @@ JOBS    ?= 4
 .PHONY: ci function function-channel function-top refmodel model flow early check-floorplan equiv routed clean
 
 # CONTINUOUS INTEGRATION
-ci: refmodel function flow early check-floorplan equiv routed
+ci: check-tools refmodel function flow early check-floorplan equiv routed
 
 # LAYOUT AT FULL SIZE, TO GDS
 flow: channel-gds top-gds
@@ -18,7 +18,7 @@ equiv: channel-eqcheck channel-eqcheck-route top-eqcheck top-eqcheck-route
 function: function-top function-channel
 
 function-top:
-	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/function-top
+	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function-top
 
 function-channel:
 	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) --only lock,design --out build/signoff/function-channel

@@ -78,7 +78,7 @@ Causes and fixes:
 Top
 ---
 
-The top routed with 0 DRC and no overflow on the channel's routed views (``runs/t09_top_route.png``),
+The top routed with 0 DRC and no overflow on the channel's routed views,
 but misses timing: -30.7 ps setup at the slow corner (TNS -2,612 ps) and -34.5 ps hold at the fast one.
 Its tree is balanced to the channel's internal latency of about 330 ps, which puts the top's registers
 at about 806 ps of insertion and costs some 35 to 40 ps of OCV on each side of a path. Hold repair at
