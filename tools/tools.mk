@@ -14,6 +14,12 @@ export CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_BITS ?= 16
 
 LAYOUT_RUN = $(LAYOUT) -exit -no_init
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 comma := ,
 
 # CHANNEL
