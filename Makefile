@@ -12,7 +12,7 @@ flow: channel-gds top-gds
 
 check-floorplan: channel-check top-check
 
-equiv: channel-eqcheck channel-eqcheck-route top-eqcheck top-eqcheck-route
+equiv: channel-equiv channel-equiv-route top-equiv top-equiv-route
 
 # FUNCTION
 function: function-top function-channel

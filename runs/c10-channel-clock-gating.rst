@@ -14,7 +14,7 @@ at both levels:
 - The equivalence check of the placed netlist holds ``scan_mode`` at 0 beside ``scan_en``.
 - Both floorplan checks fail a clock gate whose test pin ``scan_mode`` does not reach through buffers.
   Each was seen to fail on a copy of its placed DEF with one gate's test pin moved onto a tie cell.
-- The top has its own equivalence check of synthesis (``top-eqcheck``), which was seen to fail with
+- The top has its own equivalence check of synthesis (``top-equiv``), which was seen to fail with
   one AND gate of the netlist made an OR.
 
 The runs were made in a copy of the repository with a build folder of its own, from a clean start, on
