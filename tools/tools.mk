@@ -27,23 +27,23 @@ CHANNEL ?= build/msrx_channel
 CHANNEL_RTL := rtl/common/msrx_pkg.sv $(sort $(filter-out rtl/common/msrx_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/channel/*.sv))
 CHANNEL_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-.PHONY: channel-synth channel-floorplan channel-pdn channel-place channel-check channel-early channel-views channel-eqcheck channel-eqcheck-place channel-picture
-.PHONY: channel-cts channel-route channel-final-views channel-gds channel-route-picture channel-eqcheck-route
+.PHONY: channel-synth channel-floorplan channel-pdn channel-place channel-check channel-early channel-views channel-equiv channel-equiv-place channel-picture
+.PHONY: channel-cts channel-route channel-final-views channel-gds channel-route-picture channel-equiv-route
 
 channel-synth: $(CHANNEL)/synth.v
 channel-floorplan: $(CHANNEL)/floorplan.odb
 channel-pdn: $(CHANNEL)/pdn.odb
 channel-place: $(CHANNEL)/place.odb
 channel-views: $(CHANNEL)/views/msrx_channel.lef
-channel-eqcheck: $(CHANNEL)/eqcheck/pass
-channel-eqcheck-place: $(CHANNEL)/eqcheck_place/pass
+channel-equiv: $(CHANNEL)/eqcheck/pass
+channel-equiv-place: $(CHANNEL)/eqcheck_place/pass
 channel-picture: $(CHANNEL)/place.png
 channel-cts: $(CHANNEL)/cts.odb
 channel-route: $(CHANNEL)/route.odb
 channel-final-views: $(CHANNEL)/final/msrx_channel.lef
 channel-gds: $(CHANNEL)/final.gds
 channel-route-picture: $(CHANNEL)/route.png
-channel-eqcheck-route: $(CHANNEL)/eqcheck_route/pass
+channel-equiv-route: $(CHANNEL)/eqcheck_route/pass
 
 $(CHANNEL)/synth.v: tools/synth.tcl flow/msrx_channel.sdc $(CHANNEL_RTL)
 	mkdir -p $(CHANNEL)

@@ -19,8 +19,8 @@ endif
 # stands in the GDS as its abstract.
 CHANNEL_GDS ?= $(CHANNEL)/final.gds
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-eqcheck \
-        top-cts top-route top-gds top-route-picture top-eqcheck-route
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-picture top-check top-equiv \
+        top-cts top-route top-gds top-route-picture top-equiv-route
 
 top-abstract: $(TOP)/abstract/msrx_channel.lef
 top-synth: $(TOP)/synth.v
@@ -28,7 +28,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/top_place.png
-top-eqcheck: $(TOP)/eqcheck/pass
+top-equiv: $(TOP)/eqcheck/pass
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-gds: $(TOP)/final.gds
@@ -107,7 +107,7 @@ $(TOP)/eqcheck/pass: $(TOP)/synth.v
 # The routed top against its synthesized netlist, register by register, with the channels compared at
 # their pins. Scan is held off, and the outputs of the top's own chains, which follow the channels'
 # chains, are cut from both sides.
-top-eqcheck-route: $(TOP)/eqcheck_route/pass
+top-equiv-route: $(TOP)/eqcheck_route/pass
 
 TOP_SCAN_FIRST = $(shell echo $$((6 * $$(sed -n 's/.*CHANNEL_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/common/msrx_pkg.sv))))
 
