@@ -58,7 +58,18 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=minsize",
+      "+test=residue",
+      "+test=verdicts",
+      "+test=replay",
+      "+test=install",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=idle_config"
     ]
   },
   "spec": "doc/plan.rst",
