@@ -9,6 +9,7 @@ Stimulus
 - ``clk`` runs at the given period and ``pclk`` at 10 ns, started at a phase that the seed sets, so the two clocks never keep a fixed relation.
 - Each link sends at 50 Gb/s. A frame costs its bytes plus 24 on the wire (FCS 4, preamble 8, gap 12), so a 1,518-byte frame sends 1,514 bytes at the pins and costs 1,538. A byte budget paces the beats, and a second rule keeps them to 4 in any 7 cycles. The testbench also counts the beats it drove and fails itself if it broke that rule.
 - Protected frames are built at the moment their first beat is driven, with the keys that the far end holds at that moment. This lets a run change keys on both sides while traffic flows.
+- Both resets start high and fall a quarter ``clk`` period after time zero, ahead of the first edge of either clock, so the reset synchronizers assert on an edge as they would in silicon. No output is judged before its reset has acted. The stream and completion ports count from the second ``clk`` edge with ``rst_n`` low, and ``apb_pready`` from the fall of ``presetn`` (or from the first ``pclk`` edge with ``presetn`` low, if it never fell). This is what lets every run start from random or all-ones register and memory contents.
 - The APB master resets with ``presetn``: it drops an access at once and starts none while ``presetn`` is low.
 - Random numbers come from the testbench's own generator, seeded by ``+seed``, so a run repeats exactly on the same simulator. Processes that wake on the same edge (the MAC drivers, the traffic streams, the ready drivers and the test itself) draw from that one generator and share the transmit queues in an order that the simulator chooses, so another simulator can give other stimulus for the same seed.
 

@@ -129,8 +129,8 @@ module msrx_tb;
   // CLOCKS AND RESETS
   logic        clk     = 1'b0;
   logic        pclk    = 1'b0;
-  logic        rst_n   = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n   = 1'b1;
+  logic        presetn = 1'b1;
   real         clk_period_ns = 0.709;
   real         pclk_phase_ns;
   longint      cycle   = 0;
@@ -290,6 +290,8 @@ module msrx_tb;
   int               ready_percent = 70;
   longint           last_backpressure = -100000;
   int               reset_low_edges = 0;
+  bit               core_reset_acted = 1'b0;       // stream and completion ports judged
+  bit               apb_reset_acted = 1'b0;        // apb_pready judged
   longint           core_release_edge = 0;
   int               latency_worst = 0;
 
@@ -934,6 +936,8 @@ module msrx_tb;
         reset_low_edges++;
       else
         reset_low_edges = 0;
+      if (reset_low_edges >= 2)
+        core_reset_acted = 1'b1;
       in_reset = reset_low_edges != 0 || prior_reset;
       prior_reset = reset_low_edges != 0;
       if (!axis_tready || !cpl_ready)
@@ -943,7 +947,7 @@ module msrx_tb;
         if (!junk_on && $countones(lanes[c].beats_seen) > 4)
           fail($sformatf("channel %0d: the bench drove more than 4 beats in 7 cycles", c));
       end
-      if (!checking) begin
+      if (!checking || !core_reset_acted) begin
         axis_held = 1'b0;
         cpl_held = 1'b0;
         cpl_pending = 1'b0;
@@ -1442,7 +1446,11 @@ module msrx_tb;
       presetn = 1'b1;
     endtask
 
+    // Both resets fall a quarter period after time zero, ahead of the first edge of either
+    // clock. A reset that is low from the start gives the synchronizers no edge to assert on,
+    // and the outputs would stay undefined for an extra cycle.
     task automatic power_on();
+      #(clk_period_ns / 4.0 * 1ns);
       rst_n = 1'b0;
       presetn = 1'b0;
       repeat (24) @(posedge clk);
@@ -3019,9 +3027,16 @@ module msrx_tb;
   end
 
   // APB pins while presetn is low
-  always @(posedge pclk)
-    if (!presetn && apb_pready === 1'b1)
+  always @(negedge presetn)
+    apb_reset_acted = 1'b1;
+
+  // A presetn low from time zero without an edge acts at the first pclk edge, so that edge is not judged.
+  always @(posedge pclk) begin
+    if (apb_reset_acted && !presetn && apb_pready === 1'b1)
       tb.fail("apb_pready high while presetn is low");
+    if (!presetn)
+      apb_reset_acted = 1'b1;
+  end
 
   // MAIN
   initial begin
