@@ -38,13 +38,64 @@ foreach inst [$block getInsts] {
 if {[llength $flops] == 0} {
     error "scan_stitch: no scan flops"
 }
-set flops [lsort -real -index 3 $flops]
-set total [llength $flops]
+# CLOCK DOMAINS
+# Each chain holds one clock's flops. The pclk flops of the APB bridge take the last chain, and the clk
+# flops share the others. A flop's clock is traced back through any clock gate to the port.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set gate [$driver getInst]
+        set input [$gate findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$gate findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    error "scan_stitch: no clock port found behind [[$iterm getInst] getName]"
+}
+set core_flops {}
+set apb_flops {}
+foreach entry $flops {
+    set port [clock_port [[lindex $entry 0] findITerm CLK]]
+    if {$port eq "pclk"} {
+        lappend apb_flops $entry
+    } elseif {$port eq "clk"} {
+        lappend core_flops $entry
+    } else {
+        error "scan_stitch: [[lindex $entry 0] getName] is clocked from $port"
+    }
+}
+if {[llength $apb_flops] == 0 || $chain_count < 2} {
+    error "scan_stitch: expected pclk flops and at least two chains"
+}
+set core_flops [lsort -real -index 3 $core_flops]
+set core_count [llength $core_flops]
+set core_chains [expr {$chain_count - 1}]
 
 set band [expr {round(4.0 * $dbu)}]
 set report [open $results/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set members [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    if {$chain < $core_chains} {
+        set members [lrange $core_flops [expr {$chain * $core_count / $core_chains}] \
+            [expr {($chain + 1) * $core_count / $core_chains - 1}]]
+    } else {
+        set members [lsort -real -index 3 $apb_flops]
+    }
     set xs [lsort -integer [lmap entry $members {lindex $entry 1}]]
     set ys [lsort -integer [lmap entry $members {lindex $entry 2}]]
     set wide [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]}]
