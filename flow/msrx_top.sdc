@@ -76,11 +76,25 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN
+# The last chain holds the APB bridge's pclk flops, so its two ports are timed against pclk.
 set scan_budget [expr {$mode eq "shift" ? 4000 : 280}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] scan_en scan_mode}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set apb_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in [get_ports {scan_en scan_mode}]
+set core_scan_out {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set apb_scan_in [get_ports "scan_in\[$apb_chain\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max $scan_budget $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max $scan_budget $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # In functional mode scan_en is held at 0, so no flop takes its scan input and the value at scan_out
 # is not used. Setup of the chain ports is therefore checked in shift mode only; hold stays checked.
