@@ -53,3 +53,6 @@ t09,msrx_top,route,,-30.7,-2612.1,-34.5,0,0,,c16-first-route-and-signoff.rst
 c17,msrx_channel,route,100071,19.2,0.0,3.4,0,0,19422,c16-first-route-and-signoff.rst
 t10,msrx_top,route,,18.2,0.0,5.6,0,0,,t10-top-closure.rst
 t11,msrx_top,route,51480,5.0,0.0,0.1,0,0,,t10-top-closure.rst
+c17s,msrx_channel,signoff-whole,84370,25.3,,2.1,0,0,15978,s01-whole-signoff.rst
+t11s,msrx_top,signoff-whole,24954,17.1,,-13.6,0,0,7497,s01-whole-signoff.rst
+t12s,msrx_top,signoff-slack,,-5.1,,-4.8,,,,s01-whole-signoff.rst

@@ -14,18 +14,21 @@ buffers (fixed in the flow), the mutants check stopped by a part-select (fixed i
 testbench judging outputs before reset (fixed in the testbench), and branch coverage of 89.3%, which
 came from the channel's configuration running only the workload (fixed: every run now counts).
 
-Channel, c17 (commit d6763b8, three threads)
---------------------------------------------
+Channel, c17 (commit d6763b8, three threads, 75 minutes)
+--------------------------------------------------------
 
-::
+Every check that judges the design passed: 25 of them, among them slack (+25.3 ps setup, +2.1 ps
+hold), drc, lvs, ir, crossings, coverage, gate-level runs from random starts (24 of 24) and the
+mutants bars. The one failure was the pending row for the channel's mutants, which no longer failed
+once every bench run counts, so the row was removed::
 
-    PASS  grid         7 of 7 items passed
-    PASS  crossings    2 of 2 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  mutants      fail pending/all: nothing fails under the pending row msrx_channel:mutants:all: remove the row
+    figures: synth_cells=84370 die_area_um2=35245 cell_area_um2=15978 power_mw=18.984 setup_slack_ns=0.025272 hold_slack_ns=0.00207
+    SIGNOFF FAIL msrx_channel (not signed off): 25 passed; failed: mutants
+
+The channel was then run again in the checkout with ``--record``; its outcome is in the README.
 
 Top, t11 build (commit 0481b40 with the sign-off configuration of d27a328, four threads)
 ----------------------------------------------------------------------------------------
@@ -40,6 +43,13 @@ Top, t11 build (commit 0481b40 with the sign-off configuration of d27a328, four 
     PASS  ir           2 of 2 items passed
     PASS  clocks       16 of 16 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       msrx_channel: no run of its own has judged this GDS
+    ERROR record       runs/signoff.csv has no row for msrx_top
+    figures: synth_cells=24954 die_area_um2=2.6807e+05 power_mw=14.438 setup_slack_ns=0.017148 hold_slack_ns=-0.013562
+    SIGNOFF FAIL msrx_top (not signed off): 23 passed; failed: gatesim, crossings, slack, levels, record; open: mutants
+
+The run took 101 minutes on four threads, most of it in DRC.
 
 Causes and what followed:
 
@@ -52,6 +62,8 @@ Causes and what followed:
   budgets count from. The rebuilt top of the current commit (t12, a separate build) read -5.1 ps setup
   (8 ends) and -4.8 ps hold (1 end) in ``signoff run --only slack``. Both stay listed. Lowering the
   insertion, by a channel tree with its root at the pin edge, is the next step.
+- levels and record: the channel's run on the same GDS came later, and no whole run of the top has
+  been recorded yet. Both are listed until the next whole run of the top.
 - gatesim: at the top, the channel is simulated as its RTL, whose own assertions fire in the first
   cycles of a random start, before the reset pipeline from the top has cleared and while the channel's
   reset still reads 1. Listed; the fix is to assert the channels' reset asynchronously.
