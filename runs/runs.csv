@@ -56,3 +56,4 @@ t11,msrx_top,route,51480,5.0,0.0,0.1,0,0,,t10-top-closure.rst
 c17s,msrx_channel,signoff-whole,84370,25.3,,2.1,0,0,15978,s01-whole-signoff.rst
 t11s,msrx_top,signoff-whole,24954,17.1,,-13.6,0,0,7497,s01-whole-signoff.rst
 t12s,msrx_top,signoff-slack,,-5.1,,-4.8,,,,s01-whole-signoff.rst
+c17f,msrx_channel,signoff-whole-pass,84370,25.3,,2.1,0,0,15978,s01-whole-signoff.rst

@@ -28,7 +28,14 @@ once every bench run counts, so the row was removed::
     figures: synth_cells=84370 die_area_um2=35245 cell_area_um2=15978 power_mw=18.984 setup_slack_ns=0.025272 hold_slack_ns=0.00207
     SIGNOFF FAIL msrx_channel (not signed off): 25 passed; failed: mutants
 
-The channel was then run again in the checkout with ``--record``; its outcome is in the README.
+The channel was then run again in the checkout with ``--record`` (commit 6693e38, five threads, 43
+minutes) and passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS msrx_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Top, t11 build (commit 0481b40 with the sign-off configuration of d27a328, four threads)
 ----------------------------------------------------------------------------------------
