@@ -54,8 +54,8 @@ bench-limits:
 refmodel:
 	$(PYTHON) model/test_msrx_model.py
 
-# Every channel assertion must fire on its planted fault from tests/faults, and the unchanged
-# design must pass the same runs (outside CI).
+# Every channel assertion and the testbench's completion bound must fire on its planted fault from
+# tests/faults, and the unchanged design must pass the same runs (outside CI).
 .PHONY: assertion-faults
 assertion-faults:
 	tests/faults/run.sh

@@ -221,6 +221,40 @@ once. The behaviour below is that of the interface specification, section Resets
 In the constraints each reset is bounded from its pin by one period of its clock (709 ps for ``rst_n``
 in func mode, 10 ns for ``presetn``), with the clock latency left out and no hold check.
 
+Receive DMA buffer
+------------------
+
+Plaintext leaves the block before its ICV is checked, so the receive DMA keeps every frame from its
+first transfer until its completion arrives. The interface specification, section Completion latency,
+bounds the time from a frame's last beat at the MAC pins to its completion at 230 cycles for any frame
+and at 86 cycles for in-order traffic, with ``axis_tready`` and ``cpl_ready`` held high. We size the
+buffer from the larger figure.
+
+A frame that still waits for its completion ended at most 230 cycles (163 ns) ago. Its channel holds at
+most that frame, up to 2,000 bytes, and what the link delivered after it, which at 50 Gb/s is at most
+1,020 bytes. The SecTAG and ICV are removed, so the delivered bytes are fewer still.
+
+.. list-table:: Receive DMA buffer at line rate
+   :header-rows: 1
+
+   * - traffic
+     - hold time
+     - per channel
+     - six channels
+   * - any
+     - 230 cycles, 163 ns
+     - 3,020 bytes, 95 transfers of 256 bits
+     - 18,120 bytes, 570 transfers
+   * - in order only
+     - 86 cycles, 61 ns
+     - 2,381 bytes, 75 transfers
+     - 14,286 bytes, 450 transfers
+
+The transfer counts allow for a partial last transfer in each frame, since a transfer carries the
+bytes of one frame only. When the DMA holds ``axis_tready`` or ``cpl_ready`` low, its frames are kept
+for that time and for the drain that follows it, which the specification describes in the same
+section, and the buffer must be larger by that amount.
+
 Supply
 ------
 

@@ -223,7 +223,55 @@ The bound holds for every frame that finds its tag mask computed ahead. These fr
 
 The channel's assertion lets exactly these frames through, and every other frame that misses the bound fails the run.
 
-The completion itself waits for the frame's ``axis_tlast`` transfer, which follows the last MAC beat by the time that the frame's last beats wait in the channel for their keystream (about 35 cycles, set by the round units' latency) plus the egress path. The specification sets no bound on this latency. The testbench measures it and reports the largest value.
+Completion latency
+~~~~~~~~~~~~~~~~~~
+
+A completion waits for both the frame's verdict and its ``axis_tlast`` transfer. Its latency is counted in ``clk`` cycles from the edge that samples the frame's last beat (the one with ``eof``) at the MAC pins to the first edge that samples ``cpl_valid`` high with that frame's completion. The latency is at most 86 cycles for an in-order frame and 230 cycles for any other frame, provided that
+
+- every link keeps to the rules of "Receive streams" (a frame cut at 2,000 bytes counts among the others), and
+- ``axis_tready`` and ``cpl_ready`` have been high in every cycle from the last time the engine held no frame, or from the end of a core reset, until the completion. The engine holds no frame when every frame that has started has been completed or dropped whole.
+
+An in-order frame has a PN one above that of the frame before it on its association, which passed, with no NEXT_PN write, key install or core reset on the association in between. It is on one of the two associations of its channel that received frames last, it is given PASS or ICV_FAIL, and the 8 frames before it on the channel were in-order frames too. A frame that starts while a write to its channel's configuration is under way counts among the others.
+
+The bound is the sum of the parts below, for 4 round units per channel, where c is the channel's column (0 for channels 0 and 3, 1 for channels 1 and 4, 2 for channels 2 and 5):
+
+.. list-table:: Completion latency bound
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - part of the path
+     - in order
+     - others
+   * - MAC pipeline to the channel's input register
+     - 1 + c
+     - 1 + c
+   * - resolution of the replay check, 2 cycles ahead of the verdict, which comes within 8 cycles for an in-order frame and within 152 for the others (the worst that the channel's bound testbench measures, for a frame that waited for a context slot, Test plan, section Limits)
+     - 6
+     - 150
+   * - last keystream block: record copy and counter register (2), a tag mask dispatched first (1), the load (1), 28 round stages, then the result, keystream head and plaintext output registers (3)
+     - 35
+     - 35
+   * - plaintext pipeline to the east strip (3 - c), then the egress buffer, transfer register, merge selection, output register and the accepting edge (5)
+     - 8 - c
+     - 8 - c
+   * - egress buffer and stream merge: up to 7 beats ahead of the last one and a transfer waiting, so three transfers that each wait for at most 5 other channels
+     - 24
+     - 24
+   * - completion queue head, completion register and the sampling edge
+     - 3
+     - 3
+   * - completion merge: 5 other channels first, at one completion every two cycles
+     - 9
+     - 9
+   * - total
+     - 86
+     - 230
+
+The verdict path is shorter. A verdict reaches the completion queue 4 - c cycles after the channel gives it, so it sets at most 24 cycles for an in-order frame and 168 for the others. For a long frame the last keystream block waits instead for its first beat, which arrives at least one cycle before the last beat and so leaves 6 cycles for a round unit to free a place within the in-order figure. A frame behind a backlog in its ingress FIFO, which holds at most 64 beats and is cleared by the round units at 8 beats in 14 cycles (112 cycles), stays within the figure for the others.
+
+Back-pressure is not covered by the bound. While ``axis_tready`` or ``cpl_ready`` is low, every frame in flight waits, and the buffers behind the ports fill: up to 8 beats in each egress buffer, up to 64 beats in each ingress FIFO and up to 8 completions in each completion queue. Once both are high again, these drain only as fast as the engine outpaces the links, which at line rate can take thousands of cycles. Until the engine has held no frame, a frame can therefore exceed the bound by the cycles in which either ready was low and by the time to clear what lies ahead of it: up to 112 cycles for a full ingress FIFO and 84 cycles for 7 completions ahead of it in its queue, since the completion merge serves each channel at least once in every 12 cycles.
+
+The testbench holds every frame that meets the conditions to these figures and reports the largest latency of each run.
 
 Registers
 ---------

@@ -60,7 +60,7 @@ Checks
    * - hangs
      - every APB access completes within 3,000 ``pclk`` cycles, every expected frame completes, and a watchdog ends a run at about twice its passing length
 
-The completion latency (cycles from a frame's last beat at the pins to ``cpl_valid``) is measured but not bounded, because the completion waits for ``axis_tlast``. Each run prints ``FIGURE completion_cycles``, the largest value over frames that met no back-pressure, and the worst of each channel for in-order frames and for the others. The 8-cycle verdict bound for in-order traffic is asserted inside the channel. The runs that keep it busy at line rate are ``minsize`` and ``residue``.
+The completion latency (cycles from the edge that samples a frame's last beat at the pins to the first edge that samples its ``cpl_valid``) is held to the bound of the interface document, section Completion latency: 86 cycles for in-order frames and 230 for the others. It is judged for every frame that met no back-pressure from the time the engine last held no frame, which the testbench takes as the last cycle in which no frame of any channel was outstanding. The testbench follows the in-order class as the document defines it, with the two associations of each channel that received frames last and the run of in-order frames on the channel, and a frame over its bound fails the run. Each run prints ``FIGURE completion_cycles``, the largest value over frames that met no back-pressure, and the worst of each channel for in-order frames and for the others. The largest latencies judged are 62 cycles for in-order frames and 168 for the others, both in ``minsize``, the latter a frame that waited for a context slot. The 8-cycle verdict bound for in-order traffic is asserted inside the channel. The runs that keep it busy at line rate are ``minsize`` and ``residue``.
 
 Runs
 ----
@@ -174,7 +174,8 @@ The install checks were also seen to fail on two faulty copies of the design: on
 - a completion queue that keeps its head ready after releasing its last verdict fails on the integrity-only frames of ``stall``,
 - a channel that takes the association's hit flag from the SCI compare of the current beat fails on the queued frames of ``stall``,
 - an SCI table whose reset write to one entry is inverted fails the table check that ends ``idle_config``,
-- a channel whose BURN also keeps the advance of a MAC error fails the next PN read in ``verdicts``, and one whose clock stays stopped for a CLEAR write fails the STATUS read at rest in ``idle_config``.
+- a channel whose BURN also keeps the advance of a MAC error fails the next PN read in ``verdicts``, and one whose clock stays stopped for a CLEAR write fails the STATUS read at rest in ``idle_config``,
+- a completion queue that sees each frame sent 32 cycles late fails the completion bound on in-order frames in ``minsize`` (``tests/faults``).
 
 The revision B checks fail on revision A in ``verdicts``, ``install``, ``core_reset``, ``apb_reset`` and ``idle_config``.
 

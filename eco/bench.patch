@@ -1,9 +1,9 @@
 --- a/tb/msrx_tb.sv
 +++ b/tb/msrx_tb.sv
-@@ -19,6 +19,11 @@
-   localparam int          CHANGE_MARGIN  = 64;           // cycles between a window opening and its first write
-   localparam int          OPTIONAL_WAIT  = 1500;         // cycles an optional frame may take to complete
-   localparam int          FULL_SIZE      = 1514;
+@@ -22,6 +22,11 @@
+   localparam int          IN_ORDER_LATENCY = 86;         // cycles from the last beat at the pins to cpl_valid
+   localparam int          OTHER_LATENCY  = 230;
+   localparam int          STEADY_FRAMES  = 8;            // in-order frames ahead of one held to IN_ORDER_LATENCY
 +  localparam int          LOCKOUT_FAILURES = 8;
 +  localparam int          STATUS_LOCKED  = 2;
 +  localparam int          STATUS_FAILS   = 4;            // FAILS in bits 6 to 4
@@ -12,15 +12,15 @@
  
    typedef enum int {APB_OK, APB_ERROR, APB_CUT, APB_HUNG} apb_result_t;
    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
-@@ -76,6 +81,7 @@
-     bit              may_drop;
-     bit              optional;
+@@ -81,6 +86,7 @@
      bit              in_order;
+     bit              steady;                             // held to IN_ORDER_LATENCY
+     bit              clean;                              // no back-pressure since the engine last held no frame
 +    int              clear_seen;                         // CLEAR writes done before the frame started
      // result
      longint          cpl_edge;
      logic [3:0]      status;
-@@ -91,6 +97,10 @@
+@@ -96,6 +102,10 @@
      bit              window_switched;
      bit              ctrl_on;
      bit              ctrl_window;
@@ -31,7 +31,7 @@
      bit              relaxed;
      logic [63:0]     enable_mask;
      logic [15:0]     sci_valid_mask;
-@@ -408,6 +418,7 @@
+@@ -416,6 +426,7 @@
          VERDICT_EXHAUSTED: return "EXHAUSTED";
          VERDICT_MAC_ERROR: return "MAC_ERROR";
          VERDICT_TRUNCATED: return "TRUNCATED";
@@ -39,7 +39,7 @@
          default:           return $sformatf("code %0d", status);
        endcase
      endfunction
-@@ -436,10 +447,99 @@
+@@ -444,12 +455,101 @@
          lane.in_order_valid[a] = 1'b0;
          lane.in_order_pn[a] = '0;
        end
@@ -48,6 +48,8 @@
        lane.enable_mask = '0;
        lane.sci_valid_mask = '0;
        lane.beats_seen = '0;
+       lane.steady_run = 0;
+       lane.recent_assoc = '{-1, -1};
 +      lane.ctrl_word = '0;
 +      reset_lockout(lane);
 +    endfunction
@@ -139,15 +141,15 @@
      endfunction
  
      function automatic bit is_tagged(byte_array_t frame);
-@@ -649,6 +749,7 @@
+@@ -675,6 +775,7 @@
          note($sformatf("start %s", frame_name(item)));
        // no beat is taken until the core has left reset, and the rest of the frame is ignored
        if (checking && item.sof_edge >= core_release_edge + CORE_RESET_EXIT) begin
 +        item.clear_seen = lane.clear_done;
          expect_at_start(lane, item);
-         lane.pending.push_back(item);
-       end
-@@ -784,20 +885,22 @@
+         follow_steady(lane, item);
+         item.clean = !backed_up;
+@@ -812,20 +913,22 @@
  
      // Returns the matching alternative, -2 for a cut frame, -3 for an optional frame, -1 for none.
      function automatic int match_item(frame_item item, delivery_t delivery, output string why);
@@ -175,7 +177,7 @@
        else
          why = $sformatf("verdict %s assoc %0d length %0d, expected TRUNCATED with a prefix of %0d bytes (%s)",
                          status_name(cpl_status), cpl_assoc, delivery.bytes.size(), item.image.size(),
-@@ -820,13 +923,14 @@
+@@ -848,14 +951,15 @@
      endfunction
  
      function automatic void take_completion(longint first_edge);
@@ -185,6 +187,7 @@
 -      string     why;
 -      int        result;
 -      int        latency;
+-      int        bound;
 -      int        found;
 +      lane_t      lane;
 +      delivery_t  delivery;
@@ -192,12 +195,13 @@
 +      string      why;
 +      int         result;
 +      int         latency;
++      int         bound;
 +      int         found;
 +      logic [3:0] own;
        if (cpl_channel >= 3'(LANES)) begin
          fail($sformatf("completion for channel %0d", cpl_channel));
          return;
-@@ -844,7 +948,9 @@
+@@ -873,7 +977,9 @@
        if (int'(cpl_length) != delivery.bytes.size())
          fail($sformatf("channel %0d: cpl_length %0d but %0d bytes delivered", cpl_channel, cpl_length,
                         delivery.bytes.size()));
@@ -208,7 +212,7 @@
        lane.completed++;
        lane.completion_ns.push_back(now_ns());
  
-@@ -887,6 +993,10 @@
+@@ -916,6 +1022,10 @@
        item.done = 1'b1;
        item.cpl_edge = first_edge;
        item.status = cpl_status;
@@ -219,7 +223,7 @@
        if (result == -3) begin
          lane.optional_seen++;
          note($sformatf("%s while the channel was disabled: %s, %0d bytes", frame_name(item),
-@@ -1315,13 +1425,59 @@
+@@ -1361,13 +1471,59 @@
        model_after_write(lane, change);
      endtask
  
@@ -284,7 +288,7 @@
      endtask
  
      function automatic logic [63:0] random_sci();
-@@ -1385,6 +1541,8 @@
+@@ -1431,6 +1587,8 @@
        lane.window_open = 1'b0;
        lane.ctrl_on = 1'b0;
        lane.ctrl_window = 1'b0;
@@ -293,7 +297,7 @@
        lane.enable_mask = '0;
        lane.sci_valid_mask = '0;
        lane.state.window = '0;
-@@ -1400,7 +1558,9 @@
+@@ -1446,7 +1604,9 @@
        lane.state_new = lane.state;
      endfunction
  
@@ -304,7 +308,7 @@
      function automatic void scoreboard_core_release(longint release_edge);
        lane_t     lane;
        frame_item keep [$];
-@@ -1416,6 +1576,7 @@
+@@ -1462,6 +1622,7 @@
          for (int v = 0; v < 9; v++)
            lane.counts[v] = 0;
          lane.dropped = 0;
@@ -312,7 +316,7 @@
        end
        cpl_pending = 1'b0;
      endfunction
-@@ -2529,6 +2690,7 @@
+@@ -2575,6 +2736,7 @@
        reg_expect(c, {REG_DROPPED, 2'b00}, '0, "DROPPED after rst_n");
        for (int v = 0; v < 9; v++)
          reg_expect(c, {REG_COUNTERS, 2'b00} + 4 * v, '0, $sformatf("COUNT %s after rst_n", status_name(4'(v))));
@@ -320,7 +324,7 @@
      endtask
  
      task automatic test_core_reset();
-@@ -3063,6 +3225,460 @@
+@@ -3109,6 +3271,460 @@
                         $sformatf("channel %0d SCI entry %0d word %0d after rst_n", c, w / 2, w % 2));
      endtask
  
@@ -781,7 +785,7 @@
    endclass
  
    bench_t tb = new;
-@@ -3156,7 +3772,7 @@
+@@ -3202,7 +3818,7 @@
      // about twice the simulated time of a passing run
      case (test_name)
        "workload":     watchdog_us = 60;
@@ -790,7 +794,7 @@
        "stall":        watchdog_us = 90;
        "idle_config":  watchdog_us = 150;
        "reset_random": watchdog_us = 150;
-@@ -3177,15 +3793,28 @@
+@@ -3223,15 +3839,28 @@
        "minsize":     tb.test_minsize();
        "unexpected_pn": tb.test_unexpected_pn();
        "residue":     tb.test_residue();

@@ -19,6 +19,9 @@ module msrx_tb;
   localparam int          CHANGE_MARGIN  = 64;           // cycles between a window opening and its first write
   localparam int          OPTIONAL_WAIT  = 1500;         // cycles an optional frame may take to complete
   localparam int          FULL_SIZE      = 1514;
+  localparam int          IN_ORDER_LATENCY = 86;         // cycles from the last beat at the pins to cpl_valid
+  localparam int          OTHER_LATENCY  = 230;
+  localparam int          STEADY_FRAMES  = 8;            // in-order frames ahead of one held to IN_ORDER_LATENCY
 
   typedef enum int {APB_OK, APB_ERROR, APB_CUT, APB_HUNG} apb_result_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
@@ -76,6 +79,8 @@ module msrx_tb;
     bit              may_drop;
     bit              optional;
     bit              in_order;
+    bit              steady;                             // held to IN_ORDER_LATENCY
+    bit              clean;                              // no back-pressure since the engine last held no frame
     // result
     longint          cpl_edge;
     logic [3:0]      status;
@@ -124,6 +129,8 @@ module msrx_tb;
     int              in_order_measured;
     int              in_order_worst;
     int              other_worst;
+    int              steady_run;
+    int              recent_assoc [2];                   // the two associations that received frames last
   endclass
 
   // CLOCKS AND RESETS
@@ -294,6 +301,7 @@ module msrx_tb;
   bit               apb_reset_acted = 1'b0;        // apb_pready judged
   longint           core_release_edge = 0;
   int               latency_worst = 0;
+  bit               backed_up = 1'b0;
 
   // MONITOR STATE
   logic [255:0]     held_tdata;
@@ -440,6 +448,8 @@ module msrx_tb;
       lane.enable_mask = '0;
       lane.sci_valid_mask = '0;
       lane.beats_seen = '0;
+      lane.steady_run = 0;
+      lane.recent_assoc = '{-1, -1};
     endfunction
 
     function automatic bit is_tagged(byte_array_t frame);
@@ -614,7 +624,7 @@ module msrx_tb;
         stream_image(state_before, item.data, item.image, item.image_assoc);
       end
 
-      // in-order traffic, whose completion latency is reported apart
+      // in-order traffic, held to a tighter completion bound and reported apart
       if (found) begin
         if (item.alts.size() == 1 && !item.may_truncate && !lane.window_open
             && item.alts[0].cpl.status inside {VERDICT_PASS, VERDICT_ICV_FAIL}
@@ -627,6 +637,22 @@ module msrx_tb;
         end else begin
           lane.in_order_valid[index] = 1'b0;
         end
+      end
+    endfunction
+
+    // The channel keeps the tag masks computed ahead for the two associations that received frames
+    // last. An in-order frame on one of them is held to the in-order bound once the frames before
+    // it on the channel were too, so that no late verdict or keystream backlog is still ahead of it.
+    function automatic void follow_steady(lane_t lane, frame_item item);
+      int  a;
+      bit  recent;
+      a = item.alts.size() != 0 ? item.alts[0].assoc_index : -1;
+      recent = a >= 0 && (a == lane.recent_assoc[0] || a == lane.recent_assoc[1]);
+      item.steady = item.in_order && recent && lane.steady_run >= STEADY_FRAMES;
+      lane.steady_run = item.in_order && recent ? lane.steady_run + 1 : 0;
+      if (a >= 0 && a != lane.recent_assoc[1]) begin
+        lane.recent_assoc[0] = lane.recent_assoc[1];
+        lane.recent_assoc[1] = a;
       end
     endfunction
 
@@ -650,6 +676,8 @@ module msrx_tb;
       // no beat is taken until the core has left reset, and the rest of the frame is ignored
       if (checking && item.sof_edge >= core_release_edge + CORE_RESET_EXIT) begin
         expect_at_start(lane, item);
+        follow_steady(lane, item);
+        item.clean = !backed_up;
         lane.pending.push_back(item);
       end
     endtask
@@ -826,6 +854,7 @@ module msrx_tb;
       string     why;
       int        result;
       int        latency;
+      int        bound;
       int        found;
       if (cpl_channel >= 3'(LANES)) begin
         fail($sformatf("completion for channel %0d", cpl_channel));
@@ -900,13 +929,11 @@ module msrx_tb;
                          frame_name(item)));
         follow_outcome(lane, item.alts[result]);
       end
-      // Completion latency is measured, not bounded: the completion waits for tlast, and the
-      // specification leaves that wait open.
       latency = int'(first_edge - item.last_edge);
       if (result >= 0 && last_backpressure < item.sof_edge - 64) begin
         if (latency > latency_worst)
           latency_worst = latency;
-        if (item.in_order) begin
+        if (item.steady) begin
           lane.in_order_measured++;
           if (latency > lane.in_order_worst)
             lane.in_order_worst = latency;
@@ -914,6 +941,14 @@ module msrx_tb;
           lane.other_worst = latency;
         end
       end
+
+      // The bound holds where both readies were high from the time the engine last held no frame
+      // until this completion. A frame passed over as optional is not known to be the one that
+      // completed, so it is not judged.
+      bound = item.steady ? IN_ORDER_LATENCY : OTHER_LATENCY;
+      if ((result >= 0 || result == -2) && item.clean && last_backpressure < item.sof_edge && latency > bound)
+        fail($sformatf("completion_in_bound: %s completed %0d cycles after its last beat, bound %0d",
+                       frame_name(item), latency, bound));
     endfunction
 
     // The model ran both configurations through the window, and the new one's PNs stand once it
@@ -929,6 +964,13 @@ module msrx_tb;
         lane.state_new.assoc[a].next_pn = outcome.next_pn;
     endfunction
 
+    function automatic bit engine_empty();
+      foreach (lanes[c])
+        if (lanes[c].pending.size() != 0 || lanes[c].current != null)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     task automatic sample_outputs();
       bit           in_reset;
       logic [255:0] kept;
@@ -940,8 +982,12 @@ module msrx_tb;
         core_reset_acted = 1'b1;
       in_reset = reset_low_edges != 0 || prior_reset;
       prior_reset = reset_low_edges != 0;
-      if (!axis_tready || !cpl_ready)
+      if (!axis_tready || !cpl_ready) begin
         last_backpressure = cycle;
+        backed_up = 1'b1;
+      end else if (engine_empty()) begin
+        backed_up = 1'b0;
+      end
       for (int c = 0; c < LANES; c++) begin
         lanes[c].beats_seen = {lanes[c].beats_seen[5:0], mac_valid[c] === 1'b1};
         if (!junk_on && $countones(lanes[c].beats_seen) > 4)

@@ -21,7 +21,8 @@ closing_matches verdicts
 ending_predicted verdicts
 queue_not_overrun stall
 one_result_a_cycle verdicts
-no_buffer_overrun verdicts"
+no_buffer_overrun verdicts
+completion_in_bound minsize"
 
 # SOURCES
 # Every build starts from one copy of the design and the testbench, so that edits made
@@ -94,12 +95,13 @@ while read -r name test; do
     continue
   fi
 
-  # A run that fails only on another check does not count.
+  # A run that fails only on another check does not count. A check of the testbench names
+  # itself at the start of its error line.
   run "$dir" "$test"
   result=$?
   log=$dir/run_$test.log
   if { [ $result -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; } \
-     && grep -q "Assertion failed in [A-Za-z0-9_.]*\.$name:" "$log"; then
+     && grep -q -e "Assertion failed in [A-Za-z0-9_.]*\.$name:" -e "^ERROR \[[^]]*\] $name:" "$log"; then
     echo "FAULT $name fired"
   else
     echo "FAULT $name MISSED"
