@@ -22,10 +22,22 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} {
 }
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so the SPEF of every corner holds the same wires. Each corner
-# still gets its own file, so that the top reads views and parasitics in pairs.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/msrx_channel_$role.spef
+# openroad extracts the routes from the DEF, as for the top (see the extraction note in the top's routing
+# stage): the layout tool's own extraction reads the clock nets about 15% light, which would make the
+# views optimistic. The slow corner's session, which runs first, writes the DEF and the SPEF. ASAP7 has
+# one set of extraction rules, so every corner reads the same wires, and each still gets its own file so
+# that the top reads views and parasitics in pairs.
+if {$corner eq "SS"} {
+    write_def $results/final.def
+    set ::env(EXTRACT_DEF) $results/final.def
+    set ::env(EXTRACT_SPEF) $results/final.spef
+    set ::env(EXTRACT_LEFS) [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeregfile_64x64.lef]
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/extract.tcl \
+        > $results/final_extract.log 2>@1
+} elseif {![file exists $results/final.spef]} {
+    error "finish: $results/final.spef is missing; the slow corner's session writes it"
+}
+file copy -force $results/final.spef $handoff/msrx_channel_$role.spef
 read_spef $handoff/msrx_channel_$role.spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
@@ -51,7 +63,6 @@ write_timing_model -library_name msrx_channel_$role -cell_name msrx_channel $han
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $handoff/msrx_channel.lef
     write_verilog $handoff/msrx_channel.v
-    write_def $results/final.def
 }
 
 # TIMING WITH DRIVING CELLS

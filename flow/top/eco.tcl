@@ -71,7 +71,10 @@ foreach layer {M4 M5 M6 M7} {
     lappend wide_width $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / [$block getDefUnits]}]
     lappend wide_spacing $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / [$block getDefUnits]}]
 }
-create_ndr -name slew_wide -width $wide_width -spacing $wide_spacing
+# A database that has been through this stage already holds the rule.
+if {[$block findNonDefaultRule slew_wide] eq "NULL"} {
+    create_ndr -name slew_wide -width $wide_width -spacing $wide_spacing
+}
 set widened {}
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
 foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_report] {
@@ -82,6 +85,13 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
     }
 }
 puts "ECO [llength $widened] nets widened for slew: $widened"
+
+# The scan controls are constant in both modes, and the layout tool gives the driver of a constant net no
+# slew, while sign-off's timer still does (a BUFx2 that drives 49 clock gates' SE pins read 65 ps here and
+# 323 ps there, against 320). Their trees are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 5 -setup_margin 3
 source flow/top/hold_pads.tcl
@@ -150,7 +160,8 @@ detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_ro
 write_def $results/eco_extract.def
 set ::env(EXTRACT_DEF) $results/eco_extract.def
 set ::env(EXTRACT_SPEF) $results/eco.spef
-exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/top/extract.tcl \
+set ::env(EXTRACT_LEFS) $::env(CHANNEL_LEF)
+exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/extract.tcl \
     > $results/eco_extract.log 2>@1
 foreach scene {slow fast} {
     read_spef -corner $scene $results/eco.spef

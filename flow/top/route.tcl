@@ -109,7 +109,8 @@ proc extract {name} {
     write_def $results/${name}_extract.def
     set ::env(EXTRACT_DEF) $results/${name}_extract.def
     set ::env(EXTRACT_SPEF) $results/$name.spef
-    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/top/extract.tcl \
+    set ::env(EXTRACT_LEFS) $::env(CHANNEL_LEF)
+    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/common/extract.tcl \
         > $results/${name}_extract.log 2>@1
     foreach scene {slow fast} {
         read_spef -corner $scene $results/$name.spef

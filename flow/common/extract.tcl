@@ -1,4 +1,5 @@
-# Run by openroad, not by the layout tool: see the extraction note in route.tcl.
+# Run by openroad, not by the layout tool: see the extraction note in flow/top/route.tcl. EXTRACT_LEFS names
+# the macros' views.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vts {LVT RVT SLVT}
 if {[info exists ::env(ASAP7_USE_VT)]} {
@@ -9,7 +10,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vts {
     read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
 }
-read_lef $::env(CHANNEL_LEF)
+foreach lef $::env(EXTRACT_LEFS) {
+    read_lef $lef
+}
 read_def $::env(EXTRACT_DEF)
 
 # VIA RESISTANCE
