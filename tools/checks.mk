@@ -5,14 +5,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHANNEL ?= build/msrx_channel
 TOP ?= build/msrx_top
 CHECKS ?= build/own_checks
+CHECK_CHANNEL ?= $(CHANNEL)
+CHECK_TOP ?= $(TOP)
+DESIGN_JSON ?= designs/msrx_top.json
 
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 MACRO_MODELS := rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_64x64.sv
-DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/msrx_top.json'))['files']))")
-BENCH_FILES := tb/msrx_tb_gcm_pkg.sv tb/msrx_tb.sv
-NETLISTS := $(TOP)/place.v $(CHANNEL)/place.v
-CHANNEL_NETLIST = $(firstword $(wildcard $(CHANNEL)/route.v) $(CHANNEL)/place.v)
-TOP_NETLIST = $(firstword $(wildcard $(TOP)/final.v) $(TOP)/place.v)
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+DESIGN_PACKAGE := $(firstword $(DESIGN_RTL))
+NETLISTS ?= $(CHECK_TOP)/place.v $(CHECK_CHANNEL)/place.v
+CHANNEL_NETLIST = $(firstword $(wildcard $(CHECK_CHANNEL)/route.v) $(CHECK_CHANNEL)/place.v)
+TOP_NETLIST = $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/place.v)
 SIMULATE = $(SIMULATOR) sim -nospecify --threads $(NUM_CORES)
 
 # Width of a netlist's scan_in port, which is its number of chains.
@@ -31,7 +35,7 @@ check-xprop: $(CELL_MODELS)
 	$(SIMULATE) $(DESIGN_RTL) $(MACRO_MODELS) tests/xprop/msrx_top_xprop_tb.sv -v $(CELL_MODELS) \
 	  --top msrx_top_xprop_tb > $(CHECKS)/xprop/rtl.log 2>&1 || (tail -20 $(CHECKS)/xprop/rtl.log; exit 1)
 	grep -h '^XPROP' $(CHECKS)/xprop/rtl.log
-	$(SIMULATE) rtl/common/msrx_pkg.sv tests/xprop/msrx_top_xprop_tb.sv $(TOP_NETLIST) $(CHANNEL_NETLIST) \
+	$(SIMULATE) $(DESIGN_PACKAGE) tests/xprop/msrx_top_xprop_tb.sv $(TOP_NETLIST) $(CHANNEL_NETLIST) \
 	  $(MACRO_MODELS) $(CELL_MODELS) \
 	  --top msrx_top_xprop_tb > $(CHECKS)/xprop/gates.log 2>&1 || (tail -20 $(CHECKS)/xprop/gates.log; exit 1)
 	grep -h '^XPROP' $(CHECKS)/xprop/gates.log
@@ -43,7 +47,7 @@ check-scan-shift: check-scan-shift-channel check-scan-shift-top
 check-scan-shift-channel: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan
 	$(SIMULATE) -GCHAINS=$(call scan_ports,$(CHANNEL_NETLIST)) tests/scan/msrx_scan_shift_tb.sv \
-	  $(CHANNEL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) --top msrx_scan_shift_tb +chains=$(CHANNEL)/scan_chains.txt \
+	  $(CHANNEL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) --top msrx_scan_shift_tb +chains=$(CHECK_CHANNEL)/scan_chains.txt \
 	  > $(CHECKS)/scan/channel.log 2>&1 || (tail -20 $(CHECKS)/scan/channel.log; exit 1)
 	grep -h '^SHIFT' $(CHECKS)/scan/channel.log
 
@@ -51,7 +55,7 @@ check-scan-shift-top: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/scan
 	$(SIMULATE) -DSCAN_TOP -GCHAINS=$(call scan_ports,$(TOP_NETLIST)) tests/scan/msrx_scan_shift_tb.sv \
 	  $(TOP_NETLIST) $(CHANNEL_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) --top msrx_scan_shift_tb \
-	  +chains=$(TOP)/scan_chains.txt +channel_chains=$(CHANNEL)/scan_chains.txt \
+	  +chains=$(CHECK_TOP)/scan_chains.txt +channel_chains=$(CHECK_CHANNEL)/scan_chains.txt \
 	  > $(CHECKS)/scan/top.log 2>&1 || (tail -20 $(CHECKS)/scan/top.log; exit 1)
 	grep -h '^SHIFT' $(CHECKS)/scan/top.log
 
@@ -74,7 +78,7 @@ $(POWER)/%.saif: $(POWER)/rtl.log $(NETLISTS) $(CELL_MODELS)
 	from=$$(awk '/^FIGURE $*_start_ns/ {printf "%d", $$3 * $(TICKS_PER_NS)}' $<); \
 	to=$$(awk '/^FIGURE $*_end_ns/ {printf "%d", $$3 * $(TICKS_PER_NS)}' $<); \
 	test -n "$$from" -a -n "$$to" || { echo "no $* window in $<"; exit 1; }; \
-	$(SIMULATE) rtl/common/msrx_pkg.sv $(BENCH_FILES) $(NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) --top msrx_tb \
+	$(SIMULATE) $(DESIGN_PACKAGE) $(BENCH_FILES) $(NETLISTS) $(MACRO_MODELS) $(CELL_MODELS) --top msrx_tb \
 	  +test=workload --activity $@.run --activity-scope msrx_tb.dut --activity-from $$from -timeout $$to \
 	  > $(POWER)/$*.log 2>&1; \
 	if grep -q '^ERROR\|BENCH FAIL' $(POWER)/$*.log || ! grep -q '^(DURATION' $@.run; then \

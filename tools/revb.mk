@@ -38,7 +38,7 @@ $(REVB_CHANNEL)/route.odb: flow/channel/eco_b.tcl flow/msrx_channel.sdc
 REVB_CHANNEL_FINAL_FILES := $(REVB_CHANNEL)/final.def $(addprefix $(REVB_CHANNEL)/final/msrx_channel,.lef .v .sdc \
                             $(foreach role,slow typical fast,_$(role).lib _$(role).spef))
 
-$(REVB_CHANNEL_FINAL_FILES) &: $(REVB_CHANNEL)/route.odb flow/channel/finish.tcl flow/msrx_channel.sdc
+$(REVB_CHANNEL_FINAL_FILES) &: $(REVB_CHANNEL)/route.odb flow/channel/finish.tcl flow/common/extract.tcl flow/msrx_channel.sdc
 	for corner in SS TT FF; do \
 	  RESULTS_DIR=$(REVB_CHANNEL) CORNER=$$corner $(LAYOUT_RUN) flow/channel/finish.tcl > $(REVB_CHANNEL)/finish_$$corner.log 2>&1 || { tail -20 $(REVB_CHANNEL)/finish_$$corner.log; exit 1; }; \
 	done
@@ -68,44 +68,37 @@ $(REVB_CHANNEL)/eqcheck_eco/pass: $(REVB_CHANNEL)/route.odb $(REVB_CHANNEL)/synt
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # REVISION B TOP
-# The top's own scripts, with the top's results in their own folder and the channel's views and GDS
-# taken from revision B. The top's RTL is the same in both revisions but for the package, which comes
-# from revision B's sources.
+# An ECO on revision A's routed top: its database takes revision B's channel views in place of revision
+# A's, with no new synthesis, placement or clock tree. The database holds the channel's abstract as
+# revision A's LEF gave it, so the two revisions' LEFs must be the same, and the target fails with their
+# difference if they are not. The routes are extracted again with revision B's abstract, and the top's ECO
+# stage times them on revision B's views and repairs what those views break. Revision A's database is read
+# as it stands and is no prerequisite, as for the channel's ECO.
 REVB_CHANNEL_VIEWS = CHANNEL_LEF=$(REVB_CHANNEL)/final/msrx_channel.lef CHANNEL_LIB=$(REVB_CHANNEL)/final/msrx_channel_slow.lib \
                      CHANNEL_LIB_FAST=$(REVB_CHANNEL)/final/msrx_channel_fast.lib
 REVB_TOP_RUN = RESULTS_DIR=$(REVB_TOP) $(REVB_CHANNEL_VIEWS) $(LAYOUT_RUN)
 
+.PHONY: revb-top-equiv
 revb-top-gds: $(REVB_TOP)/final.gds
+revb-top-equiv: $(REVB_TOP)/eqcheck/pass $(REVB_TOP)/eqcheck_route/pass
 
-$(REVB_TOP)/synth.v: tools/synth.tcl flow/msrx_top.sdc $(REVB_TOP_RTL) $(REVB_CHANNEL)/final/msrx_channel_slow.lib
+$(REVB_TOP)/channel_lef.diff: $(REVB_CHANNEL)/final/msrx_channel.lef
+	test -f $(CHANNEL)/final/msrx_channel.lef || { echo "revision A's $(CHANNEL)/final/msrx_channel.lef is missing"; exit 1; }
 	mkdir -p $(REVB_TOP)
-	DESIGN_NAME=msrx_top RESULTS_DIR=$(REVB_TOP) SDC_FILE=flow/msrx_top.sdc $(REVB_CHANNEL_VIEWS) \
-	VERILOG_FILES="$(REVB_TOP_RTL)" ADDITIONAL_LIBS="$(REVB_CHANNEL)/final/msrx_channel_slow.lib" \
-	$(SYNTHESIS) tools/synth.tcl > $(REVB_TOP)/synth.log 2>&1 || (tail -20 $(REVB_TOP)/synth.log; exit 1)
-	grep -h 'FLOW-040' $(REVB_TOP)/synth.log
+	diff $(CHANNEL)/final/msrx_channel.lef $< > $@.run || { echo "the channel's LEF differs between revisions:"; head -40 $@.run; exit 1; }
+	mv $@.run $@
 
-$(REVB_TOP)/floorplan.odb: $(REVB_TOP)/synth.v $(REVB_CHANNEL)/final/msrx_channel.lef flow/top/floorplan.tcl flow/top/views.tcl \
-                           flow/common/libraries.tcl flow/common/scan_swap.tcl flow/msrx_top.sdc
-	$(REVB_TOP_RUN) flow/top/floorplan.tcl > $(REVB_TOP)/floorplan.log 2>&1 || (tail -20 $(REVB_TOP)/floorplan.log; exit 1)
-
-$(REVB_TOP)/pdn.odb: $(REVB_TOP)/floorplan.odb flow/top/pdn.tcl flow/top/views.tcl
-	$(REVB_TOP_RUN) flow/top/pdn.tcl > $(REVB_TOP)/pdn.log 2>&1 || (tail -20 $(REVB_TOP)/pdn.log; exit 1)
-
-$(REVB_TOP)/place.odb: $(REVB_TOP)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/views.tcl flow/msrx_top.sdc \
-                       tools/hooks/top_place.tcl
-	POST_DETAIL_PLACE_TCL=tools/hooks/top_place.tcl \
-	$(REVB_TOP_RUN) flow/top/place.tcl > $(REVB_TOP)/place.log 2>&1 || (tail -20 $(REVB_TOP)/place.log; exit 1)
-
-$(REVB_TOP)/cts.odb: $(REVB_TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/msrx_top.sdc
-	$(REVB_TOP_RUN) flow/top/cts.tcl > $(REVB_TOP)/cts.log 2>&1 || (tail -20 $(REVB_TOP)/cts.log; exit 1)
-
-$(REVB_TOP)/route.odb: $(REVB_TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/hold_pads.tcl \
-                       flow/top/extract.tcl flow/msrx_top.sdc
-	$(REVB_TOP_RUN) flow/top/route.tcl > $(REVB_TOP)/route.log 2>&1 || (tail -20 $(REVB_TOP)/route.log; exit 1)
+$(REVB_TOP)/route.odb: $(REVB_TOP)/channel_lef.diff flow/common/extract.tcl
+	test -f $(TOP)/eco.odb -a -f $(TOP)/final.def || { echo "revision A's routed top in $(TOP) is missing"; exit 1; }
+	cp $(TOP)/final.def $(REVB_TOP)/route.def
+	EXTRACT_DEF=$(REVB_TOP)/route.def EXTRACT_SPEF=$(REVB_TOP)/route.spef EXTRACT_LEFS=$(REVB_CHANNEL)/final/msrx_channel.lef \
+	  $(OPENROAD_RUN) flow/common/extract.tcl > $(REVB_TOP)/extract.log 2>&1 || (tail -20 $(REVB_TOP)/extract.log; exit 1)
+	cp $(TOP)/eco.odb $@
 
 $(REVB_TOP)/eco.odb: $(REVB_TOP)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/hold_pads.tcl \
-                     flow/top/extract.tcl flow/msrx_top.sdc
+                     flow/common/extract.tcl flow/msrx_top.sdc
 	$(REVB_TOP_RUN) flow/top/eco.tcl > $(REVB_TOP)/eco.log 2>&1 || (tail -20 $(REVB_TOP)/eco.log; exit 1)
+	grep -h '^ECO\|^cells_\|^drc_\|^unrouted_' $(REVB_TOP)/eco.log
 
 $(REVB_TOP)/final.gds: $(REVB_TOP)/eco.odb flow/top/gds.py $(REVB_CHANNEL)/final.gds
 	cp $(REVB_TOP)/eco.def $(REVB_TOP)/final.def
@@ -113,6 +106,60 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/eco.odb flow/top/gds.py $(REVB_CHANNEL)/final
 	cp $(REVB_TOP)/eco.spef $(REVB_TOP)/final.spef
 	$(REVB_CHANNEL_VIEWS) klayout -zz -r flow/top/gds.py -rd def=$(REVB_TOP)/final.def -rd out=$(REVB_TOP)/final.gds \
 	  -rd channel_gds=$(REVB_CHANNEL)/final.gds > $(REVB_TOP)/gds.log 2>&1 || (tail -20 $(REVB_TOP)/gds.log; exit 1)
+
+# Revision B's top RTL against revision A's synthesized top, with the hints of that synthesis, and then
+# revision B's routed top against the same netlist, register by register, as for revision A. Together they
+# carry the routed top to revision B's RTL. The channels are compared at their pins in both.
+REVB_TOP_LIBS = $(CHANNEL_LIBS) $(abspath $(REVB_CHANNEL)/final/msrx_channel_slow.lib)
+
+$(REVB_TOP)/eqcheck/pass: $(REVB_TOP_RTL) $(REVB_CHANNEL)/final/msrx_channel_slow.lib
+	test -f $(TOP)/synth.v -a -d $(TOP)/eqcheck/in/hints || { echo "revision A's synthesized top in $(TOP) is missing"; exit 1; }
+	rm -rf $(REVB_TOP)/eqcheck
+	mkdir -p $(REVB_TOP)/eqcheck/in
+	cp -r $(TOP)/eqcheck/in/hints $(REVB_TOP)/eqcheck/in/hints
+	cp $(TOP)/synth.v $(REVB_TOP)/eqcheck/in/synth.v
+	$(SYNTHESIS) ref --top msrx_top $(foreach lib,$(REVB_TOP_LIBS),--lib $(lib)) -o $(REVB_TOP)/eqcheck/in/ref.v \
+	  --findings $(REVB_TOP)/eqcheck/in/ref.findings $(REVB_TOP_RTL) > $(REVB_TOP)/eqcheck/ref.log 2>&1 \
+	  || (tail -20 $(REVB_TOP)/eqcheck/ref.log; exit 1)
+	cd $(REVB_TOP)/eqcheck && cd "$$(pwd -P)" && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'msrx_top'"; \
+	  echo "verilog_design2_top: 'msrx_top'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(REVB_TOP_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/hints']"; \
+	  sed -n 's/^# the job needs //p' in/hints/hints.lec; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
+
+$(REVB_TOP)/eqcheck_route/pass: $(REVB_TOP)/final.gds scripts/cut_scan_outputs.py
+	test -f $(TOP)/synth.v || { echo "revision A's synthesized top in $(TOP) is missing"; exit 1; }
+	rm -rf $(REVB_TOP)/eqcheck_route
+	mkdir -p $(REVB_TOP)/eqcheck_route/in
+	$(PYTHON) scripts/cut_scan_outputs.py $(TOP)/synth.v $(REVB_TOP)/eqcheck_route/in/synth.v --first $(TOP_SCAN_FIRST)
+	$(PYTHON) scripts/cut_scan_outputs.py $(REVB_TOP)/final.v $(REVB_TOP)/eqcheck_route/in/route.v --first $(TOP_SCAN_FIRST)
+	cd $(REVB_TOP)/eqcheck_route && cd "$$(pwd -P)" && { \
+	  echo "input_paths: ['in/synth.v', 'in/route.v']"; \
+	  echo "verilog_design1_top: 'msrx_top'"; \
+	  echo "verilog_design2_top: 'msrx_top'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(REVB_TOP_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # The top's hand-off views of revision B, one corner a session, as for revision A.
 REVB_TOP_FINAL_FILES := $(addprefix $(REVB_TOP)/final/msrx_top,.lef .v .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib)
@@ -125,3 +172,8 @@ $(REVB_TOP_FINAL_FILES) &: $(REVB_TOP)/final.gds flow/top/finish.tcl flow/msrx_t
 	done
 	CORNER=SS SIGNOFF_MODE=shift $(REVB_TOP_RUN) flow/top/finish.tcl > $(REVB_TOP)/finish_shift.log 2>&1 || (tail -20 $(REVB_TOP)/finish_shift.log; exit 1)
 	cp $(REVB_TOP)/final.spef $(REVB_TOP)/final/msrx_top.spef
+
+# Flat timing across revision B's levels, as for revision A.
+.PHONY: flat-timing-revb
+flat-timing-revb: revb-flow
+	$(MAKE) flat-timing FLAT_TOP=$(REVB_TOP) FLAT_CHANNEL=$(REVB_CHANNEL)

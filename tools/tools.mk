@@ -162,7 +162,7 @@ $(CHANNEL_VIEW_FILES) &: $(CHANNEL)/place.odb flow/channel/views.tcl flow/msrx_c
 CHANNEL_FINAL_FILES := $(CHANNEL)/final.def $(addprefix $(CHANNEL)/final/msrx_channel,.lef .v .sdc _shift.sdc \
                        $(foreach role,slow typical fast,_$(role).lib _$(role).spef))
 
-$(CHANNEL_FINAL_FILES) &: $(CHANNEL)/route.odb flow/channel/finish.tcl flow/msrx_channel.sdc
+$(CHANNEL_FINAL_FILES) &: $(CHANNEL)/route.odb flow/channel/finish.tcl flow/common/extract.tcl flow/msrx_channel.sdc
 	for corner in SS TT FF; do \
 	  RESULTS_DIR=$(CHANNEL) CORNER=$$corner $(LAYOUT_RUN) flow/channel/finish.tcl > $(CHANNEL)/finish_$$corner.log 2>&1 || { tail -20 $(CHANNEL)/finish_$$corner.log; exit 1; }; \
 	done

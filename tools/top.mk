@@ -62,12 +62,12 @@ $(TOP)/place.odb: $(TOP)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flo
 $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/msrx_top.sdc $(CHANNEL_LIB)
 	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
 
-$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/hold_pads.tcl flow/top/extract.tcl \
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/hold_pads.tcl flow/common/extract.tcl \
                   flow/msrx_top.sdc
 	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 
 # The last timing repair, on the routed database with its extracted parasitics.
-$(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/hold_pads.tcl flow/top/extract.tcl \
+$(TOP)/eco.odb: $(TOP)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/hold_pads.tcl flow/common/extract.tcl \
                 flow/msrx_top.sdc
 	RESULTS_DIR=$(TOP) $(LAYOUT_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
 
@@ -151,19 +151,22 @@ $(TOP)/eqcheck_route/pass: $(TOP)/final.gds scripts/cut_scan_outputs.py
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # FLAT TIMING
-# Both levels' routed netlists and parasitics, one session for each corner and mode.
-FLAT := $(TOP)/flat_timing
+# Both levels' routed netlists and parasitics, one session for each corner and mode. FLAT_TOP and
+# FLAT_CHANNEL name the levels, revision A's by default.
+FLAT_TOP ?= $(TOP)
+FLAT_CHANNEL ?= $(CHANNEL)
+FLAT ?= $(FLAT_TOP)/flat_timing
 FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT)/$(corner)_$(mode).rpt))
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUNS)
 
-$(FLAT)/%.rpt: $(TOP)/final.gds $(CHANNEL)/final/msrx_channel.lef scripts/flat_timing.tcl flow/msrx_top.sdc
+$(FLAT)/%.rpt: $(FLAT_TOP)/final.gds $(FLAT_CHANNEL)/final/msrx_channel.lef scripts/flat_timing.tcl flow/msrx_top.sdc
 	mkdir -p $(FLAT)
 	corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
 	role=$$(test $$corner = SS && echo slow || echo fast); \
 	CORNER=$$corner SIGNOFF_MODE=$$mode REPORT=$(FLAT)/$*.txt \
-	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
-	CHANNEL_NETLIST=$(CHANNEL)/final/msrx_channel.v CHANNEL_SPEF=$(CHANNEL)/final/msrx_channel_$$role.spef \
+	TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
+	CHANNEL_NETLIST=$(FLAT_CHANNEL)/final/msrx_channel.v CHANNEL_SPEF=$(FLAT_CHANNEL)/final/msrx_channel_$$role.spef \
 	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	cp $(FLAT)/$*.txt $@
