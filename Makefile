@@ -86,13 +86,18 @@ include tools/top.mk
 # Targets of the specification that sign-off does not measure. Layout checks take the routed DEF of a
 # level where there is one, else the placed one. Power takes the placed DEFs, whose netlists the
 # workload's activity comes from.
+# CHECK_CHANNEL and CHECK_TOP name the levels that the checks read, revision A's by default.
 CHECKS ?= build/own_checks
+CHECK_CHANNEL ?= $(CHANNEL)
+CHECK_TOP ?= $(TOP)
 POWER := $(CHECKS)/power
 POWER_CORNER ?= TT
 POWER_CHANNELS ?= 0
 POWER_PERIOD_PS := 709
-CHANNEL_LAYOUT_DEF = $(firstword $(wildcard $(CHANNEL)/route.def) $(CHANNEL)/place.def)
-TOP_LAYOUT_DEF = $(firstword $(wildcard $(TOP)/final.def) $(TOP)/place.def)
+POWER_CHANNEL_DEF ?= $(CHECK_CHANNEL)/place.def
+POWER_TOP_DEF ?= $(CHECK_TOP)/place.def
+CHANNEL_LAYOUT_DEF = $(firstword $(wildcard $(CHECK_CHANNEL)/route.def) $(CHECK_CHANNEL)/place.def)
+TOP_LAYOUT_DEF = $(firstword $(wildcard $(CHECK_TOP)/final.def) $(CHECK_TOP)/place.def)
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 .PHONY: own-checks check-slvt check-partitions check-power-ratio
@@ -115,17 +120,17 @@ $(POWER)/%.tables: $(POWER)/%.saif scripts/saif_activity.py
 	touch $@
 
 $(POWER)/msrx_channel_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
-                                           $(CHANNEL)/place.def
-	POWER_LEVEL=msrx_channel POWER_DEF=$(CHANNEL)/place.def POWER_CORNER=$(POWER_CORNER) \
+                                           $(POWER_CHANNEL_DEF)
+	POWER_LEVEL=msrx_channel POWER_DEF=$(POWER_CHANNEL_DEF) POWER_CORNER=$(POWER_CORNER) \
 	POWER_LOAD="$(foreach index,$(POWER_TABLES),$(POWER)/load.$(index).tsv)" \
 	POWER_IDLE="$(foreach index,$(POWER_TABLES),$(POWER)/idle.$(index).tsv)" \
 	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
 	mv $@.run $@
 
 $(POWER)/msrx_top_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
-                                       $(TOP)/place.def
-	POWER_LEVEL=msrx_top POWER_DEF=$(TOP)/place.def POWER_CORNER=$(POWER_CORNER) \
-	CHANNEL_LIB=$(CHANNEL)/final/msrx_channel_typical.lib \
+                                       $(POWER_TOP_DEF)
+	POWER_LEVEL=msrx_top POWER_DEF=$(POWER_TOP_DEF) POWER_CORNER=$(POWER_CORNER) \
+	CHANNEL_LEF=$(CHECK_CHANNEL)/final/msrx_channel.lef CHANNEL_LIB=$(CHECK_CHANNEL)/final/msrx_channel_typical.lib \
 	POWER_LOAD=$(POWER)/load.0.tsv POWER_IDLE=$(POWER)/idle.0.tsv \
 	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
 	mv $@.run $@
@@ -137,23 +142,41 @@ check-power-ratio: $(POWER)/msrx_channel_$(POWER_CORNER).log $(POWER)/msrx_top_$
 include tools/checks.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the channel and then the top, and the
-# project's own checks, then revision B's ECO and top and the sign-off command on both. Each part runs
-# even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
+# Every level of both revisions from its sources to GDS, the ECOs included, and the sign-off command whole
+# on each: the channel and then the channel's ECO one at a time (a whole run of the channel takes most of
+# the memory), then both tops side by side, each after the channel that its levels check reads. Flat timing
+# and the project's own checks follow for both revisions. Each part runs even when one before it fails, and
+# the target fails if any did. SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE = $(SIGNOFF) run -j $(JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff
-signoff: flow
+.PHONY: signoff signoff-tops signoff-top-a signoff-top-b own-checks-revb
+signoff: flow revb-flow
 	status=0; \
-	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) revb-channel-equiv revb-top-equiv || status=1; \
+	$(SIGNOFF_WHOLE) signoff/msrx_channel.toml || status=1; \
+	$(SIGNOFF_WHOLE) signoff/msrx_channel_eco.toml || status=1; \
+	$(MAKE) -j 2 signoff-tops || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-revb || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) revb-flow revb-channel-equiv || status=1; \
-	$(SIGNOFF) run signoff/msrx_channel_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/msrx_top_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-revb || status=1; \
 	exit $$status
+
+signoff-tops: signoff-top-a signoff-top-b
+
+signoff-top-a:
+	$(SIGNOFF_WHOLE) signoff/msrx_top.toml
+
+signoff-top-b:
+	$(SIGNOFF_WHOLE) signoff/msrx_top_b.toml
+
+# Revision B's own checks read its routed levels, since its layout is an ECO with no placed stage of its
+# own, and its RTL and testbench come from its sources.
+own-checks-revb: revb-flow
+	$(MAKE) own-checks CHECKS=build/own_checks_b CHECK_CHANNEL=$(REVB_CHANNEL) CHECK_TOP=$(REVB_TOP) \
+	  DESIGN_JSON=designs/msrx_top_b.json NETLISTS="$(REVB_TOP)/final.v $(REVB_CHANNEL)/route.v" \
+	  POWER_CHANNEL_DEF=$(REVB_CHANNEL)/route.def POWER_TOP_DEF=$(REVB_TOP)/final.def
 
 # REVISION B
 # The next stepping's sources: revision A's with the patches in eco/ applied, in a tree of their own
@@ -176,7 +199,7 @@ include tools/revb.mk
 # The ECO and revision B's top to GDS, the ECO's equivalence, revision B's testbench, and the checks of
 # the routed layouts as for revision A, with the ECO's frozen table.
 .PHONY: revb-ci function-revb routed-revb
-revb-ci: revb-flow revb-channel-equiv function-revb routed-revb
+revb-ci: revb-flow revb-channel-equiv revb-top-equiv function-revb routed-revb
 
 function-revb: $(REVB_CHANNEL_RTL)
 	$(SIGNOFF) run signoff/msrx_top_b.toml -j $(JOBS) --only design,bench --out build/signoff/function-revb

@@ -2,7 +2,7 @@ include = ["signoff/msrx_top.limits.toml", "signoff/msrx_top_power.toml"]
 design = "designs/msrx_top_b.json"
 
 [files]
-synth = "build/revb/msrx_top/synth.v"
+synth = "build/msrx_top/synth.v"
 def = "build/revb/msrx_top/final.def"
 gds = "build/revb/msrx_top/final.gds"
 
@@ -107,6 +107,22 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_channel*.scan_in"]
 reason = "scan inputs, which the functional SDC leaves untimed for setup; with scan_en at 0 no flop takes them"
+
+# ECO
+# Revision B's top is revision A's routed top with revision B's channel views, so its synthesized netlist
+# is revision A's. The change as a whole may add 150 cells and move 400, and the channel's ECO adds 48
+# and moves none, which leaves the top 102 to add.
+[frozen]
+start = "build/msrx_top/final.def"
+keep = ["pins", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 102
+
+[[goal]]
+figure = "cells_moved"
+max = 400
 
 # POWER AND IR DROP
 # As for revision A: the feed points under the bump pads, and each channel's power from revision A's
