@@ -25,10 +25,10 @@ $(REVB_CHANNEL)/synth.v: tools/synth.tcl flow/msrx_channel.sdc $(REVB_CHANNEL_RT
 	$(SYNTHESIS) tools/synth.tcl > $(REVB_CHANNEL)/synth.log 2>&1 || (tail -20 $(REVB_CHANNEL)/synth.log; exit 1)
 	grep -h 'FLOW-040' $(REVB_CHANNEL)/synth.log
 
-# Revision A's routed database is read as it stands and is no prerequisite, so that this target never
-# builds revision A again. The ECO line of the log counts the cells added, removed, moved and resized
+# Revision A's routed database is an order-only prerequisite: it is built where it is missing, but a
+# newer one does not make the ECO run again. The ECO line of the log counts the cells added, removed, moved and resized
 # and the nets rerouted.
-$(REVB_CHANNEL)/route.odb: flow/channel/eco_b.tcl flow/msrx_channel.sdc
+$(REVB_CHANNEL)/route.odb: flow/channel/eco_b.tcl flow/msrx_channel.sdc | $(CHANNEL)/route.odb
 	test -f $(CHANNEL)/route.odb || { echo "revision A's $(CHANNEL)/route.odb is missing"; exit 1; }
 	mkdir -p $(REVB_CHANNEL)
 	RESULTS_DIR=$(REVB_CHANNEL) ECO_START=$(CHANNEL)/route.odb \
@@ -72,8 +72,8 @@ $(REVB_CHANNEL)/eqcheck_eco/pass: $(REVB_CHANNEL)/route.odb $(REVB_CHANNEL)/synt
 # A's, with no new synthesis, placement or clock tree. The database holds the channel's abstract as
 # revision A's LEF gave it, so the two revisions' LEFs must be the same, and the target fails with their
 # difference if they are not. The routes are extracted again with revision B's abstract, and the top's ECO
-# stage times them on revision B's views and repairs what those views break. Revision A's database is read
-# as it stands and is no prerequisite, as for the channel's ECO.
+# stage times them on revision B's views and repairs what those views break. Revision A's files are
+# order-only prerequisites, as for the channel's ECO.
 REVB_CHANNEL_VIEWS = CHANNEL_LEF=$(REVB_CHANNEL)/final/msrx_channel.lef CHANNEL_LIB=$(REVB_CHANNEL)/final/msrx_channel_slow.lib \
                      CHANNEL_LIB_FAST=$(REVB_CHANNEL)/final/msrx_channel_fast.lib
 REVB_TOP_RUN = RESULTS_DIR=$(REVB_TOP) $(REVB_CHANNEL_VIEWS) $(LAYOUT_RUN)
@@ -82,13 +82,13 @@ REVB_TOP_RUN = RESULTS_DIR=$(REVB_TOP) $(REVB_CHANNEL_VIEWS) $(LAYOUT_RUN)
 revb-top-gds: $(REVB_TOP)/final.gds
 revb-top-equiv: $(REVB_TOP)/eqcheck/pass $(REVB_TOP)/eqcheck_route/pass
 
-$(REVB_TOP)/channel_lef.diff: $(REVB_CHANNEL)/final/msrx_channel.lef
+$(REVB_TOP)/channel_lef.diff: $(REVB_CHANNEL)/final/msrx_channel.lef | $(CHANNEL)/final/msrx_channel.lef
 	test -f $(CHANNEL)/final/msrx_channel.lef || { echo "revision A's $(CHANNEL)/final/msrx_channel.lef is missing"; exit 1; }
 	mkdir -p $(REVB_TOP)
 	diff $(CHANNEL)/final/msrx_channel.lef $< > $@.run || { echo "the channel's LEF differs between revisions:"; head -40 $@.run; exit 1; }
 	mv $@.run $@
 
-$(REVB_TOP)/route.odb: $(REVB_TOP)/channel_lef.diff flow/common/extract.tcl
+$(REVB_TOP)/route.odb: $(REVB_TOP)/channel_lef.diff flow/common/extract.tcl | $(TOP)/final.gds
 	test -f $(TOP)/eco.odb -a -f $(TOP)/final.def || { echo "revision A's routed top in $(TOP) is missing"; exit 1; }
 	cp $(TOP)/final.def $(REVB_TOP)/route.def
 	EXTRACT_DEF=$(REVB_TOP)/route.def EXTRACT_SPEF=$(REVB_TOP)/route.spef EXTRACT_LEFS=$(REVB_CHANNEL)/final/msrx_channel.lef \
@@ -112,7 +112,7 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/eco.odb flow/top/gds.py $(REVB_CHANNEL)/final
 # carry the routed top to revision B's RTL. The channels are compared at their pins in both.
 REVB_TOP_LIBS = $(CHANNEL_LIBS) $(abspath $(REVB_CHANNEL)/final/msrx_channel_slow.lib)
 
-$(REVB_TOP)/eqcheck/pass: $(REVB_TOP_RTL) $(REVB_CHANNEL)/final/msrx_channel_slow.lib
+$(REVB_TOP)/eqcheck/pass: $(REVB_TOP_RTL) $(REVB_CHANNEL)/final/msrx_channel_slow.lib | $(TOP)/synth.v
 	test -f $(TOP)/synth.v -a -d $(TOP)/eqcheck/in/hints || { echo "revision A's synthesized top in $(TOP) is missing"; exit 1; }
 	rm -rf $(REVB_TOP)/eqcheck
 	mkdir -p $(REVB_TOP)/eqcheck/in
@@ -140,7 +140,7 @@ $(REVB_TOP)/eqcheck/pass: $(REVB_TOP_RTL) $(REVB_CHANNEL)/final/msrx_channel_slo
 	  echo "report_json: report.json"; \
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
-$(REVB_TOP)/eqcheck_route/pass: $(REVB_TOP)/final.gds scripts/cut_scan_outputs.py
+$(REVB_TOP)/eqcheck_route/pass: $(REVB_TOP)/final.gds scripts/cut_scan_outputs.py | $(TOP)/synth.v
 	test -f $(TOP)/synth.v || { echo "revision A's synthesized top in $(TOP) is missing"; exit 1; }
 	rm -rf $(REVB_TOP)/eqcheck_route
 	mkdir -p $(REVB_TOP)/eqcheck_route/in
