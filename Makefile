@@ -72,7 +72,7 @@ routed: flow
 	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --only grid,routing,macros,slack --out build/signoff/routed-top
 
 # EARLY CONSTRAINT CHECKS ON THE PLACED DESIGNS
-early: $(CHANNEL)/place.odb $(TOP)/place.odb
+early: channel-place top-place
 	$(SIGNOFF) run signoff/msrx_channel.toml -j $(JOBS) --early build/msrx_channel/place.def --out build/signoff/early-channel
 	$(SIGNOFF) run signoff/msrx_top.toml -j $(JOBS) --early build/msrx_top/place.def --out build/signoff/early-top
 
