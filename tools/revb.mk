@@ -176,4 +176,4 @@ $(REVB_TOP_FINAL_FILES) &: $(REVB_TOP)/final.gds flow/top/finish.tcl flow/msrx_t
 # Flat timing across revision B's levels, as for revision A.
 .PHONY: flat-timing-revb
 flat-timing-revb: revb-flow
-	$(MAKE) flat-timing FLAT_TOP=$(REVB_TOP) FLAT_CHANNEL=$(REVB_CHANNEL)
+	$(MAKE) flat-timing FLAT_TOP=$(REVB_TOP) FLAT_CHANNEL=$(REVB_CHANNEL) FLAT_SIGNOFF=build/signoff/msrx_top_b

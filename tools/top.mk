@@ -151,22 +151,26 @@ $(TOP)/eqcheck_route/pass: $(TOP)/final.gds scripts/cut_scan_outputs.py
 	} > job.yaml && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 && touch pass || (tail -20 eqcheck.log; exit 1)
 
 # FLAT TIMING
-# Both levels' routed netlists and parasitics, one session for each corner and mode. FLAT_TOP and
-# FLAT_CHANNEL name the levels, revision A's by default.
+# Both levels' routed netlists and parasitics, one session for each corner and mode. The port budgets
+# count from the registers that the top's sign-off picked, so that run, on the same layout, comes first.
+# FLAT_TOP, FLAT_CHANNEL and FLAT_SIGNOFF name the levels and that run, revision A's by default.
 FLAT_TOP ?= $(TOP)
 FLAT_CHANNEL ?= $(CHANNEL)
+FLAT_SIGNOFF ?= build/signoff/msrx_top
 FLAT ?= $(FLAT_TOP)/flat_timing
 FLAT_RUNS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT)/$(corner)_$(mode).rpt))
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUNS)
 
-$(FLAT)/%.rpt: $(FLAT_TOP)/final.gds $(FLAT_CHANNEL)/final/msrx_channel.lef scripts/flat_timing.tcl flow/msrx_top.sdc
+$(FLAT)/%.rpt: $(FLAT_TOP)/final.gds $(FLAT_CHANNEL)/final/msrx_channel.lef scripts/flat_timing.tcl flow/msrx_top.sdc \
+               $(wildcard $(FLAT_SIGNOFF)/report.json)
 	mkdir -p $(FLAT)
 	corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
 	role=$$(test $$corner = SS && echo slow || echo fast); \
 	CORNER=$$corner SIGNOFF_MODE=$$mode REPORT=$(FLAT)/$*.txt \
-	TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
+	TOP_NETLIST=$(FLAT_TOP)/final.v TOP_DEF=$(FLAT_TOP)/final.def TOP_SPEF=$(FLAT_TOP)/final.spef \
 	CHANNEL_NETLIST=$(FLAT_CHANNEL)/final/msrx_channel.v CHANNEL_SPEF=$(FLAT_CHANNEL)/final/msrx_channel_$$role.spef \
+	SIGNOFF_DIR=$(FLAT_SIGNOFF) \
 	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	cp $(FLAT)/$*.txt $@
