@@ -93,6 +93,7 @@ $(REVB_TOP)/route.odb: $(REVB_TOP)/channel_lef.diff flow/common/extract.tcl | $(
 	cp $(TOP)/final.def $(REVB_TOP)/route.def
 	EXTRACT_DEF=$(REVB_TOP)/route.def EXTRACT_SPEF=$(REVB_TOP)/route.spef EXTRACT_LEFS=$(REVB_CHANNEL)/final/msrx_channel.lef \
 	  $(OPENROAD_RUN) flow/common/extract.tcl > $(REVB_TOP)/extract.log 2>&1 || (tail -20 $(REVB_TOP)/extract.log; exit 1)
+	cp $(TOP)/scan_chains.txt $(REVB_TOP)/scan_chains.txt
 	cp $(TOP)/eco.odb $@
 
 $(REVB_TOP)/eco.odb: $(REVB_TOP)/route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/hold_pads.tcl \
