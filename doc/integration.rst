@@ -452,13 +452,15 @@ The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (F
        VSS as 33 M6 straps each, M1 to M6 blocked over the outline
    * - Liberty
      - ``final/msrx_channel_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model of the routed, extracted channel in func mode, with its clock tree latency
+     - timing model of the routed channel in func mode, with its clock tree latency, one corner a session
+       on the openroad extraction below and from constraints without driving cells
    * - netlist
      - ``final/msrx_channel.v``
      - the routed netlist, scan stitched
    * - SPEF
      - ``final/msrx_channel_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - one extraction per session (the kit has one set of rules, so the three hold the same wires)
+     - one extraction of the routed DEF by openroad with the platform's via resistance, as for the top,
+       copied for each corner (the kit has one set of rules)
    * - SDC, func
      - ``final/msrx_channel.sdc``, ``final/msrx_channel_views.sdc``
      - the first written from the SS session with driving cells and resolved reference registers, the
@@ -522,8 +524,8 @@ them as estimates:
 - The memories are abstracts with no layout in the kit, so their cells in both GDS files are empty and
   must be filled with the real macros' layout.
 - The top is timed against the channel's abstract (its LEF and timing models), not flat. The flat timing
-  of both routed netlists (``make flat-timing``, build of commit 1b11d96, the same layout as a10) passes
-  on every register path.
+  of both routed netlists (``make flat-timing``) judges every register path and every port path against
+  its budget, counted from the reference register that the top's sign-off run picked.
 - The top's IR figure takes each channel's power as one figure from the channel's own run, spread by
   sign-off over the channel's supply pins.
 
@@ -554,6 +556,10 @@ specification, section Revision B), and in verdict code 9 (CANCELLED) on ``cpl_s
      - as routed
      - revision A's routed database with a functional ECO (48 cells added, 4 removed, none moved or
        resized, 71 nets rerouted in the build under ``build/revb``)
+   * - top layout
+     - as routed
+     - revision A's routed top with revision B's channel views, re-extracted and repaired by the top's
+       ECO stage (16 cells added, 14 resized, none moved or removed)
    * - top RTL
      - as frozen
      - the same (the package gains constants only)
@@ -563,10 +569,12 @@ specification, section Revision B), and in verdict code 9 (CANCELLED) on ``cpl_s
 
 The RTL change is kept as a patch in ``eco/``, and ``make revb-src`` applies it to a copy of the sources
 in ``build/revb/src``. ``make revb-channel-gds`` applies the ECO to revision A's routed channel and
-writes the revision B channel's views with revision A's scripts, and ``make revb-top-gds`` runs the
-top's flow again on them into ``build/revb/msrx_top``. In the build under ``build/revb`` the revision B
-channel's LEF is identical to revision A's apart from its header line, and its clock latencies match
-revision A's within 0.1 ps.
+writes the revision B channel's views with revision A's scripts. ``make revb-top-gds`` takes revision
+A's routed top, checks that the channel's LEF is the same in both revisions (it is, byte for byte),
+extracts the routes again and runs the top's ECO stage on revision B's views into
+``build/revb/msrx_top``. No synthesis, placement or clock tree of the top is run again, and the
+equivalence checker proves revision B's top RTL against revision A's synthesized top and the routed
+top against that netlist (``make revb-top-equiv``).
 
 Both revision B levels and their views are built under ``build/revb`` by ``make revb-flow``. The revision B channel has had a
 whole sign-off run (commit cc0bdb8), and the revision B top the routed checks of CI only (setup +2.2 ps
