@@ -112,5 +112,10 @@ The plan was reviewed against the requirements before design work, in passes for
      - low
      - Stated in the specification as the frames the bound is held for. Starting a mask when software writes NEXT_PN or installs a key, when the PN is already known, would remove the first two classes at the cost of a request into the keystream units from the register path. Not done, since the channel's timing had closed.
      - The channel bench under ``make bench-limits``, which prints the count of each class.
+   * - 21
+     - The receive-stream rule of 4 beats in any 7 cycles allows frames back to back with no time for their FCS, preamble and gap. With 2,000-byte frames on all six links paced so, channel 0 gave an in-order completion 88 cycles after its last beat, over the bound of 86, although the design is within it at the 50 Gb/s line rate.
+     - low
+     - The specification now counts 24 bytes of line time for each frame in the receive-stream rules, as the testbench's driver always has, so the completion bound is stated for traffic that a 50 Gb/s link can deliver.
+     - A probe run of the top's testbench with the faster pacing (not part of the bench).
 
 Two points hold only under a condition, which the plan states. The top's 2.2% IR share holds if the top is fed through the straps under each bump pad rather than at one point a bump. Each SRAM input needs room for about five hold buffers at the macro's pin edge.

@@ -126,7 +126,7 @@ Time budgets at the ports, against ``clk``: MAC inputs arrive 280 ps after the e
 Receive streams
 ---------------
 
-Each MAC writes beats without back-pressure. A frame arrives without its FCS, starts with a beat that has ``sof`` set and ends with one that has ``eof`` set, and its beats may be separated by idle cycles. At 50 Gb/s no more than 4 beats arrive in any 7 cycles. Frames are 60 to 2,000 bytes long. A longer frame is cut at 2,000 bytes and cancelled as TRUNCATED. The engine never stalls a MAC, so it takes the beats of a frame that starts while the link's buffer is full, counts the frame in DROPPED and gives it no output and no completion.
+Each MAC writes beats without back-pressure. A frame arrives without its FCS, starts with a beat that has ``sof`` set and ends with one that has ``eof`` set, and its beats may be separated by idle cycles. At 50 Gb/s no more than 4 beats arrive in any 7 cycles, and each frame also takes the line for 24 bytes that the MAC strips (FCS 4, preamble 8, minimum gap 12), so a link delivers at most 50 Gb/s counting those bytes. Frames are 60 to 2,000 bytes long. A longer frame is cut at 2,000 bytes and cancelled as TRUNCATED. The engine never stalls a MAC, so it takes the beats of a frame that starts while the link's buffer is full, counts the frame in DROPPED and gives it no output and no completion.
 
 Frame format
 ------------
