@@ -125,6 +125,118 @@ report_slack $results/route_first_slack.txt "extracted from the first detailed r
 # router then mends the nets that the repair touched.
 remove_fillers
 global_route -start_incremental
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a MAC, stream or completion port path within 5% of the period of the
+# mean clock arrival over all registers, at each corner, each arrival taken midway between early and
+# late. On routed wires the branch to the north MAC pipes in the far corner reads up to 38 ps after the
+# mean, although the tree builder balanced it within 15 ps on its estimates, and sizing its buffers up
+# only made it later. The mean is raised instead: the largest branch whose registers, those behind its
+# clock gates included, all lie before the mean gets a delay buffer at its root, a step at a time.
+proc clock_midpoint {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "route: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc register_offsets {scene} {
+    set pins [all_registers -clock clk -clock_pins]
+    set total 0.0
+    foreach pin $pins {
+        set arrival([get_full_name $pin]) [clock_midpoint $pin $scene]
+        set total [expr {$total + $arrival([get_full_name $pin])}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    set offsets {}
+    foreach pin $pins {
+        dict set offsets [get_full_name $pin] [expr {$arrival([get_full_name $pin]) - $mean}]
+    }
+    return $offsets
+}
+proc tree_buffers_above {pin} {
+    set buffers {}
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            return $buffers
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            set pin [get_pins $name/CLK]
+        } elseif {[string match clkbuf_* $name]} {
+            lappend buffers $name
+            set pin [get_pins $name/A]
+        } else {
+            return $buffers
+        }
+    }
+}
+set port_registers {}
+foreach port [get_ports {mac* axis_* cpl_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+        set cell [get_cells -quiet -of_objects $end]
+        if {$cell ne "" && [get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
+            dict set port_registers [get_full_name $cell]/CLK 1
+        }
+    }
+}
+set port_bound [expr {0.05 * [get_property [get_clocks clk] period]}]
+proc latest_port_register {} {
+    global port_registers
+    set latest -inf
+    foreach scene {slow fast} {
+        set offsets [register_offsets $scene]
+        foreach pin [dict keys $port_registers] {
+            set latest [expr {max($latest, [dict get $offsets $pin])}]
+        }
+    }
+    return $latest
+}
+set delays 0
+for {set step 0} {$step < 4} {incr step} {
+    set latest [latest_port_register]
+    puts [format "ROUTE port registers: latest %.1f ps after the mean (bound %.1f)" $latest $port_bound]
+    if {$latest <= $port_bound - 8.0} {
+        break
+    }
+    set below {}
+    set worst {}
+    dict for {pin offset} [register_offsets slow] {
+        foreach buffer [tree_buffers_above [get_pins $pin]] {
+            dict incr below $buffer
+            if {![dict exists $worst $buffer] || [dict get $worst $buffer] < $offset} {
+                dict set worst $buffer $offset
+            }
+        }
+    }
+    set branch {}
+    dict for {buffer count} $below {
+        if {[dict get $worst $buffer] < 0.0 && ($branch eq "" || $count > [dict get $below $branch])} {
+            set branch $buffer
+        }
+    }
+    if {$branch eq ""} {
+        puts "ROUTE port registers: no branch lies wholly before the mean"
+        break
+    }
+    puts "ROUTE port registers: delay buffer after $branch, which clocks [dict get $below $branch] registers"
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $branch/Y]]] -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -buffer_name clk_branch_delay$step -net_name clknet_branch_delay$step
+    incr delays
+}
+if {$delays > 0} {
+    set ::clock_tree_built 1
+    read_sdc flow/msrx_top.sdc
+    set_propagated_clock [all_clocks]
+}
+
 repair_timing -hold -hold_margin 10 -setup_margin 5
 repair_timing -setup -setup_margin 5
 
