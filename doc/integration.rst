@@ -576,6 +576,7 @@ extracts the routes again and runs the top's ECO stage on revision B's views int
 equivalence checker proves revision B's top RTL against revision A's synthesized top and the routed
 top against that netlist (``make revb-top-equiv``).
 
-Both revision B levels and their views are built under ``build/revb`` by ``make revb-flow``. The revision B channel has had a
-whole sign-off run (commit cc0bdb8), and the revision B top the routed checks of CI only (setup +2.2 ps
-at the slow corner, hold +7.8 ps at the fast corner).
+Both revision B levels and their views are built under ``build/revb`` by ``make revb-flow``. Both
+revisions' levels have had whole sign-off runs in one ``make signoff`` (commit 602e9e5): the channel and
+its ECO pass, and the tops failed only the port registers' clock skew, since closed in the route stage,
+and the mutants bar, which is open.

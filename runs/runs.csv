@@ -66,3 +66,9 @@ w1t,msrx_top,signoff-whole-open,25218,7.0,,4.7,0,0,7736,s02-whole-signoff.rst
 w2c,msrx_channel_eco,signoff-whole-pass,84370,25.3,,2.1,0,0,,s02-whole-signoff.rst
 b1t,msrx_top_b,signoff-routed,,2.2,,7.8,0,0,,s02-whole-signoff.rst
 b2t,msrx_top_b,signoff-partial,,,,,,,,s02-whole-signoff.rst
+r1c,msrx_channel,signoff-whole-pass,84370,25.3,,2.1,0,0,15978,s03-both-revisions-signoff.rst
+r1e,msrx_channel_eco,signoff-whole-pass,85513,25.3,,2.1,0,0,15984,s03-both-revisions-signoff.rst
+r1t,msrx_top,signoff-whole-fail,24927,6.3,,12.1,0,0,7518,s03-both-revisions-signoff.rst
+r1b,msrx_top_b,signoff-whole-fail,24927,6.4,,12.1,0,0,7519,s03-both-revisions-signoff.rst
+p1t,msrx_top,signoff-partial,,9.8,,5.9,,,,s03-both-revisions-signoff.rst
+p1b,msrx_top_b,signoff-partial,,10.9,,6.0,,,,s03-both-revisions-signoff.rst

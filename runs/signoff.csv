@@ -18,26 +18,6 @@ msrx_channel,setup_slack_ns,0.025272
 msrx_channel,synth_cells,84370
 msrx_channel,timed_endpoints,82696
 msrx_channel,wire_length_um,605993
-msrx_top,bench_completion_cycles,50
-msrx_top,bench_cycles,27204
-msrx_top,bench_idle_end_ns,18602.4
-msrx_top,bench_idle_start_ns,16475.4
-msrx_top,bench_load_end_ns,16097.5
-msrx_top,bench_load_start_ns,13801
-msrx_top,bench_rx_gbps,49.997
-msrx_top,cell_area_um2,7736.05
-msrx_top,core_area_um2,263490
-msrx_top,die_area_um2,268069
-msrx_top,excepted_endpoints,748
-msrx_top,exceptions,14
-msrx_top,hold_slack_ns,0.00472
-msrx_top,max_delays_ns,10.709
-msrx_top,period_ns,0.709
-msrx_top,power_mw,129.164
-msrx_top,setup_slack_ns,0.00697
-msrx_top,synth_cells,25218
-msrx_top,timed_endpoints,52055
-msrx_top,wire_length_um,799193
 msrx_channel_eco,bench_completion_cycles,50
 msrx_channel_eco,bench_cycles,27204
 msrx_channel_eco,bench_idle_end_ns,18602.4
@@ -57,3 +37,43 @@ msrx_channel_eco,setup_slack_ns,0.025272
 msrx_channel_eco,synth_cells,85513
 msrx_channel_eco,timed_endpoints,82724
 msrx_channel_eco,wire_length_um,606920
+msrx_top,bench_completion_cycles,50
+msrx_top,bench_cycles,27204
+msrx_top,bench_idle_end_ns,18602.4
+msrx_top,bench_idle_start_ns,16475.4
+msrx_top,bench_load_end_ns,16097.5
+msrx_top,bench_load_start_ns,13801
+msrx_top,bench_rx_gbps,49.997
+msrx_top,cell_area_um2,7517.87
+msrx_top,core_area_um2,263490
+msrx_top,die_area_um2,268069
+msrx_top,excepted_endpoints,748
+msrx_top,exceptions,14
+msrx_top,hold_slack_ns,0.01205
+msrx_top,max_delays_ns,10.709
+msrx_top,period_ns,0.709
+msrx_top,power_mw,130.181
+msrx_top,setup_slack_ns,0.006344
+msrx_top,synth_cells,24927
+msrx_top,timed_endpoints,52055
+msrx_top,wire_length_um,779442
+msrx_top_b,bench_completion_cycles,50
+msrx_top_b,bench_cycles,27204
+msrx_top_b,bench_idle_end_ns,18602.4
+msrx_top_b,bench_idle_start_ns,16475.4
+msrx_top_b,bench_load_end_ns,16097.5
+msrx_top_b,bench_load_start_ns,13801
+msrx_top_b,bench_rx_gbps,49.997
+msrx_top_b,cell_area_um2,7519.12
+msrx_top_b,core_area_um2,263490
+msrx_top_b,die_area_um2,268069
+msrx_top_b,excepted_endpoints,748
+msrx_top_b,exceptions,14
+msrx_top_b,hold_slack_ns,0.01205
+msrx_top_b,max_delays_ns,10.709
+msrx_top_b,period_ns,0.709
+msrx_top_b,power_mw,130.181
+msrx_top_b,setup_slack_ns,0.006378
+msrx_top_b,synth_cells,24927
+msrx_top_b,timed_endpoints,52079
+msrx_top_b,wire_length_um,779447
