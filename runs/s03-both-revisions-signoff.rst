@@ -107,8 +107,10 @@ before the route stage's hold and setup repairs, so those repairs see the final 
 clocks check passed on both tops (16 of 16), with slack and electrical: setup +9.8 ps and hold +5.9 ps on
 revision A's top, +10.9 and +6.0 ps on revision B's, whose ECO added 26 cells and moved none (frozen
 passed). Flat timing on the landed layouts passed: port paths setup +9.9 ps and hold +5.8 ps (revision
-B +10.8 and +5.9), register paths as before.
+B +10.8 and +5.9), register paths as before. The landed top, routed:
 
+.. image:: s03_top_route.png
+   :width: 600
 
 Mutants at the top
 ------------------
