@@ -104,7 +104,7 @@ sign-off to 0.1 ps:
 
 The last one landed (commit 461ac26). It delays 7,293 and then 3,329 registers, which raises the mean,
 before the route stage's hold and setup repairs, so those repairs see the final tree. In p1 sign-off's
-clocks check passed on both tops (16 of 16), with slack and electrical: setup +9.8 ps and hold +5.9 ps on
+clocks check passed on both tops (16 of 16; port skew at most 24.2 ps in func mode, over the three corners), with slack and electrical: setup +9.8 ps and hold +5.9 ps on
 revision A's top, +10.9 and +6.0 ps on revision B's, whose ECO added 26 cells and moved none (frozen
 passed). Flat timing on the landed layouts passed: port paths setup +9.9 ps and hold +5.8 ps (revision
 B +10.8 and +5.9), register paths as before. The landed top, routed:
