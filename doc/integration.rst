@@ -189,6 +189,12 @@ constraints. ``pclk`` has a small tree of its own (93 sinks, 25 buffers, a10 bui
 The channels' registers therefore run about 40 to 55 ps ahead of the top's mean at the clock tree stage.
 This is inside the block and is covered by its timing.
 
+On the top rebuilt on the channel views from openroad's extraction, the routed branch to the north MAC
+pipes came out up to 38.1 ps after the mean, over the port registers' 35.45 ps. The route stage now puts
+a delay buffer at the root of the largest branch that lies wholly before the mean until the latest port
+register is 8 ps inside the bound: two buffers, in front of 7,293 and 3,329 registers, took it to 24.2 ps
+at every corner in func mode (p1 in the README). The figures above are the a10 build's.
+
 Resets
 ------
 
