@@ -72,3 +72,4 @@ r1t,msrx_top,signoff-whole-fail,24927,6.3,,12.1,0,0,7518,s03-both-revisions-sign
 r1b,msrx_top_b,signoff-whole-fail,24927,6.4,,12.1,0,0,7519,s03-both-revisions-signoff.rst
 p1t,msrx_top,signoff-partial,,9.8,,5.9,,,,s03-both-revisions-signoff.rst
 p1b,msrx_top_b,signoff-partial,,10.9,,6.0,,,,s03-both-revisions-signoff.rst
+w3b,msrx_top_b,signoff-whole-open,24927,10.9,,6.0,0,0,7481,s03-both-revisions-signoff.rst

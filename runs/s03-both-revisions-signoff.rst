@@ -112,6 +112,32 @@ B +10.8 and +5.9), register paths as before. The landed top, routed:
 .. image:: s03_top_route.png
    :width: 600
 
+w3: whole runs of the landed tops
+---------------------------------
+
+The landed tops (commit 6b983c4, the same layouts as p1) were run whole from the work tree that built
+them, with the channels' r1 reports beside them for the levels check. Revision A's run was killed by the
+kernel ten minutes in, when memory ran out with CI and r1's own checks running beside it (0.4 GB left), and
+there was no time to run it again before this record. Revision B's run, on the same tree with its 26
+ECO cells, started once CI had ended and ran alone (71 minutes on six threads)::
+
+    PASS  frozen       4 of 4 items passed, 153 s
+    PASS  slack        42 of 42 items passed, 558 s
+    PASS  lvs          7 of 7 items passed, 882 s
+    PASS  gatesim      24 of 24 items passed, 1378 s
+    PASS  ir           2 of 2 items passed, 1434 s
+    PASS  clocks       16 of 16 items passed, 1716 s
+    OPEN  mutants      1 of 2 items passed, 2430 s
+    PASS  drc          3 of 3 items passed, 4279 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN msrx_top_b (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+Only the mutants bar is open, as listed. The run is the whole-run evidence for the route stage's
+branch delay: its clocks, gate-level, IR drop, DRC and LVS checks ran on the landed tree, with setup
++10.9 ps, hold +6.0 ps, 26 cells added and none moved, 130.15 mW and an IR drop of 0.83% on VDD and
+0.73% on VSS. Revision A's landed top differs from it by the ECO's 26 cells only.
+
 Mutants at the top
 ------------------
 
@@ -136,8 +162,9 @@ it had taken 50 to 64 minutes.
 Not checked
 -----------
 
-- The landed tops (p1) have had the clocks, slack, electrical and frozen checks and flat timing only.
-  Their DRC, LVS, IR drop, gate-level runs, coverage, mutants and levels ran on r1's layouts only.
+- Revision A's landed top has had the clocks, slack and electrical checks and flat timing only (its whole
+  run w3 was killed for memory); its other checks ran on r1's layout. Revision B's landed top was run
+  whole (w3).
 - The own checks ran on r1's layouts; the landed tops differ by the route stage's two delay buffers and
   the repairs after them.
 - No ``--release`` run: not every level passes.
