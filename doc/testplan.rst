@@ -177,6 +177,15 @@ The install checks were also seen to fail on two faulty copies of the design: on
 - a channel whose BURN also keeps the advance of a MAC error fails the next PN read in ``verdicts``, and one whose clock stays stopped for a CLEAR write fails the STATUS read at rest in ``idle_config``,
 - a completion queue that sees each frame sent 32 cycles late fails the completion bound on in-order frames in ``minsize`` (``tests/faults``).
 
+The keystream buffer asserts its own flow control beside the unit's other assertions
+(``room_matches_places``): a counter block is offered a place exactly when one is free, with the places
+counted from the reserved count and the head register, not from the ``held`` sum that feeds the
+registered room flag. A copy whose ``held`` keeps counting a block that leaves for the head, the logic
+of the sign-off mutant that survives in that buffer, fires it in ``verdicts`` (``tests/faults``); on
+the unchanged design it holds in every run. Sign-off's mutants are simulated on the RTL as Yosys reads
+it, without assertions, and the bench may not reach inside the design, so this assertion does not
+count against that mutant there (see the mutants row of the pending list).
+
 The revision B checks fail on revision A in ``verdicts``, ``install``, ``core_reset``, ``apb_reset`` and ``idle_config``.
 
 ``+verbose`` prints every frame start, transfer and completion.

@@ -276,5 +276,11 @@ module msrx_keystream #(
     else $error("two round units finished in one cycle");
   no_buffer_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) count <= 5'(DEPTH))
     else $error("keystream buffer overrun");
+  // A counter block is offered a place exactly when one is free. The places in use are the reserved
+  // ones and the head register, counted here from those registers and not from held. Room is
+  // registered, so in any cycle it answers for the count and the head as they stand in that cycle.
+  room_matches_places: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      room == ((count + 5'(stream_valid)) < 5'(DEPTH)))
+    else $error("keystream buffer room disagrees with its free places");
 
 endmodule

@@ -22,6 +22,7 @@ ending_predicted verdicts
 queue_not_overrun stall
 one_result_a_cycle verdicts
 no_buffer_overrun verdicts
+room_matches_places verdicts
 completion_in_bound minsize"
 
 # SOURCES
