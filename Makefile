@@ -84,8 +84,9 @@ include tools/top.mk
 
 # OWN CHECKS
 # Targets of the specification that sign-off does not measure. Layout checks take the routed DEF of a
-# level where there is one, else the placed one. Power takes the placed DEFs, whose netlists the
-# workload's activity comes from.
+# level where there is one, else the placed one. Power takes the routed levels of both revisions on one
+# basis: the workload's activity from the routed netlists with their clock trees, and each level's final
+# DEF with the SPEF that openroad extracted from it.
 # CHECK_CHANNEL and CHECK_TOP name the levels that the checks read, revision A's by default.
 CHECKS ?= build/own_checks
 CHECK_CHANNEL ?= $(CHANNEL)
@@ -94,8 +95,10 @@ POWER := $(CHECKS)/power
 POWER_CORNER ?= TT
 POWER_CHANNELS ?= 0
 POWER_PERIOD_PS := 709
-POWER_CHANNEL_DEF ?= $(CHECK_CHANNEL)/place.def
-POWER_TOP_DEF ?= $(CHECK_TOP)/place.def
+POWER_CHANNEL_DEF ?= $(CHECK_CHANNEL)/final.def
+POWER_TOP_DEF ?= $(CHECK_TOP)/final.def
+POWER_CHANNEL_SPEF ?= $(CHECK_CHANNEL)/final.spef
+POWER_TOP_SPEF ?= $(CHECK_TOP)/final.spef
 CHANNEL_LAYOUT_DEF = $(firstword $(wildcard $(CHECK_CHANNEL)/route.def) $(CHECK_CHANNEL)/place.def)
 TOP_LAYOUT_DEF = $(firstword $(wildcard $(CHECK_TOP)/final.def) $(CHECK_TOP)/place.def)
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
@@ -120,16 +123,16 @@ $(POWER)/%.tables: $(POWER)/%.saif scripts/saif_activity.py
 	touch $@
 
 $(POWER)/msrx_channel_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
-                                           $(POWER_CHANNEL_DEF)
-	POWER_LEVEL=msrx_channel POWER_DEF=$(POWER_CHANNEL_DEF) POWER_CORNER=$(POWER_CORNER) \
+                                           $(POWER_CHANNEL_DEF) $(POWER_CHANNEL_SPEF)
+	POWER_LEVEL=msrx_channel POWER_DEF=$(POWER_CHANNEL_DEF) POWER_SPEF=$(POWER_CHANNEL_SPEF) POWER_CORNER=$(POWER_CORNER) \
 	POWER_LOAD="$(foreach index,$(POWER_TABLES),$(POWER)/load.$(index).tsv)" \
 	POWER_IDLE="$(foreach index,$(POWER_TABLES),$(POWER)/idle.$(index).tsv)" \
 	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
 	mv $@.run $@
 
 $(POWER)/msrx_top_$(POWER_CORNER).log: $(POWER)/load.tables $(POWER)/idle.tables scripts/power_windows.tcl \
-                                       $(POWER_TOP_DEF)
-	POWER_LEVEL=msrx_top POWER_DEF=$(POWER_TOP_DEF) POWER_CORNER=$(POWER_CORNER) \
+                                       $(POWER_TOP_DEF) $(POWER_TOP_SPEF)
+	POWER_LEVEL=msrx_top POWER_DEF=$(POWER_TOP_DEF) POWER_SPEF=$(POWER_TOP_SPEF) POWER_CORNER=$(POWER_CORNER) \
 	CHANNEL_LEF=$(CHECK_CHANNEL)/final/msrx_channel.lef CHANNEL_LIB=$(CHECK_CHANNEL)/final/msrx_channel_typical.lib \
 	POWER_LOAD=$(POWER)/load.0.tsv POWER_IDLE=$(POWER)/idle.0.tsv \
 	$(OPENROAD_RUN) scripts/power_windows.tcl > $@.run 2>&1 || (tail -20 $@.run; exit 1)
@@ -143,27 +146,27 @@ include tools/checks.mk
 
 # SIGN-OFF
 # Every level of both revisions from its sources to GDS, the ECOs included, and the sign-off command whole
-# on each: the channel and then the channel's ECO one at a time (a whole run of the channel takes most of
-# the memory), then both tops side by side, each after the channel that its levels check reads. Flat timing
-# and the project's own checks follow for both revisions. Each part runs even when one before it fails, and
-# the target fails if any did. SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv.
+# on each, one at a time, since a whole run of a level takes most of the memory: the channel, the
+# channel's ECO, then revision A's top and revision B's top, each top after the channel that its levels
+# check reads. Flat timing of both revisions follows, then the project's own checks of both revisions
+# side by side. Each part runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record adds each level's figures to runs/signoff.csv; --release applies the release
+# bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_WHOLE = $(SIGNOFF) run -j $(JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-tops signoff-top-a signoff-top-b own-checks-revb
+.PHONY: signoff signoff-top-a signoff-top-b own-checks-both own-checks-revb
 signoff: flow revb-flow
 	status=0; \
 	$(MAKE) revb-channel-equiv revb-top-equiv || status=1; \
 	$(SIGNOFF_WHOLE) signoff/msrx_channel.toml || status=1; \
 	$(SIGNOFF_WHOLE) signoff/msrx_channel_eco.toml || status=1; \
-	$(MAKE) -j 2 signoff-tops || status=1; \
+	$(MAKE) signoff-top-a || status=1; \
+	$(MAKE) signoff-top-b || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) flat-timing-revb || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-revb || status=1; \
+	$(MAKE) -j 2 own-checks-both || status=1; \
 	exit $$status
-
-signoff-tops: signoff-top-a signoff-top-b
 
 signoff-top-a:
 	$(SIGNOFF_WHOLE) signoff/msrx_top.toml
@@ -171,12 +174,13 @@ signoff-top-a:
 signoff-top-b:
 	$(SIGNOFF_WHOLE) signoff/msrx_top_b.toml
 
+own-checks-both: own-checks own-checks-revb
+
 # Revision B's own checks read its routed levels, since its layout is an ECO with no placed stage of its
 # own, and its RTL and testbench come from its sources.
 own-checks-revb: revb-flow
 	$(MAKE) own-checks CHECKS=build/own_checks_b CHECK_CHANNEL=$(REVB_CHANNEL) CHECK_TOP=$(REVB_TOP) \
-	  DESIGN_JSON=designs/msrx_top_b.json NETLISTS="$(REVB_TOP)/final.v $(REVB_CHANNEL)/route.v" \
-	  POWER_CHANNEL_DEF=$(REVB_CHANNEL)/route.def POWER_TOP_DEF=$(REVB_TOP)/final.def
+	  DESIGN_JSON=designs/msrx_top_b.json
 
 # REVISION B
 # The next stepping's sources: revision A's with the patches in eco/ applied, in a tree of their own

@@ -29,9 +29,11 @@ read_def $def
 read_sdc flow/$level.sdc
 
 # PARASITICS
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# The SPEF that openroad extracted from the same DEF. A missing file stops the run.
+if {![info exists ::env(POWER_SPEF)] || ![file exists $::env(POWER_SPEF)]} {
+    error "power: no extracted SPEF for $def (POWER_SPEF)"
+}
+read_spef $::env(POWER_SPEF)
 
 # ACTIVITY
 # read_saif annotates only names that are pins of the scope, which leaves out every inner net of a flat
