@@ -14,7 +14,7 @@ MACRO_MODELS := rtl/macros/fakeram7_64x256.sv rtl/macros/fakeregfile_64x64.sv
 DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 DESIGN_PACKAGE := $(firstword $(DESIGN_RTL))
-NETLISTS ?= $(CHECK_TOP)/place.v $(CHECK_CHANNEL)/place.v
+NETLISTS ?= $(CHECK_TOP)/final.v $(CHECK_CHANNEL)/route.v
 CHANNEL_NETLIST = $(firstword $(wildcard $(CHECK_CHANNEL)/route.v) $(CHECK_CHANNEL)/place.v)
 TOP_NETLIST = $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/place.v)
 SIMULATE = $(SIMULATOR) sim -nospecify --threads $(NUM_CORES)
@@ -60,8 +60,8 @@ check-scan-shift-top: $(CELL_MODELS)
 	grep -h '^SHIFT' $(CHECKS)/scan/top.log
 
 # WORKLOAD ACTIVITY FOR POWER
-# The RTL run gives the load and idle windows. Each window then has a run of its own on the placed
-# netlists, which writes the activity of the whole design from the window's start and is stopped at
+# The RTL run gives the load and idle windows. Each window then has a run of its own on the routed
+# netlists, clock trees included, which writes the activity of the whole design from the window's start and is stopped at
 # its end, so the simulator's exit code is not the verdict and the log is read instead. The bench's
 # time precision of 100 fs is the simulator's tick.
 POWER := $(CHECKS)/power
