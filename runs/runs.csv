@@ -73,3 +73,7 @@ r1b,msrx_top_b,signoff-whole-fail,24927,6.4,,12.1,0,0,7519,s03-both-revisions-si
 p1t,msrx_top,signoff-partial,,9.8,,5.9,,,,s03-both-revisions-signoff.rst
 p1b,msrx_top_b,signoff-partial,,10.9,,6.0,,,,s03-both-revisions-signoff.rst
 w3b,msrx_top_b,signoff-whole-open,24927,10.9,,6.0,0,0,7481,s03-both-revisions-signoff.rst
+r2c,msrx_channel,signoff-release-pass,84370,25.3,,2.1,0,0,15978,s05-release-run.rst
+r2e,msrx_channel_eco,signoff-release-pass,85513,25.3,,2.1,0,0,15984,s05-release-run.rst
+r2t,msrx_top,signoff-release-fail,24927,9.8,,5.9,0,0,7479,s05-release-run.rst
+r2b,msrx_top_b,signoff-release-fail,24927,10.9,,6.0,0,0,7481,s05-release-run.rst
