@@ -33,7 +33,8 @@ releases compare figures with the record; write it in a run of your own`` (a sec
 same commit; a first start, at eight jobs a run instead of six, was stopped in the flow to keep memory
 headroom). r2 therefore ran with ``--release`` alone, and its record check compared every
 figure with ``runs/signoff.csv`` as it stood (r1's rows) and passed on all four configurations, each
-figure within 2% (a slack within 2% of the period). ``runs/signoff.csv`` was not renewed.
+figure within 2% (a slack within 2% of the period). ``runs/signoff.csv`` was not renewed. ``--release`` wrote no file into the work tree
+(``git status`` was clean in the clone after the run).
 
 Results
 -------
