@@ -166,6 +166,7 @@ signoff: flow revb-flow
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) flat-timing-revb || status=1; \
 	$(MAKE) -j 2 own-checks-both || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	exit $$status
 
 signoff-top-a:
@@ -198,6 +199,7 @@ revb-src:
 	done
 
 include tools/revb.mk
+include tools/mutants.mk
 
 # REVISION B IN CI
 # The ECO and revision B's top to GDS, the ECO's equivalence, revision B's testbench, and the checks of

@@ -186,6 +186,14 @@ the unchanged design it holds in every run. Sign-off's mutants are simulated on 
 it, without assertions, and the bench may not reach inside the design, so this assertion does not
 count against that mutant there (see the mutants row of the pending list).
 
+Sign-off proves a surviving mutant equivalent only within 20 s of processor time a proof, which at the
+top is about the time that the proof's model takes to load, so no proof there settles. ``make
+mutant-proofs`` proves such a survivor at its own unit instead: the patch in ``tests/mutants`` writes the
+mutant's change into the unit, which is synthesized and proved against the unchanged RTL at the unit's
+ports. ``first_secure_bit2`` is the survivor in ``msrx_egress`` whose ``skip + 1`` loses bit 2, which is
+never set since ``skip`` is 1 or 2. ``first_secure_bit1`` clears bit 1 instead, which changes the output,
+and must come out not equivalent.
+
 The revision B checks fail on revision A in ``verdicts``, ``install``, ``core_reset``, ``apb_reset`` and ``idle_config``.
 
 ``+verbose`` prints every frame start, transfer and completion.
