@@ -44,19 +44,19 @@ msrx_top,bench_idle_start_ns,16475.4
 msrx_top,bench_load_end_ns,16097.5
 msrx_top,bench_load_start_ns,13801
 msrx_top,bench_rx_gbps,49.997
-msrx_top,cell_area_um2,7517.87
+msrx_top,cell_area_um2,7478.74
 msrx_top,core_area_um2,263490
 msrx_top,die_area_um2,268069
 msrx_top,excepted_endpoints,748
 msrx_top,exceptions,14
-msrx_top,hold_slack_ns,0.01205
+msrx_top,hold_slack_ns,0.005867
 msrx_top,max_delays_ns,10.709
 msrx_top,period_ns,0.709
-msrx_top,power_mw,130.181
-msrx_top,setup_slack_ns,0.006344
+msrx_top,power_mw,130.149
+msrx_top,setup_slack_ns,0.00977
 msrx_top,synth_cells,24927
 msrx_top,timed_endpoints,52055
-msrx_top,wire_length_um,779442
+msrx_top,wire_length_um,777243
 msrx_top_b,bench_completion_cycles,50
 msrx_top_b,bench_cycles,27204
 msrx_top_b,bench_idle_end_ns,18602.4
@@ -64,16 +64,16 @@ msrx_top_b,bench_idle_start_ns,16475.4
 msrx_top_b,bench_load_end_ns,16097.5
 msrx_top_b,bench_load_start_ns,13801
 msrx_top_b,bench_rx_gbps,49.997
-msrx_top_b,cell_area_um2,7519.12
+msrx_top_b,cell_area_um2,7480.68
 msrx_top_b,core_area_um2,263490
 msrx_top_b,die_area_um2,268069
 msrx_top_b,excepted_endpoints,748
 msrx_top_b,exceptions,14
-msrx_top_b,hold_slack_ns,0.01205
+msrx_top_b,hold_slack_ns,0.005968
 msrx_top_b,max_delays_ns,10.709
 msrx_top_b,period_ns,0.709
-msrx_top_b,power_mw,130.181
-msrx_top_b,setup_slack_ns,0.006378
+msrx_top_b,power_mw,130.15
+msrx_top_b,setup_slack_ns,0.010893
 msrx_top_b,synth_cells,24927
 msrx_top_b,timed_endpoints,52079
-msrx_top_b,wire_length_um,779447
+msrx_top_b,wire_length_um,777278
