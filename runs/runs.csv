@@ -77,3 +77,7 @@ r2c,msrx_channel,signoff-release-pass,84370,25.3,,2.1,0,0,15978,s05-release-run.
 r2e,msrx_channel_eco,signoff-release-pass,85513,25.3,,2.1,0,0,15984,s05-release-run.rst
 r2t,msrx_top,signoff-release-fail,24927,9.8,,5.9,0,0,7479,s05-release-run.rst
 r2b,msrx_top_b,signoff-release-fail,24927,10.9,,6.0,0,0,7481,s05-release-run.rst
+r3c,msrx_channel,signoff-release-pass,84370,25.3,,2.1,0,0,15978,s06-release-run.rst
+r3e,msrx_channel_eco,signoff-release-pass,85513,25.3,,2.1,0,0,15984,s06-release-run.rst
+r3t,msrx_top,signoff-release-fail,24927,9.8,,5.9,0,0,7479,s06-release-run.rst
+r3b,msrx_top_b,signoff-release-fail,24927,10.9,,6.0,0,0,7481,s06-release-run.rst
