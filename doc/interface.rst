@@ -212,16 +212,22 @@ A completion is given for every delivered frame, and only in a cycle after the o
 
 Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
-For traffic in order on an association (each frame's PN one above the last), on at most two associations of a channel at a time, the channel makes a frame's verdict and its PN write-back within 8 cycles of the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound is what lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel.
+The channel makes a frame's verdict and its PN write-back within 8 cycles of the edge that samples the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. It needs the frame's tag mask E(K, J0), which takes 28 cycles in a round unit, to have gone to the round units at least 24 cycles before that edge. The channel computes masks ahead for the next three PNs of each association after each frame, NEXT_PN write and key install, and keeps eight of them, so the bound holds for these frames:
 
-The bound holds for every frame that finds its tag mask computed ahead. These frames are decided correctly but are not held to it:
+- frames in order on an association (each PN one above the last), on up to eight associations of a channel in turn, and on up to four where frames of one association also come back to back, as long as each association sends a frame before 15 frames of others have asked for masks,
+- the first frame after one frame was lost (a PN two above the last), and after two were lost when a frame of another association comes between,
+- a frame that arrives late inside the replay window, while the mask of its PN, computed ahead when it was skipped, is still kept,
+- the first frame on an association after a NEXT_PN write or a key install whose SecTAG beat comes 40 cycles or more after the access completes,
+- a frame with any other PN whose last beat comes at least 35 cycles after its SecTAG beat (about 190 bytes or more with an explicit SCI), since its own mask is started right after its replay check.
 
-- a frame without a mask ahead, which computes its own mask first (a frame whose PN was not expected, the first frame on an association after a core reset, a key install or a NEXT_PN write, and a frame on a third association interleaved with two others, since masks are kept for the two associations that received frames last),
+These frames are decided correctly but are not held to the bound:
+
+- a frame whose mask went to the round units later than that, as above: a frame with an unexpected PN that is shorter (a PN three or more above the last, or below a mask that was dropped), the first frame on an association after a core reset that software did not follow with an install or NEXT_PN write, and frames of more associations than the store keeps,
 - a truncated frame,
-- a frame that waited for a free context slot, as happens when the top holds back the plaintext stream,
-- the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 after the last of the above. Verdicts leave in frame order and a frame waits at the interlock for the verdict before it on its association, so these frames wait for the late one.
+- a frame held by back-pressure from the top, which shows as a wait for a free context slot,
+- the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 after the last of the above, since verdicts leave the channel in frame order.
 
-The channel's assertion lets exactly these frames through, and every other frame that misses the bound fails the run.
+No design with four round units can hold a minimum frame with an unexpected PN to the bound. Its key leaves the key memory 3 cycles after its SecTAG beat and the rounds take 28 cycles more, while its last beat comes 7 cycles after that beat. The channel's assertion lets exactly the frames above through, and every other frame that misses the bound fails the run.
 
 Completion latency
 ~~~~~~~~~~~~~~~~~~
@@ -267,9 +273,9 @@ The bound is the sum of the parts below, for 4 round units per channel, where c 
      - 86
      - 230
 
-The verdict path is shorter. A verdict reaches the completion queue 4 - c cycles after the channel gives it, so it sets at most 24 cycles for an in-order frame and 168 for the others. For a long frame the last keystream block waits instead for its first beat, which arrives at least one cycle before the last beat and so leaves 6 cycles for a round unit to free a place within the in-order figure. A frame behind a backlog in its ingress FIFO, which holds at most 64 beats and is cleared by the round units at 8 beats in 14 cycles (112 cycles), stays within the figure for the others.
+The verdict path is shorter. A verdict reaches the completion queue 4 - c cycles after the channel gives it, so it sets at most 24 cycles for an in-order frame and 168 for the others. For a long frame the last keystream block waits instead for its first beat, which arrives at least one cycle before the last beat and so leaves 6 cycles for a round unit to free a place within the in-order figure. A frame behind a backlog in its ingress FIFO, which holds at most 48 beats and is cleared by the round units at 8 beats in 14 cycles (84 cycles), stays within the figure for the others.
 
-Back-pressure is not covered by the bound. While ``axis_tready`` or ``cpl_ready`` is low, every frame in flight waits, and the buffers behind the ports fill: up to 8 beats in each egress buffer, up to 64 beats in each ingress FIFO and up to 8 completions in each completion queue. Once both are high again, these drain only as fast as the engine outpaces the links, which at line rate can take thousands of cycles. Until the engine has held no frame, a frame can therefore exceed the bound by the cycles in which either ready was low and by the time to clear what lies ahead of it: up to 112 cycles for a full ingress FIFO and 84 cycles for 7 completions ahead of it in its queue, since the completion merge serves each channel at least once in every 12 cycles.
+Back-pressure is not covered by the bound. While ``axis_tready`` or ``cpl_ready`` is low, every frame in flight waits, and the buffers behind the ports fill: up to 8 beats in each egress buffer, up to 48 beats in each ingress FIFO and up to 8 completions in each completion queue. Once both are high again, these drain only as fast as the engine outpaces the links, which at line rate can take thousands of cycles. Until the engine has held no frame, a frame can therefore exceed the bound by the cycles in which either ready was low and by the time to clear what lies ahead of it: up to 84 cycles for a full ingress FIFO and 84 cycles for 7 completions ahead of it in its queue, since the completion merge serves each channel at least once in every 12 cycles.
 
 The testbench holds every frame that meets the conditions to these figures and reports the largest latency of each run.
 
@@ -362,10 +368,9 @@ An APB access is held with ``apb_pready`` low until the core clock domain has pe
 Where requests meet
 -------------------
 
-- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association waits before it reads the table. A software write to a held association waits for the verdict and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for one frame at most. Software sees the write done when its APB access completes.
+- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association reads the table once every earlier frame of the association that holds it has been checked and has written its advance, and is checked against the value so written. If one of those earlier frames fails, its restore leaves the table at the largest of the value before it and the advances of the frames that follow it, so the outcome of every frame is the one that it would have if frames were checked one at a time in arrival order. A later frame waits for the verdicts before it instead, and reads again if it read too early, when it does not advance the PN, when it or a frame before it advances the PN by 2^29 or more or past a multiple of 2^32, when a frame before it set the exhausted flag, when REPLAY_WINDOW is 2^29 or more, or when a restore landed after its read. A software write to a held association waits for the verdicts and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for the frames that hold it at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
-- Frames without a mask ahead. When every frame on an association arrives with an unexpected PN, back to back at minimum size, the frames wait at the interlock holding context slots and frame records. Once these run out, frames are cut as TRUNCATED and dropped as in an AXI stall, although the top takes every beat.
 - Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
 - APB against either reset. See below.
 

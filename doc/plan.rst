@@ -13,9 +13,9 @@ A channel takes 64-bit beats from its MAC without back-pressure, decrypts them a
 #. Wake stage. Always-clocked registers capture the MAC beat and any register request. The channel's root clock gate opens on a beat, on a pending request, on a change of the control word, during reset and for 16 cycles after it. It closes only when the channel has drained (no frame, no verdict or PN write-back pending, no credit owed, no table write).
 #. SecTAG parser and SCI lookup. The SCI is looked up in a 16-entry table in flops, and the AN selects one of that secure channel's four associations.
 #. Association read. The association index addresses the key memory, the SA memory and the PN table in one cycle. Their outputs are registered before any logic.
-#. Replay check. The full PN is recovered, checked against the lowest acceptable PN and the next PN is advanced at once. The old value is kept with the frame until its verdict. A later frame on the same association waits before it reads the PN table while a write-back is pending (the interlock). Frames on other associations do not wait.
+#. Replay check. The full PN is recovered, checked against the lowest acceptable PN and the next PN is advanced at once. The old value is kept with the frame until its verdict. A later frame on the same association reads the PN table once every frame before it on that association has written its advance (it follows them), and is checked again after their verdicts only in the rare case that a failure among them could change its recovered PN. Frames on other associations do not wait.
 #. Keystream. Counter blocks are dispatched to the ``ROUND_UNITS`` round units in turn. Each unit computes one AES-256 round in two stages (S-box, then MixColumns and AddRoundKey) with on-the-fly key expansion, and holds two blocks, each with its own key.
-#. Tag mask ahead. E(K, J0) for the next two expected PNs of an association is computed in free unit slots after each advance. The store holds four masks, so it serves the two associations that received frames last (one secure channel across a key change, or two secure channels).
+#. Tag mask ahead. E(K, J0) for the next three PNs of an association is computed in free unit slots after each advance, after a NEXT_PN write and after a key install. The store holds eight masks, each with a level (1 for the association's next PN), and keeps the next PN of every association that sent a frame recently before the PNs after it.
 #. Data path. Beats wait in the ingress FIFO for their keystream, are XORed and leave on the plaintext credit stream.
 #. GHASH. A digit-serial multiply-accumulate hashes the AAD, the ciphertext and the lengths block. Each full block is hashed as it arrives, and the value before it is kept, so that a block found to hold ICV bytes can be undone and its ciphertext part rehashed.
 #. ICV compare. E(K, J0) XOR ICV is formed ahead, so the cycle after the last GHASH result compares, registers the verdict and writes any restore.
@@ -76,16 +76,62 @@ The verdict and the PN write-back of a frame must land within 8 cycles of its la
    * - 8
      - spare
 
-This needs E(K, J0) XOR ICV by cycle 6. E(K, J0) takes about 31 cycles after the SecTAG beat when it is computed for the frame itself (lookup, memory read and 28 cycles of rounds), so only frames of about 144 bytes and up meet the bound that way. Shorter frames rely on the tag mask computed ahead.
+This needs E(K, J0) XOR ICV by cycle 6, so a frame's mask must be in its context slot by then. Counted from the edge s that samples the SecTAG beat of a 60-byte frame with an explicit SCI at line rate, its last beat comes at about s + 7, its PN is read at s + 3 and checked at s + 9, and its mask is needed by s + 13. A mask that is started at cycle a is in the slot at a + 31 (dispatch, 28 cycles of rounds, the result register and the slot). A frame that computes its own mask starts it a cycle after its check, so the mask arrives at about s + 41 and the verdict about 37 cycles after the last beat.
 
-For back-to-back 60-byte frames (one every 19 cycles) on one association, the mask for the next PN can only start after the advance, about 7 cycles after the SecTAG beat, and is ready about 35 cycles after that beat. The next frame's last beat arrives 26 cycles after the SecTAG beat, and its mask is needed by cycle 32. A mask one PN ahead is therefore late by about 3 cycles. The channel works two PNs ahead: at each advance it starts the mask for the PN after the next expected one, and keeps two masks per recently used association. Steady load stays one extra block per frame, and the mask for PN + 2 has a whole frame time (19 cycles or more) of extra lead.
+Masks ahead
+~~~~~~~~~~~
 
-A frame whose PN was not expected (a gap, a reordered frame, the first frame after a key install, a NEXT_PN write or a core reset) computes its mask first. It gets the correct verdict, but late, and the frames decided after it wait for it. The interface specification lists exactly which frames are not held to the bound.
+A frame is in bound if its mask went to the round units at least 24 cycles before its last beat, which for a 60-byte frame is 17 cycles before its SecTAG beat. The table gives the cycle at which each class of frame can have its mask started, in the worst case at line rate (frames of one association 19 cycles apart, s as above), and what starts it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - frame
+     - mask started
+     - started by
+   * - in order, one association, back to back
+     - s - 29
+     - the check of the frame two before (level 2)
+   * - in order, k associations in turn
+     - s - 29 or earlier
+     - the check of the association's frame before (level 1, 19k cycles earlier), or two before
+   * - one PN lost, back to back
+     - s - 29
+     - the check of the frame three PNs before (level 3)
+   * - two PNs lost
+     - s - 10 back to back, s - 29 with another association between
+     - level 3 of the frame before
+   * - reordered, inside the window
+     - long before
+     - a mask that was skipped stays in the store until its place is needed
+   * - first frame after a NEXT_PN write or key install
+     - w + 10
+     - the write or install at w, which reads the key, the SA word and the PN table
+   * - unexpected PN (a jump of 4 or more, or a PN below a mask that was dropped)
+     - s + 11
+     - its own check
+   * - frame decided behind a late one
+     - as its class
+     - verdicts leave the channel in frame order
+
+So the first frame after a NEXT_PN write or install is in bound when its SecTAG beat comes about 27 or more cycles after the write reaches the memory, and nothing earlier can start the mask, since the PN or key is not known before. A frame with an unexpected PN is in bound when its last beat comes at least 35 cycles after its SecTAG beat, which takes about 190 bytes with an explicit SCI. No design with these round units can do better than about 153 bytes, because the key is out of its memory at s + 3 and the rounds take 28 cycles, and our replay check adds the other 8 cycles, since it reads the PN table after the association read and the mask store acts a cycle after the check. A frame behind a late one waits for the late verdict, because the top pairs each channel's verdicts with its frames in order.
+
+The store's eight entries are placed by level: a free entry, then a ready mask of a higher level, then a mask of an association that has asked for none while 15 others did. Masks behind an association's next PN are freed at once in the same way. Eight entries hold the next PN of up to eight associations in turn, two levels for up to four, and all three for two. An association that sends no frame while 15 frames of others ask for masks can lose its masks. Each entry costs about 230 flops and its read and compare logic, and the eight entries cost about 400 um2 of cells more than the four of before. The channel's outline and utilization are fixed, so the ingress FIFO was cut to pay for them (Ingress FIFO), and sixteen entries, which sixteen associations in turn would need, would cost about 800 um2 more than the channel can find.
+
+In steady in-order traffic each frame asks for one new mask, so the round units' load is unchanged. A frame without a mask ahead asks for its own mask and two ahead, so a run of such frames costs three mask blocks a frame, 5 blocks in all for a 60-byte frame against a capacity of 5.4 in its 19 cycles. A frame's own mask goes to the round units ahead of any other block, and masks ahead go by level.
+
+Frames that follow
+~~~~~~~~~~~~~~~~~~
+
+Until this revision a frame read the PN table only after every earlier frame on its association had its verdict. Frames that all compute their own mask then take about 40 cycles each from table read to verdict against 19 on the wire, so a run of them overflows the channel (design review finding 15). Taking the context slot later does not help, since the verdict, not the slot, sets the pace.
+
+A frame now follows: it reads the table once every earlier waiting frame of its association has written its advance. The table then holds the largest of the committed next PN and every waiting frame's PN + 1. Each waiting frame keeps the committed value that it will need once the frames before it are decided. A failing frame restores the largest of its committed value and the PN + 1 of the frames that follow it, and a frame that follows is checked against the committed value too. If the two checks recover different PNs, which happens only for a PN near a 2^32 boundary of a frame that could fail, the frame waits for the verdicts before it and reads again. The pipeline model of the PN protocol holds these rules.
 
 Ingress FIFO
 ~~~~~~~~~~~~
 
-A beat can leave only when its keystream block is ready. The first data block is dispatched with the frame's own mask when no mask was computed ahead, and is ready about 33 cycles after the SecTAG beat, during which 33 x 0.554 = 18.3 beats arrive. A frame that follows a frame without a mask ahead on the same association also waits at the interlock for that frame's late verdict, up to about 20 cycles at line rate. In simulation the FIFO then peaked at 39 beats (a late 60-byte frame after a NEXT_PN write, followed by 1,518-byte frames), and the backlog drains slowly, because four round units make keystream only a little faster than the MAC's fastest pacing of 4 beats in 7 cycles. The FIFO holds 64 beats (a power of two for the pointer wrap), which leaves 25 beats (about 44 cycles at 4 beats in 7) for credit stalls from the top before a frame is cut. With 32 beats, frames of 232 bytes and more behind such a late frame were cut while the top took every beat.
+A beat can leave only when its keystream block is ready. A frame's first data block is dispatched after its replay check, about 10 cycles after the SecTAG beat, and is ready about 30 cycles later, during which about 22 beats arrive. This holds for every frame, with or without a mask ahead, since a frame's own mask takes one block and goes first. Until this revision a frame behind one without a mask ahead on its association also waited at the interlock for that frame's late verdict, and the FIFO then peaked at 39 beats, so it held 64. Frames now follow at the advance (Frames that follow), and in the top-level testbench's runs the FIFO peaked at 27 beats, in ``install``. The FIFO holds 48 beats, which leaves 21 beats (about 37 cycles at 4 beats in 7) for credit stalls from the top before a frame is cut, and saves about 380 um2 of the channel against the 64 of before, which pays for the larger mask store.
 
 Credits
 ~~~~~~~
@@ -97,7 +143,7 @@ Overflow
 
 One FIFO entry, one egress credit and one verdict slot stay reserved for an end marker. When the FIFO fills because the top has stopped taking beats, the frame being received is cut, ended with the reserved entries and cancelled as TRUNCATED. Frames that start while the FIFO is still full are dropped whole at the wake stage, before the replay check, with no output and no completion, and are counted in DROPPED. This bounds the per-frame state under an AXI stall of any length.
 
-Frames without a mask ahead can also run out of context slots. Each one waits at the interlock for the one before it on its association while it holds a context slot, and back-to-back 60-byte frames that each need their own mask take about 24 cycles a frame against 19 on the wire. After about 25 such frames every slot is held, the next frame cannot be hashed and is cut, and when the frame records run out, frames are dropped. This needs every frame on an association to arrive with an unexpected PN (a PN gap before every frame), which in-order traffic never shows. Taking the context slot at the PN read instead of the SA read would remove it, and is left for a later revision.
+Frames that all compute their own mask no longer run out of context slots at line rate. Each holds a slot from its association read to its verdict, about 43 cycles, so three slots hold frames 19 cycles apart with one to spare.
 
 Memories
 --------
