@@ -50,6 +50,7 @@ module msrx_channel
 
   localparam int          RECORDS    = FRAME_RECORDS;
   localparam int          SLOTS      = 3;   // frames that hold association data at once
+  localparam int          MASK_IW    = $clog2(MASK_ENTRIES);
   localparam logic [7:0]  CUT_BEAT   = 8'(MAX_FRAME_BYTES / 8);   // this beat would pass the longest frame
   localparam logic [15:0] MACSEC_TYPE = 16'h88E5;
 
@@ -104,6 +105,7 @@ module msrx_channel
   logic [5:0]  rec_assoc      [RECORDS];
   logic        rec_pending    [RECORDS];
   logic        rec_advanced   [RECORDS];
+  logic        rec_followable [RECORDS];   // checked, and later frames may read behind it
   logic        rec_set_exh    [RECORDS];
   logic        rec_ks_done    [RECORDS];
   logic        rec_decided    [RECORDS];
@@ -248,6 +250,26 @@ module msrx_channel
   logic        pn_wants;
   logic        interlock;
   logic        interlock_held;    // the interlock of the frame next for the PN read, a cycle old
+  logic        follows;           // an earlier frame of the association waits for its verdict
+  logic        pn_follower;       // the frame in the replay check read after such a frame
+  logic        pn_stale;          // a restore to its association landed since its read
+  logic        retry;             // it may not be checked against what it read
+  logic        retry_wait;        // it waits to read again once no frame before it waits
+  logic        retry_hold;
+  logic        retry_held;
+  logic        retry_read;
+  logic        short_jump;
+  logic        window_small;
+  logic        slot_last  [SLOTS]; // its frame read last of those of its association
+  logic        pred_found;
+  logic        handover_valid [SLOTS];
+  logic [1:0]  pred_found_slot;
+  logic        pred_valid [SLOTS];
+  logic [1:0]  pred_slot  [SLOTS];
+  logic        followed_next;     // a frame that follows the one at the verdict next cycle has advanced
+  logic        dec_followed;
+  logic        handover;          // the frame decided in the cycle before failed
+  logic [1:0]  handover_slot;
   sequence_t   pn_seq_next;
   logic        pn_read;
   logic        software_read;
@@ -273,7 +295,6 @@ module msrx_channel
   logic        advance;
   logic        last_pn;
   logic [63:0] advanced_pn;
-  logic [63:0] following_pn;
   logic [63:0] old_pn;
   logic        resolve;
   logic        resolve_stall;
@@ -293,25 +314,25 @@ module msrx_channel
   logic         mask_claimed;
   logic [1:0]   mask_claimed_slot;
   logic [127:0] mask_claimed_mask;
-  logic [1:0]   mask_claimed_entry;
-  logic         mask_own_room;
+  logic [MASK_IW-1:0] mask_claimed_entry;
   logic [2:0]   mask_slot_requests;
   logic         slot_stale [SLOTS];
 
   logic         own_valid;
   logic [1:0]   own_slot;
   logic         ahead_valid;
-  logic [1:0]   ahead_entry;
+  logic [MASK_IW-1:0] ahead_entry;
+  logic [3:0]   ahead_entry_tag;
   logic [127:0] result_block;
   logic         deliver;
   logic [1:0]   deliver_slot;
   logic [127:0] deliver_mask;
-  logic [1:0]   deliver_entry;
+  logic [MASK_IW-1:0] deliver_entry;
   logic         mask_busy;
   logic         request_valid_mask;
   logic         request_own;
   logic [1:0]   request_slot;
-  logic [1:0]   request_entry;
+  logic [MASK_IW-1:0] request_entry;
   logic [63:0]  request_pn;
   logic         mask_take;
   logic         invalidate;
@@ -331,8 +352,30 @@ module msrx_channel
   logic         slot_ok      [SLOTS];
   logic         slot_own     [SLOTS];   // its own E(K, J0) is being computed
   logic         slot_taken   [SLOTS];   // its mask came from the mask store
-  logic [1:0]   slot_entry   [SLOTS];   // and from this entry
-  logic [1:0]   revive_entry;
+  logic [MASK_IW-1:0] slot_entry [SLOTS]; // and from this entry
+  logic [MASK_IW-1:0] revive_entry;
+  logic         frame_ask;
+  logic         act;              // the frame checked in the cycle before acts on the masks
+  logic         act_ask;
+  logic [1:0]   act_slot;
+  logic [5:0]   act_assoc;
+  logic         prime_start;      // an install or NEXT_PN write has landed
+  logic [5:0]   prime_start_assoc;
+  logic         prime_pending;    // masks to start for a written association
+  logic [5:0]   prime_assoc;
+  logic         prime_read;       // its key and SA word are read into a free slot
+  logic         prime_loading;    // from that read until its PN is read
+  logic         prime_pn_read;
+  logic         prime_wait1;
+  logic         prime_wait2;
+  logic         read_prime1;
+  logic         read_prime2;
+  logic         prime_data;       // its PN is in pn_data
+  logic         prime_ask;
+  logic         prime_cancel;
+  logic         prime_fresh;      // the write that started it shows as a change now
+  logic [1:0]   prime_slot;
+  logic         slot_prime   [SLOTS]; // the slot serves masks ahead, not a frame
   logic         revive_mask;
   logic [5:0]   revive_assoc;
   logic [63:0]  revive_pn;
@@ -375,6 +418,9 @@ module msrx_channel
   logic        dec_ready;
   logic        dec_ready_next;
   logic        restore_next;       // the frame at the verdict next cycle may restore
+  logic        restore_soon;       // and its ICV result can be known then
+  logic        restore_window;     // restore_soon, a cycle later
+  logic        dec_mask_in;        // the next frame at the verdict has or gets its mask now
   logic [1:0]  dec_slot;
   logic        dec_needs_icv;
   logic        dec_advanced;
@@ -818,6 +864,63 @@ module msrx_channel
 
   assign sa_read = sa_wants && any_free;
 
+  // MASKS FOR A WRITTEN ASSOCIATION
+  // After an install or a NEXT_PN write, the association's key and SA word are read into a
+  // free slot in a cycle that no frame wants, then its PN table entry, and the masks for its
+  // next three PNs are asked for. A second write before that replaces the first, and a write
+  // to the association while it runs drops it, since a later write starts it again.
+  assign prime_start       = pn_write_grant
+                          || (key_grant && !(sa_request && !sa_grant))
+                          || (sa_grant && !(key_request && !key_grant));
+  assign prime_start_assoc = pn_write_grant ? software_address : install_assoc;
+  assign prime_read        = prime_pending && !prime_loading && !sa_wants && any_free
+                          && !key_request && !sa_request;
+  assign prime_pn_read     = prime_loading && !prime_wait1 && !pn_read && !retry_read && !software_read && !read_prime1
+                          && !read_prime2 && !prime_data;
+  assign prime_cancel      = prime_start || (change && (change_assoc == prime_assoc) && !prime_fresh);
+  assign prime_ask         = prime_data && !act_ask;
+
+  // The PN waits in pn_data for one cycle only, so a frame's ask in that cycle sends the
+  // entry to be read again.
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      prime_pending <= 1'b0;
+      prime_loading <= 1'b0;
+      prime_fresh   <= 1'b0;
+      prime_wait1   <= 1'b0;
+      prime_wait2   <= 1'b0;
+      read_prime1   <= 1'b0;
+      read_prime2   <= 1'b0;
+      prime_data    <= 1'b0;
+    end else begin
+      prime_fresh <= prime_start;
+      prime_wait1 <= prime_read;
+      prime_wait2 <= prime_wait1;
+      read_prime1 <= prime_pn_read && !prime_cancel;
+      read_prime2 <= read_prime1 && !prime_cancel;
+      prime_data  <= read_prime2 && !prime_cancel && !exhausted[prime_assoc];
+      if (prime_start) begin
+        prime_pending <= 1'b1;
+      end else if (prime_ask || prime_cancel || (read_prime2 && exhausted[prime_assoc])) begin
+        prime_pending <= 1'b0;
+      end
+      if (prime_cancel || prime_ask || (read_prime2 && exhausted[prime_assoc])) begin
+        prime_loading <= 1'b0;
+      end else if (prime_read) begin
+        prime_loading <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (prime_start) begin
+      prime_assoc <= prime_start_assoc;
+    end
+    if (prime_read) begin
+      prime_slot <= free_slot;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       sa_wait1 <= 1'b0;
@@ -842,20 +945,52 @@ module msrx_channel
   assign pn_wants  = pn_has && rec_has_slot[pn_record] && (rec_beats[pn_record] > 8'd2)
                   && !rec_cut[pn_record] && !pn_busy;
 
-  // A later frame on the same association waits until the earlier one has its verdict, and so
-  // does every frame behind a NEXT_PN write to the association, from the request on.
-  // The compare with every pending frame is registered, so a frame waits one cycle after it
-  // becomes next for the PN read. A frame that starts to hold the interlock in this cycle is
-  // the one that just read, which pn_busy already stops, and a software write is never taken
-  // in the cycle a frame on its association reads.
+  // A later frame on the same association reads once every earlier frame of the association
+  // that waits for its verdict has been checked and has written its advance (it follows them).
+  // It waits for their verdicts instead while one of them may not be followed, while the
+  // replay window is 2^29 or more, and behind a NEXT_PN write to the association from the
+  // request on. A restore that reaches the table after the frame's read sends it back to
+  // read again (pn_stale). The compare with every
+  // pending frame is registered, so a frame waits one cycle after it becomes next for the PN
+  // read. A frame that starts to hold the interlock in this cycle is the one that just read,
+  // which pn_busy already stops, and a software write is never taken in the cycle a frame on
+  // its association reads.
+  assign window_small = window[31:29] == 3'd0;
+
   always_comb begin
     interlock = pn_write_request && (pn_assoc == rec_assoc[pn_record]);
+    follows   = 1'b0;
     for (int k = 0; k < RECORDS; k++) begin
       if (rec_valid[k] && rec_pending[k] && (rec_assoc[k] == rec_assoc[pn_record])) begin
-        interlock = 1'b1;
+        follows = 1'b1;
+        if (!rec_resolved[k] || !rec_followable[k] || !window_small
+            || (advance_held && (advance_record == 3'(k)))) begin
+          interlock = 1'b1;
+        end
       end
     end
   end
+
+  // A frame sent back from the check reads again only when no other frame of its association
+  // waits for its verdict.
+  always_comb begin
+    retry_hold = pn_write_request && (pn_assoc == r4_assoc);
+    for (int k = 0; k < RECORDS; k++) begin
+      if (rec_valid[k] && rec_pending[k] && (rec_assoc[k] == r4_assoc) && (3'(k) != r4_record)) begin
+        retry_hold = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      retry_held <= 1'b1;
+    end else begin
+      retry_held <= retry_hold || !retry_wait || retry_read;
+    end
+  end
+
+  assign retry_read = retry_wait && !retry_held;
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
@@ -877,7 +1012,7 @@ module msrx_channel
       replay_start       <= 1'b0;
       software_read_done <= 1'b0;
     end else begin
-      read_stage1        <= pn_read;
+      read_stage1        <= pn_read || retry_read;
       read_stage2        <= read_stage1;
       read_software1     <= software_read;
       read_software2     <= read_software1;
@@ -896,7 +1031,7 @@ module msrx_channel
     if (read_stage1) begin
       pn_exhausted <= exhausted[pn_read_address];
     end
-    if (read_stage2 || read_software2) begin
+    if (read_stage2 || read_software2 || read_prime2) begin
       pn_data <= pn_macro_data;
     end
   end
@@ -908,7 +1043,7 @@ module msrx_channel
     .next_pn      (pn_data),
     .window       (window),
     .pn_low       (rec_pn[pn_frame_record]),
-    .take         (resolve),
+    .take         (resolve || retry),
     .lookup_valid (lookup_valid),
     .lookup_pn    (lookup_pn),
     .result_valid (replay_valid),
@@ -917,7 +1052,7 @@ module msrx_channel
     .advance      (advance),
     .last_pn      (last_pn),
     .advanced_pn  (advanced_pn),
-    .following_pn (following_pn),
+    .short_jump   (short_jump),
     .old_pn       (old_pn)
   );
 
@@ -928,22 +1063,132 @@ module msrx_channel
   assign resolve_go    = !pn_exhausted && !late;
   assign advance_write = resolve_go && advance && !last_pn;
   assign set_exhausted = resolve_go && last_pn;
-  assign resolve_stall = (advance_write && advance_held) || (resolve_go && !mask_own_room);
-  assign resolve       = replay_valid && !resolve_stall;
+  assign resolve_stall = advance_write && advance_held;
+
+  // A frame that follows is checked against the table as the frames before it left it. If one
+  // of them fails, the committed value is lower, and the check still holds if the frame
+  // advances by less than 2^29 and so did each frame that it follows, since the recovery then
+  // gives the same PN from the lower value. Any other frame that follows, and a frame whose
+  // association was restored since its read, is sent back to read again without the frames
+  // before it.
+  assign retry   = replay_valid && (pn_stale || (pn_follower && !(advance_write && short_jump)));
+  assign resolve = replay_valid && !resolve_stall && !retry;
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
-      pn_busy <= 1'b0;
+      pn_busy     <= 1'b0;
+      retry_wait  <= 1'b0;
+      pn_follower <= 1'b0;
+      pn_stale    <= 1'b0;
     end else begin
       if (pn_read) begin
         pn_busy <= 1'b1;
       end else if (resolve) begin
         pn_busy <= 1'b0;
       end
+      if (retry) begin
+        retry_wait <= 1'b1;
+      end else if (retry_read) begin
+        retry_wait <= 1'b0;
+      end
+      if (pn_read) begin
+        pn_follower <= follows;
+      end else if (retry_read) begin
+        pn_follower <= 1'b0;
+      end
+      if (pn_read || retry_read) begin
+        pn_stale <= 1'b0;
+      end else if (restore_write && (dec_assoc == r4_assoc) && pn_busy) begin
+        pn_stale <= 1'b1;
+      end
     end
   end
 
-  msrx_mask_store u_masks (
+  // The frame that follows another keeps which slot it follows. When that frame fails, the
+  // committed value is the failed frame's, and the follower takes it over. When it passes,
+  // the follower already holds the right value, which it read.
+  always_comb begin
+    pred_found      = 1'b0;
+    pred_found_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_busy[s] && slot_last[s] && !slot_prime[s] && rec_pending[slot_record[s]]
+          && (rec_assoc[slot_record[s]] == rec_assoc[pn_record])) begin
+        pred_found      = 1'b1;
+        pred_found_slot = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!reset_n) begin
+        slot_last[s] <= 1'b0;
+      end else if (pn_read && (rec_slot[pn_record] == 2'(s))) begin
+        slot_last[s] <= 1'b1;
+      end else if (retry_read && (r4_slot == 2'(s))) begin
+        slot_last[s] <= 1'b1;
+      end else if (pn_read && (rec_assoc[slot_record[s]] == rec_assoc[pn_record])) begin
+        slot_last[s] <= 1'b0;
+      end
+    end
+  end
+
+  // The follower of a failed frame takes over its committed value a cycle after the verdict,
+  // which is before the follower can be decided.
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      handover <= 1'b0;
+    end else begin
+      handover <= dec_fail;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    handover_slot <= dec_slot;
+    for (int s = 0; s < SLOTS; s++) begin
+      handover_valid[s] <= pred_valid[s] && (pred_slot[s] == dec_slot);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!reset_n) begin
+        pred_valid[s] <= 1'b0;
+      end else if (pn_read && (rec_slot[pn_record] == 2'(s))) begin
+        pred_valid[s] <= pred_found;
+      end else if (retry_read && (r4_slot == 2'(s))) begin
+        pred_valid[s] <= 1'b0;
+      end else if (dec_fire && (pred_slot[s] == dec_slot)) begin
+        pred_valid[s] <= 1'b0;
+      end
+      if (pn_read && (rec_slot[pn_record] == 2'(s))) begin
+        pred_slot[s] <= pred_found_slot;
+      end
+    end
+  end
+
+  assign frame_ask = resolve && resolve_go && advance_write && !slot_stale[r4_slot];
+
+  // The mask store acts a cycle after the check, which keeps the check's decision off its
+  // entries. No other frame reaches its lookup before then.
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      act     <= 1'b0;
+      act_ask <= 1'b0;
+    end else begin
+      act     <= resolve && resolve_go;
+      act_ask <= frame_ask;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    act_slot  <= r4_slot;
+    act_assoc <= r4_assoc;
+  end
+
+  msrx_mask_store #(
+    .ENTRIES (MASK_ENTRIES)
+  ) u_masks (
     .clk              (gclk),
     .rst_n            (reset_n),
     .lookup           (lookup_valid),
@@ -954,16 +1199,16 @@ module msrx_channel
     .claimed_slot     (mask_claimed_slot),
     .claimed_mask     (mask_claimed_mask),
     .claimed_entry    (mask_claimed_entry),
-    .act              (resolve && resolve_go),
-    .act_slot         (r4_slot),
-    .act_assoc        (r4_assoc),
+    .act              (act),
+    .act_slot         (act_slot),
+    .act_assoc        (act_assoc),
     .claim            (1'b1),
     .own_request      (!mask_found),
-    .ahead_first      (advance_write && !slot_stale[r4_slot]),
-    .ahead_first_pn   (mask_found ? following_pn : advanced_pn),
-    .ahead_second     (advance_write && !slot_stale[r4_slot] && !mask_found),
-    .ahead_second_pn  (following_pn),
-    .own_room         (mask_own_room),
+    .ask              (act_ask || prime_ask),
+    .ask_slot         (act_ask ? act_slot : prime_slot),
+    .ask_assoc        (act_ask ? act_assoc : prime_assoc),
+    .ask_pn           (act_ask ? advanced_pn : pn_data),
+    .ask_count        ((act_ask && !mask_found) ? 2'd2 : 2'd3),
     .invalidate       (invalidate),
     .invalidate_assoc (invalidate_assoc),
     .release_slot     (release_slot),
@@ -1012,7 +1257,7 @@ module msrx_channel
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (sa_read && (free_slot == 2'(s))) begin
+        if ((sa_read || prime_read) && (free_slot == 2'(s))) begin
           slot_busy[s] <= 1'b1;
         end else if (release_slot && (released_slot == 2'(s))) begin
           slot_busy[s] <= 1'b0;
@@ -1062,7 +1307,7 @@ module msrx_channel
           slot_result[s] <= 1'b1;
           slot_ok[s]     <= slot_tag[s] == 128'd0;
         end
-        if (resolve && resolve_go && !mask_found && (r4_slot == 2'(s))) begin
+        if (act && !mask_found && (act_slot == 2'(s))) begin
           slot_own[s] <= 1'b1;
         end else if (own_valid && (own_slot == 2'(s))) begin
           slot_own[s] <= 1'b0;
@@ -1074,6 +1319,9 @@ module msrx_channel
                    ^ ((mask_claimed && (mask_claimed_slot == 2'(s))) ? mask_claimed_mask : 128'd0)
                    ^ ((own_valid && (own_slot == 2'(s))) ? result_block : 128'd0)
                    ^ ((deliver && (deliver_slot == 2'(s))) ? deliver_mask : 128'd0);
+      if ((sa_read || prime_read) && (free_slot == 2'(s))) begin
+        slot_prime[s] <= prime_read;
+      end
       if (sa_read && (free_slot == 2'(s))) begin
         slot_record[s] <= sa_record;
         slot_stale[s]  <= 1'b0;
@@ -1082,7 +1330,7 @@ module msrx_channel
         // masks it would compute ahead for later frames are skipped.
         slot_stale[s] <= 1'b1;
       end
-      if (sa_wait2 && (sa_slot2 == 2'(s))) begin
+      if ((sa_wait2 || prime_wait2) && (sa_slot2 == 2'(s))) begin
         slot_key[s]  <= key_macro_data;
         slot_hash[s] <= sa_macro_data[255:128];
         slot_salt[s] <= sa_macro_data[127:32];
@@ -1092,6 +1340,8 @@ module msrx_channel
       if (replay_valid && (r4_slot == 2'(s))) begin
         slot_pn[s]  <= recovered;
         slot_old[s] <= old_pn;
+      end else if (handover && handover_valid[s]) begin
+        slot_old[s] <= slot_old[handover_slot];
       end
     end
   end
@@ -1099,12 +1349,12 @@ module msrx_channel
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_free[s] = slot_busy[s]
-                   && rec_decided[slot_record[s]]
-                   && rec_ks_done[slot_record[s]]
+                   && (slot_prime[s] ? !((prime_loading || prime_data) && (prime_slot == 2'(s)))
+                                     : (rec_decided[slot_record[s]] && rec_ks_done[slot_record[s]]))
                    && !mask_slot_requests[s]
                    && !slot_own[s]
-                   && !(sa_wait1 && (sa_slot1 == 2'(s)))
-                   && !(sa_wait2 && (sa_slot2 == 2'(s)));
+                   && !((sa_wait1 || prime_wait1) && (sa_slot1 == 2'(s)))
+                   && !((sa_wait2 || prime_wait2) && (sa_slot2 == 2'(s)));
     end
   end
 
@@ -1178,7 +1428,7 @@ module msrx_channel
     .rst_n         (reset_n),
     .mask_valid    (request_valid_mask),
     .mask_own      (request_own),
-    .mask_index    (request_own ? request_slot : request_entry),
+    .mask_index    (request_own ? 4'(request_slot) : 4'(request_entry)),
     .mask_key      (slot_key[request_slot]),
     .mask_block    ({mask_iv, 32'd1}),
     .mask_take     (mask_take),
@@ -1194,10 +1444,12 @@ module msrx_channel
     .own_valid     (own_valid),
     .own_slot      (own_slot),
     .ahead_valid   (ahead_valid),
-    .ahead_entry   (ahead_entry),
+    .ahead_entry   (ahead_entry_tag),
     .result_block  (result_block),
     .busy          (keystream_busy)
   );
+
+  assign ahead_entry = ahead_entry_tag[MASK_IW-1:0];
 
   // DECIDE AND WRITE BACK
 
@@ -1216,6 +1468,23 @@ module msrx_channel
                         && (!rec_tagged[dec_record] || rec_len_done[dec_record]);
   assign restore_next   = dec_ready_next && rec_advanced[dec_record];
 
+  // A frame decided next cycle can restore then only if its mask is in by then, which it is
+  // when it holds the mask or receives it now. A frame that waits for its own mask does not
+  // hold up the advances of the frames behind it.
+  assign dec_mask_in  = slot_has_mask[rec_slot[dec_record]]
+                     || (mask_claimed && (mask_claimed_slot == rec_slot[dec_record]))
+                     || (own_valid && (own_slot == rec_slot[dec_record]))
+                     || (deliver && (deliver_slot == rec_slot[dec_record]));
+  assign restore_soon = restore_next && dec_mask_in;
+
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      restore_window <= 1'b0;
+    end else begin
+      restore_window <= restore_soon;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       dec_ready <= 1'b0;
@@ -1224,7 +1493,21 @@ module msrx_channel
     end
   end
 
+  // A failing frame that another has followed restores nothing, since the follower advanced
+  // past it and its own advance is the table's value. Advances wait while a restore is
+  // possible, so a follower's advance lands either before this copy or after the verdict.
+  always_comb begin
+    followed_next = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (pred_valid[s] && (pred_slot[s] == rec_slot[dec_record]) && rec_resolved[slot_record[s]]
+          && !(advance_held && (advance_record == slot_record[s]))) begin
+        followed_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
+    dec_followed  <= followed_next;
     dec_slot      <= rec_slot[dec_record];
     dec_needs_icv <= rec_tagged[dec_record] && !dec_cancel && !rec_cut[dec_record] && !rec_mac_err[dec_record];
     dec_advanced  <= rec_advanced[dec_record];
@@ -1254,7 +1537,7 @@ module msrx_channel
   assign dec_code    = !dec_needs_icv ? dec_base_code
                      : slot_now_ok[dec_slot] ? VERDICT_PASS : VERDICT_ICV_FAIL;
   assign dec_fail    = dec_fire && (dec_code != VERDICT_PASS);
-  assign dec_restore = dec_fail && dec_advanced;
+  assign dec_restore = dec_fail && dec_advanced && !dec_followed;
   assign restore_write = dec_restore;
 
   // A frame that restores the next PN returns its tag mask to the store a cycle after the
@@ -1302,8 +1585,8 @@ module msrx_channel
   // A restore is written in the cycle of its verdict, so that it reaches the table at the same
   // edge. While the frame at the verdict could restore, the port selects the restore data and
   // other writes are not issued, so that only the enable depends on the ICV compare.
-  assign restore_possible = dec_ready && dec_advanced;
-  assign pn_write_grant   = software_held && !restore_next && !advance_held;
+  assign restore_possible = restore_window;
+  assign pn_write_grant   = software_held && !restore_soon && !advance_held;
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
@@ -1325,7 +1608,7 @@ module msrx_channel
       software_value   <= pn_write_data;
     end
   end
-  assign pn_read_grant  = pn_read_request && !pn_read;
+  assign pn_read_grant  = pn_read_request && !pn_read && !retry_read;
   assign software_read  = pn_read_grant;
 
   always_ff @(posedge gclk) begin
@@ -1333,8 +1616,8 @@ module msrx_channel
       pn_write  <= 1'b0;
       pn_read_q <= 1'b0;
     end else begin
-      pn_write  <= (!restore_next && advance_held) || pn_write_grant;
-      pn_read_q <= pn_read || software_read;
+      pn_write  <= (!restore_soon && advance_held) || pn_write_grant;
+      pn_read_q <= pn_read || retry_read || software_read || prime_pn_read;
     end
   end
 
@@ -1348,8 +1631,12 @@ module msrx_channel
     end
     if (pn_read) begin
       pn_read_address <= rec_assoc[pn_record];
+    end else if (retry_read) begin
+      pn_read_address <= r4_assoc;
     end else if (software_read) begin
       pn_read_address <= pn_assoc;
+    end else if (prime_pn_read) begin
+      pn_read_address <= prime_assoc;
     end
   end
 
@@ -1374,7 +1661,7 @@ module msrx_channel
       advance_held <= 1'b0;
     end else if (resolve && advance_write) begin
       advance_held <= 1'b1;
-    end else if (!restore_next) begin
+    end else if (!restore_soon) begin
       advance_held <= 1'b0;
     end
   end
@@ -1416,7 +1703,7 @@ module msrx_channel
       key_write   <= 1'b0;
       sa_write    <= 1'b0;
     end else begin
-      memory_read <= sa_read;
+      memory_read <= sa_read || prime_read;
       key_write   <= key_grant;
       sa_write    <= sa_grant;
     end
@@ -1425,6 +1712,8 @@ module msrx_channel
   always_ff @(posedge gclk) begin
     if (sa_read) begin
       memory_address <= sa_assoc;
+    end else if (prime_read) begin
+      memory_address <= prime_assoc;
     end else if (key_grant || sa_grant) begin
       memory_address <= install_assoc;
     end
@@ -1642,6 +1931,7 @@ module msrx_channel
         rec_cancel[r]     <= 1'b0;
         rec_pending[r]    <= 1'b0;
         rec_advanced[r]   <= 1'b0;
+        rec_followable[r] <= 1'b0;
         rec_set_exh[r]    <= 1'b0;
         rec_ks_done[r]    <= 1'b0;
         rec_decided[r]    <= 1'b0;
@@ -1742,6 +2032,7 @@ module msrx_channel
         rec_cancel[r]   <= !resolve_go;
         rec_code[r]     <= pn_exhausted ? VERDICT_EXHAUSTED : VERDICT_LATE;
         rec_advanced[r] <= advance_write;
+        rec_followable[r] <= !set_exhausted && (!advance_write || short_jump);
         rec_set_exh[r]  <= set_exhausted;
       end
 
@@ -1840,7 +2131,8 @@ module msrx_channel
               || pn_write || pn_read_q
               || memory_read || key_write || sa_write
               || sa_wait1 || sa_wait2
-              || slot_busy[0] || slot_busy[1]
+              || prime_pending || prime_wait1 || prime_wait2 || read_prime1 || read_prime2 || prime_data
+              || slot_busy[0] || slot_busy[1] || slot_busy[2]
               || config_busy
               || egress_busy
               || verdict_valid
@@ -1857,10 +2149,12 @@ module msrx_channel
   // contents. The specified reset of 16 cycles drains them.
   logic       reset_seen;
   logic [3:0] reset_edges;   // consecutive edges with the reset low, up to 8
+  logic [15:0] check_edge;
 
   initial begin
     reset_seen  = 1'b0;
     reset_edges = '0;
+    check_edge  = '0;
   end
 
   always @(posedge gclk) begin
@@ -1885,39 +2179,58 @@ module msrx_channel
     else $error("GHASH block of a freed frame record");
 
   // VERDICT BOUND
-  // A frame that found its tag mask computed ahead, ready or still pending, is decided within
-  // VERDICT_BOUND edges of the edge that sampled its last beat at the MAC pins, and a restore
-  // reaches the PN table at that edge. A cut frame, a frame without a mask ahead and a frame
-  // that waited for a context slot (as under back-pressure) are let through. Frames in flight behind them wait in
-  // order and at the interlock, so up to RECORDS late decisions after them are let through
-  // until a frame that needs its ICV is in bound again. The registers below are read only by
-  // this check.
+  // A frame is decided within VERDICT_BOUND edges of the edge that sampled its last beat at the
+  // MAC pins, and a restore reaches the PN table at that edge, if its tag mask, computed ahead
+  // or for itself, went to the round units at least MASK_LEAD edges before that beat. A cut
+  // frame, a frame that waited for a context slot (as under back-pressure) and a frame whose
+  // mask went later are let through. Verdicts leave in frame order, so up to RECORDS late
+  // decisions after them are let through until a frame that needs its ICV is in bound again.
+  // The registers below are read only by this check.
   localparam logic [3:0] VERDICT_BOUND = (ROUND_UNITS < 4) ? 4'd14 : 4'd8;
+  localparam int         MASK_LEAD     = 24;
 
-  logic [RECORDS-1:0][3:0] rec_age;            // edge that would register a decision made now
-  logic [RECORDS-1:0]      rec_mask_ready;
-  logic [RECORDS-1:0]      rec_slot_wait;
-  logic [3:0]              catch_up;
-  logic                    dec_late;
-  logic                    dec_exempt;
+  logic [RECORDS-1:0][3:0]       rec_age;            // edge that would register a decision made now
+  logic [RECORDS-1:0][15:0]      rec_last_edge;
+  logic [RECORDS-1:0]            rec_slot_wait;
+  logic [MASK_ENTRIES-1:0][15:0] entry_sent_edge;    // when each mask ahead went to the round units
+  logic [SLOTS-1:0][15:0]        own_sent_edge;
+  logic [SLOTS-1:0][15:0]        slot_mask_edge;     // when the mask of the slot's frame went
+  logic [3:0]                    catch_up;
+  logic                          dec_late;
+  logic                          dec_exempt;
+
+  always_ff @(posedge gclk) begin
+    check_edge <= check_edge + 16'd1;
+    if (mask_take && request_own) begin
+      own_sent_edge[request_slot] <= check_edge;
+    end else if (mask_take) begin
+      entry_sent_edge[request_entry] <= check_edge;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (mask_claimed && (mask_claimed_slot == 2'(s))) begin
+        slot_mask_edge[s] <= entry_sent_edge[mask_claimed_entry];
+      end else if (deliver && (deliver_slot == 2'(s))) begin
+        slot_mask_edge[s] <= entry_sent_edge[deliver_entry];
+      end else if (own_valid && (own_slot == 2'(s))) begin
+        slot_mask_edge[s] <= own_sent_edge[s];
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
     for (int r = 0; r < RECORDS; r++) begin
       if (admit && (rec_tail[2:0] == 3'(r))) begin
         rec_age[r]        <= '0;
-        rec_mask_ready[r] <= 1'b0;
         rec_slot_wait[r]  <= 1'b0;
       end else begin
         if (sa_wants && !any_free && (sa_record == 3'(r))) begin
           rec_slot_wait[r] <= 1'b1;
         end
         if (beat_open && !cut_now && w_eof && (in_record == 3'(r))) begin
-          rec_age[r] <= 4'd2;
+          rec_age[r]       <= 4'd2;
+          rec_last_edge[r] <= check_edge - 16'd1;
         end else if ((rec_age[r] != 4'd0) && (rec_age[r] != 4'd15)) begin
           rec_age[r] <= rec_age[r] + 4'd1;
-        end
-        if (resolve && resolve_go && mask_found && (r4_record == 3'(r))) begin
-          rec_mask_ready[r] <= 1'b1;
         end
       end
     end
@@ -1926,7 +2239,8 @@ module msrx_channel
   assign dec_late   = rec_age[dec_record] > VERDICT_BOUND;
   assign dec_exempt = rec_cut[dec_record]
                     || rec_slot_wait[dec_record]
-                    || (dec_needs_icv && !rec_mask_ready[dec_record]);
+                    || (dec_needs_icv
+                        && ($signed(rec_last_edge[dec_record] - slot_mask_edge[dec_slot]) < 16'(MASK_LEAD)));
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
@@ -1944,7 +2258,7 @@ module msrx_channel
 
   verdict_in_bound: assert property (@(posedge gclk) disable iff (reset_n !== 1'b1 || !reset_seen)
                                      !(dec_fire && dec_late && !dec_exempt && (catch_up == '0)))
-    else $error("verdict after the bound with the tag mask ready and no late frame ahead");
+    else $error("verdict after the bound with the tag mask sent in time and no late frame ahead");
 
   // Scan chains are stitched after synthesis, which connects these ports.
   assign scan_out = '0;

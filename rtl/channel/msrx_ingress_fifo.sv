@@ -1,6 +1,6 @@
 // Ingress FIFO in flops that holds MAC beats until their keystream is ready.
 module msrx_ingress_fifo #(
-  parameter int DEPTH = 32   // a power of two
+  parameter int DEPTH = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +21,10 @@ module msrx_ingress_fifo #(
   endfunction
 
   localparam int PW = pointer_bits(DEPTH);
+
+  function automatic logic [PW-1:0] following(input logic [PW-1:0] pointer);
+    following = (pointer == PW'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   logic [63:0] beats [DEPTH];
   logic [PW-1:0] write_pointer;
@@ -49,11 +53,11 @@ module msrx_ingress_fifo #(
       full_q        <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= following(write_pointer);
       end
       if (pop) begin
-        read_pointer  <= read_pointer + 1'b1;
-        third_pointer <= third_pointer + 1'b1;
+        read_pointer  <= following(read_pointer);
+        third_pointer <= following(third_pointer);
       end
       count  <= count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop};
       full_q <= (count + {{PW{1'b0}}, push} - {{PW{1'b0}}, pop}) == DEPTH[PW:0];

@@ -8,7 +8,7 @@ module msrx_keystream #(
   // TAG MASK REQUESTS
   input  logic         mask_valid,
   input  logic         mask_own,
-  input  logic [1:0]   mask_index,       // slot for its own mask, entry for a mask ahead
+  input  logic [3:0]   mask_index,       // slot for its own mask, entry for a mask ahead
   input  logic [255:0] mask_key,
   input  logic [127:0] mask_block,
   output logic         mask_take,
@@ -30,7 +30,7 @@ module msrx_keystream #(
   output logic         own_valid,
   output logic [1:0]   own_slot,
   output logic         ahead_valid,
-  output logic [1:0]   ahead_entry,
+  output logic [3:0]   ahead_entry,
   output logic [127:0] result_block,
 
   output logic         busy
@@ -89,7 +89,8 @@ module msrx_keystream #(
     end
   end
 
-  // Mask requests and counter blocks alternate when both wait, so that neither starves.
+  // Mask requests and counter blocks alternate when both wait, so that neither starves. A
+  // frame's own mask goes ahead of counter blocks, since its verdict waits for it.
   // A place stays taken until its block has left the head. Room is registered, and counts a
   // block taken in the cycle it is computed.
   assign held = count - 5'(head_load) + 5'(head_load || (stream_valid && !stream_pop));
@@ -101,7 +102,7 @@ module msrx_keystream #(
     end
   end
 
-  assign pick_mask = mask_valid && (mask_first || !(counter_valid && room));
+  assign pick_mask = mask_valid && (mask_first || mask_own || !(counter_valid && room));
   assign dispatch  = any_ready && (pick_mask || (counter_valid && room));
 
   assign mask_take    = dispatch && pick_mask;
@@ -117,7 +118,7 @@ module msrx_keystream #(
 
   assign dispatch_key   = pick_mask ? mask_key : counter_key;
   assign dispatch_block = pick_mask ? mask_block : counter_block;
-  assign dispatch_tag   = pick_mask ? {mask_own ? KIND_OWN : KIND_AHEAD, 2'b00, mask_index}
+  assign dispatch_tag   = pick_mask ? {mask_own ? KIND_OWN : KIND_AHEAD, mask_index}
                                     : {KIND_STREAM, write_pointer};
   assign unit_valid     = dispatch ? chosen : '0;
 
@@ -171,7 +172,7 @@ module msrx_keystream #(
   assign own_valid    = done_valid && (done_tag[5:4] == KIND_OWN);
   assign own_slot     = done_tag[1:0];
   assign ahead_valid  = done_valid && (done_tag[5:4] == KIND_AHEAD);
-  assign ahead_entry  = done_tag[1:0];
+  assign ahead_entry  = done_tag[3:0];
   assign result_block = done_block;
 
   // KEYSTREAM BUFFER

@@ -1,150 +1,159 @@
 // Tag masks E(K, J0) computed ahead for the next packet numbers of recent associations.
-module msrx_mask_store (
-  input  logic         clk,
-  input  logic         rst_n,
+module msrx_mask_store #(
+  parameter  int ENTRIES = 8,
+  localparam int IW      = $clog2(ENTRIES)
+) (
+  input  logic          clk,
+  input  logic          rst_n,
 
   // LOOKUP, one cycle before the frame acts
-  input  logic         lookup,
-  input  logic [5:0]   lookup_assoc,
-  input  logic [63:0]  lookup_pn,
-  output logic         found,
-  output logic         claimed,          // a ready mask was taken in the cycle before
-  output logic [1:0]   claimed_slot,
-  output logic [127:0] claimed_mask,
-  output logic [1:0]   claimed_entry,
+  input  logic          lookup,
+  input  logic [5:0]    lookup_assoc,
+  input  logic [63:0]   lookup_pn,
+  output logic          found,
+  output logic          claimed,          // a ready mask was taken in the cycle before
+  output logic [1:0]    claimed_slot,
+  output logic [127:0]  claimed_mask,
+  output logic [IW-1:0] claimed_entry,
 
   // FRAME ACTIONS
-  input  logic         act,
-  input  logic [1:0]   act_slot,
-  input  logic [5:0]   act_assoc,
-  input  logic         claim,          // take the found mask now or on arrival
-  input  logic         own_request,    // compute E(K, J0) for the frame itself
-  input  logic         ahead_first,
-  input  logic [63:0]  ahead_first_pn,
-  input  logic         ahead_second,
-  input  logic [63:0]  ahead_second_pn,
-  output logic         own_room,
+  input  logic          act,
+  input  logic [1:0]    act_slot,
+  input  logic [5:0]    act_assoc,
+  input  logic          claim,            // take the found mask now or on arrival
+  input  logic          own_request,      // compute E(K, J0) for the frame itself
+
+  // MASKS AHEAD
+  input  logic          ask,              // masks for ask_pn and the PNs after it
+  input  logic [1:0]    ask_slot,         // whose key and salt compute them
+  input  logic [5:0]    ask_assoc,
+  input  logic [63:0]   ask_pn,
+  input  logic [1:0]    ask_count,        // 1 to 3
 
   // SOFTWARE CHANGES
-  input  logic         invalidate,
-  input  logic [5:0]   invalidate_assoc,
-  input  logic         release_slot,
-  input  logic [1:0]   released_slot,
-  input  logic         revive,         // a frame that took this mask failed
-  input  logic [5:0]   revive_assoc,
-  input  logic [63:0]  revive_pn,
-  input  logic [1:0]   revive_entry,   // the entry that the frame took its mask from
+  input  logic          invalidate,
+  input  logic [5:0]    invalidate_assoc,
+  input  logic          release_slot,
+  input  logic [1:0]    released_slot,
+  input  logic          revive,           // a frame that took this mask failed
+  input  logic [5:0]    revive_assoc,
+  input  logic [63:0]   revive_pn,
+  input  logic [IW-1:0] revive_entry,     // the entry that the frame took its mask from
 
   // DISPATCH
-  output logic         request_valid,
-  output logic         request_own,
-  output logic [1:0]   request_slot,
-  output logic [1:0]   request_entry,
-  output logic [63:0]  request_pn,
-  input  logic         request_take,
-  output logic [2:0]   slot_requests,  // a queued request still needs the slot
+  output logic          request_valid,
+  output logic          request_own,
+  output logic [1:0]    request_slot,
+  output logic [IW-1:0] request_entry,
+  output logic [63:0]   request_pn,
+  input  logic          request_take,
+  output logic [2:0]    slot_requests,    // a request still needs the slot's key
 
   // RESULTS
-  input  logic         result_valid,
-  input  logic [1:0]   result_entry,
-  input  logic [127:0] result_block,
-  output logic         deliver,
-  output logic [1:0]   deliver_slot,
-  output logic [127:0] deliver_mask,
-  output logic [1:0]   deliver_entry,
-  output logic         busy
+  input  logic          result_valid,
+  input  logic [IW-1:0] result_entry,
+  input  logic [127:0]  result_block,
+  output logic          deliver,
+  output logic [1:0]    deliver_slot,
+  output logic [127:0]  deliver_mask,
+  output logic [IW-1:0] deliver_entry,
+  output logic          busy
 );
 
   localparam logic [1:0] FREE    = 2'd0;
   localparam logic [1:0] PENDING = 2'd1;
   localparam logic [1:0] READY   = 2'd2;
   localparam logic [1:0] STALE   = 2'd3;
-  localparam int ENTRIES = 4;
-  localparam int QUEUE   = 4;
+  localparam int         IDLE    = 2 * ENTRIES - 1;   // asks of others after which a mask may go
 
   logic [1:0]   state    [ENTRIES];
   logic         owned    [ENTRIES];
-  logic [1:0]   owner    [ENTRIES];
+  logic [1:0]   owner    [ENTRIES];   // the frame's slot that waits for the result
+  logic         queued   [ENTRIES];   // not yet dispatched
+  logic [1:0]   key_slot [ENTRIES];   // the slot whose key computes it
+  logic [1:0]   level    [ENTRIES];   // 1 for the next expected PN of its association
+  logic [IW:0]  age      [ENTRIES];   // asks of other associations since its own, up to IDLE
+  logic         kept     [ENTRIES];   // free, and its mask was taken by a frame under the current key
   logic [5:0]   assoc    [ENTRIES];
   logic [63:0]  pn       [ENTRIES];
   logic [127:0] mask     [ENTRIES];
 
-  logic [ENTRIES-1:0] hit;
-  logic               hit_any;
-  logic [1:0]         hit_index;
-  logic               held_hit;
-  logic [1:0]         held_index;
+  logic [5:0]          compare_assoc;
+  logic [63:0]         compare_pn;
+  logic [ENTRIES-1:0]  match;
+  logic                match_any;
+  logic [IW-1:0]       match_index;
+  logic                held_hit;
+  logic [IW-1:0]       held_index;
+  logic                found_ready;
+  logic                claim_ready;
+  logic                claim_pending;
+  logic [IW-1:0]       claimed_index;
 
-  logic [ENTRIES-1:0] usable;
-  logic [ENTRIES-1:0] evictable;
-  logic [ENTRIES-1:0] first_choice;
-  logic [ENTRIES-1:0] second_choice;
-  logic               first_found;
-  logic               second_found;
-  logic [1:0]         first_index;
-  logic [1:0]         second_index;
-  logic               claim_ready;
-  logic               found_ready;
-  logic [1:0]         claimed_index;
-  logic               claim_pending;
-  logic               take_first;
-  logic               take_second;
-  logic               alloc_first;
-  logic               pick_first;
-  logic [1:0]         pick_first_at;
-  logic               pick_second;
-  logic [1:0]         pick_second_at;
-  logic               alloc_second;
-  logic [1:0]         alloc_slot;
-  logic [5:0]         alloc_assoc;
-  logic [63:0]        alloc_first_pn;
-  logic [63:0]        alloc_second_pn;
-  logic               deliver_held;
-  logic [1:0]         victim;             // next ready entry to give up
-  logic               first_known;
-  logic               second_known;
-  logic [1:0]         first_known_at;
-  logic [1:0]         second_known_at;
-  logic [ENTRIES-1:0] revived;
-  logic [ENTRIES-1:0] kept;               // free, and its mask was taken by a frame under the current key
+  logic                ask_active;
+  logic                ask_compared;       // the compare of the current ask is registered
+  logic [1:0]          ask_level;
+  logic [1:0]          ask_last;
+  logic [1:0]          ask_key_slot;
+  logic [5:0]          ask_association;
+  logic [63:0]         ask_value;
+  logic                ask_known;
+  logic [IW-1:0]       ask_known_at;
+  logic                ask_step;
+  logic                ask_cancel;
+  logic [ENTRIES-1:0]  usable;
+  logic [ENTRIES-1:0]  evictable;
+  logic [ENTRIES-1:0]  idle;               // ready masks of an association without recent frames
+  logic [ENTRIES-1:0]  choice;
+  logic                place_found;
+  logic [IW-1:0]       place_index;
+  logic                place;
+  logic                promote;
+  logic [IW-1:0]       victim;
 
-  logic               queue_own   [QUEUE];
-  logic [1:0]         queue_slot  [QUEUE];
-  logic [1:0]         queue_entry [QUEUE];
-  logic [2:0]         queue_count;
-  logic               queue_filled;       // queue_count is not zero, as a register
-  logic [2:0]         queue_room;
-  logic [1:0]         queue_head;
-  logic [1:0]         queue_tail;
-  logic [1:0]         push_count;
+  logic [2:0]          own_wanted;
+  logic [ENTRIES-1:0]  waiting [3];        // queued entries by level
+  logic                best_found;
+  logic [IW-1:0]       best_index;
+  logic                pick_valid;         // the best queued entry, a cycle old
+  logic [IW-1:0]       pick_index;
+  logic                pick_ready;
+  logic [1:0]          own_pick;
+  logic [ENTRIES-1:0]  revived;
+  logic                deliver_held;
 
-  // LOOKUP
+  // CAM PORT
+  // A frame's lookup takes the compare; an ask uses it in any other cycle.
+  assign compare_assoc = lookup ? lookup_assoc : ask_association;
+  assign compare_pn    = lookup ? lookup_pn : ask_value;
+
   always_comb begin
-    hit_any   = 1'b0;
-    hit_index = '0;
+    match_any   = 1'b0;
+    match_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      hit[i] = ((state[i] == READY) || (state[i] == PENDING))
-             && !owned[i]
-             && (assoc[i] == lookup_assoc)
-             && (pn[i] == lookup_pn);
-      if (hit[i]) begin
-        hit_any   = 1'b1;
-        hit_index = 2'(i);
+      match[i] = ((state[i] == READY) || (state[i] == PENDING))
+               && !owned[i]
+               && (assoc[i] == compare_assoc)
+               && (pn[i] == compare_pn);
+      if (match[i]) begin
+        match_any   = 1'b1;
+        match_index = IW'(i);
       end
     end
   end
 
+  // LOOKUP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_hit <= 1'b0;
     end else if (lookup) begin
-      held_hit <= hit_any;
+      held_hit <= match_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lookup) begin
-      held_index <= hit_index;
+      held_index <= match_index;
     end
   end
 
@@ -153,6 +162,9 @@ module msrx_mask_store (
                      && !owned[held_index]
                      && ((state[held_index] == READY) || (state[held_index] == PENDING));
   assign found_ready = found && (state[held_index] == READY);
+
+  assign claim_ready   = act && claim && found_ready;
+  assign claim_pending = act && claim && found && !found_ready;
 
   // A ready mask reaches its frame a cycle after the claim. The entry is free by then, but
   // its mask stays until a new result arrives, which takes far longer.
@@ -174,112 +186,83 @@ module msrx_mask_store (
   assign claimed_mask  = mask[claimed_index];
   assign claimed_entry = claimed_index;
 
-  assign claim_ready   = act && claim && found_ready;
-  assign claim_pending = act && claim && found && !found_ready;
+  // ASKS
+  // The asks of one action are taken one at a time, each in two cycles: its compare is
+  // registered, then it promotes the entry that holds its PN or takes a place. A new action
+  // or a change of the association ends the asks still open.
+  assign ask_cancel = invalidate && (invalidate_assoc == ask_association);
+  assign ask_step   = ask_active && ask_compared && !ask_cancel;
 
-  // ALLOCATION
-  // Masks ahead are placed a cycle after the frame acts, in the entries picked when it acts.
-  // Free entries go first, with the one the frame takes now, then ready masks that no frame
-  // holds, oldest first. Nothing else allocates, so the picks are still free or ready a
-  // cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_first  <= 1'b0;
-      alloc_second <= 1'b0;
-    end else begin
-      alloc_first  <= act && ahead_first;
-      alloc_second <= act && ahead_first && ahead_second;
+      ask_active   <= 1'b0;
+      ask_compared <= 1'b0;
+    end else if (ask) begin
+      ask_active   <= 1'b1;
+      ask_compared <= 1'b0;
+    end else if (ask_cancel) begin
+      ask_active   <= 1'b0;
+      ask_compared <= 1'b0;
+    end else if (ask_step) begin
+      ask_active   <= (promote || place) && (ask_level != ask_last);
+      ask_compared <= 1'b0;
+    end else if (ask_active && !lookup) begin
+      ask_compared <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (act) begin
-      alloc_slot      <= act_slot;
-      alloc_assoc     <= act_assoc;
-      alloc_first_pn  <= ahead_first_pn;
-      alloc_second_pn <= ahead_second_pn;
-      pick_first      <= first_found;
-      pick_first_at   <= first_index;
-      pick_second     <= second_found;
-      pick_second_at  <= second_index;
+    if (ask) begin
+      ask_level       <= 2'd1;
+      ask_last        <= ask_count;
+      ask_key_slot    <= ask_slot;
+      ask_association <= ask_assoc;
+      ask_value       <= ask_pn;
+    end else if (ask_step) begin
+      ask_level       <= ask_level + 2'd1;
+      ask_value       <= ask_value + 64'd1;
+    end
+    if (ask_active && !ask_compared && !lookup) begin
+      ask_known    <= match_any;
+      ask_known_at <= match_index;
     end
   end
 
+  // A place is a free entry, then a ready mask of a lower level that no frame holds, then one
+  // whose association has asked for none while IDLE others did.
+  // Nothing but an ask takes a place, so a free or ready entry stays so until the ask uses it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      usable[i]    = (state[i] == FREE) || (claim_ready && (held_index == 2'(i)));
-      evictable[i] = (state[i] == READY) && !owned[i] && !(claim_ready && (held_index == 2'(i)));
+      usable[i]    = state[i] == FREE;
+      evictable[i] = (state[i] == READY) && !owned[i] && !(claim_ready && (held_index == IW'(i)))
+                   && (level[i] > ask_level);
+      idle[i]      = (state[i] == READY) && !owned[i] && !(claim_ready && (held_index == IW'(i)))
+                   && (age[i] == (IW + 1)'(IDLE));
     end
-    first_choice  = (usable != '0) ? usable : evictable;
-    first_found   = 1'b0;
-    first_index   = '0;
+    choice = (usable != '0) ? usable : ((evictable != '0) ? evictable : idle);
+    place_found = 1'b0;
+    place_index = '0;
     for (int o = ENTRIES - 1; o >= 0; o--) begin
-      if (first_choice[2'(o) + victim]) begin
-        first_found = 1'b1;
-        first_index = 2'(o) + victim;
-      end
-    end
-    second_choice = usable & ~(ENTRIES'(1) << first_index);
-    if (second_choice == '0) begin
-      second_choice = evictable & ~(ENTRIES'(1) << first_index);
-    end
-    second_found  = 1'b0;
-    second_index  = '0;
-    for (int o = ENTRIES - 1; o >= 0; o--) begin
-      if (second_choice[2'(o) + victim]) begin
-        second_found = 1'b1;
-        second_index = 2'(o) + victim;
+      if (choice[IW'(o) + victim]) begin
+        place_found = 1'b1;
+        place_index = IW'(o) + victim;
       end
     end
   end
+
+  // A known PN may have lost its entry since the compare, in which case the ask ends.
+  assign promote = ask_step && ask_known
+                && ((state[ask_known_at] == READY) || (state[ask_known_at] == PENDING))
+                && !owned[ask_known_at];
+  assign place   = ask_step && !ask_known && place_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim <= '0;
-    end else if (take_second) begin
-      victim <= pick_second_at + 2'd1;
-    end else if (take_first) begin
-      victim <= pick_first_at + 2'd1;
+    end else if (place) begin
+      victim <= place_index + IW'(1);
     end
   end
-
-  // An ask for a mask that an entry already holds or computes is not repeated, and the entry
-  // is not overwritten by the other ask of the pair.
-  always_comb begin
-    first_known     = 1'b0;
-    second_known    = 1'b0;
-    first_known_at  = '0;
-    second_known_at = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (((state[i] == READY) || (state[i] == PENDING))
-          && !owned[i]
-          && !(claim_ready && (held_index == 2'(i)))
-          && (assoc[i] == alloc_assoc)) begin
-        if (pn[i] == alloc_first_pn) begin
-          first_known    = 1'b1;
-          first_known_at = 2'(i);
-        end
-        if (pn[i] == alloc_second_pn) begin
-          second_known    = 1'b1;
-          second_known_at = 2'(i);
-        end
-      end
-    end
-  end
-
-  assign queue_room = 3'(QUEUE) - queue_count;
-
-  // An ask that finds no entry or no queue room is dropped.
-  assign take_first  = alloc_first
-                    && pick_first
-                    && !first_known
-                    && !(second_known && (second_known_at == pick_first_at))
-                    && (queue_room != 3'd0);
-  assign take_second = alloc_second
-                    && pick_second
-                    && !second_known
-                    && !(first_known && (first_known_at == pick_second_at))
-                    && (queue_room > 3'(take_first));
 
   // A failed frame gives its mask back, for a frame that repeats the PN, while the entry it
   // came from is still free and unchanged. An entry freed any other way, or touched by an
@@ -287,11 +270,12 @@ module msrx_mask_store (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       revived[i] = revive
-                && (revive_entry == 2'(i))
+                && (revive_entry == IW'(i))
                 && (state[i] == FREE)
                 && kept[i]
                 && (assoc[i] == revive_assoc)
-                && (pn[i] == revive_pn);
+                && (pn[i] == revive_pn)
+                && !(place && (place_index == IW'(i)));
     end
   end
 
@@ -299,9 +283,10 @@ module msrx_mask_store (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        state[i] <= FREE;
-        owned[i] <= 1'b0;
-        kept[i]  <= 1'b0;
+        state[i]  <= FREE;
+        owned[i]  <= 1'b0;
+        queued[i] <= 1'b0;
+        kept[i]   <= 1'b0;
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -317,9 +302,9 @@ module msrx_mask_store (
           next_owned = 1'b0;
         end
 
-        if (result_valid && (result_entry == 2'(i))) begin
+        if (result_valid && (result_entry == IW'(i))) begin
           if (state[i] == PENDING) begin
-            if (owned[i] || (claim_pending && (held_index == 2'(i)))) begin
+            if (owned[i] || (claim_pending && (held_index == IW'(i)))) begin
               next_state = FREE;
               next_owned = 1'b0;
               next_kept  = 1'b1;
@@ -330,23 +315,17 @@ module msrx_mask_store (
             next_state = FREE;
             next_kept  = 1'b0;
           end
-        end else if (claim_pending && (held_index == 2'(i))) begin
+        end else if (claim_pending && (held_index == IW'(i))) begin
           next_owned = 1'b1;
         end
 
-        if (claim_ready && (held_index == 2'(i))) begin
+        if (claim_ready && (held_index == IW'(i))) begin
           next_state = FREE;
           next_kept  = 1'b1;
         end
 
         if (revived[i]) begin
           next_state = READY;
-          next_kept  = 1'b0;
-        end
-
-        if ((take_first && (pick_first_at == 2'(i))) || (take_second && (pick_second_at == 2'(i)))) begin
-          next_state = PENDING;
-          next_owned = 1'b0;
           next_kept  = 1'b0;
         end
 
@@ -362,101 +341,142 @@ module msrx_mask_store (
           end
         end
 
+        // A dropped mask that was never dispatched gets no result to wait for.
+        if ((next_state == STALE) && queued[i] && !(request_take && !request_own && (pick_index == IW'(i)))) begin
+          next_state = FREE;
+        end
+
+        if (place && (place_index == IW'(i))) begin
+          next_state = PENDING;
+          next_owned = 1'b0;
+          next_kept  = 1'b0;
+        end
+
         state[i] <= next_state;
         owned[i] <= next_owned;
         kept[i]  <= next_kept;
+
+        if (place && (place_index == IW'(i))) begin
+          queued[i] <= 1'b1;
+        end else if ((request_take && !request_own && (pick_index == IW'(i))) || (next_state != PENDING)) begin
+          queued[i] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (claim_pending && (held_index == 2'(i))) begin
+      if (claim_pending && (held_index == IW'(i))) begin
         owner[i] <= act_slot;
       end
-      if (take_first && (pick_first_at == 2'(i))) begin
-        assoc[i] <= alloc_assoc;
-        pn[i]    <= alloc_first_pn;
+      if (place && (place_index == IW'(i))) begin
+        assoc[i]    <= ask_association;
+        pn[i]       <= ask_value;
+        key_slot[i] <= ask_key_slot;
       end
-      if (take_second && (pick_second_at == 2'(i))) begin
-        assoc[i] <= alloc_assoc;
-        pn[i]    <= alloc_second_pn;
+      if ((place && (place_index == IW'(i))) || (promote && (ask_known_at == IW'(i)))) begin
+        level[i] <= ask_level;
       end
-      if (result_valid && (result_entry == 2'(i)) && (state[i] == PENDING)) begin
+      // The asks of an association renew the masks that they name and leave the rest of its
+      // masks, which lie behind its next PN, free to be taken.
+      if ((place && (place_index == IW'(i))) || (promote && (ask_known_at == IW'(i)))) begin
+        age[i] <= '0;
+      end else if (ask && (assoc[i] == ask_assoc)) begin
+        age[i] <= (IW + 1)'(IDLE);
+      end else if (ask && (age[i] != (IW + 1)'(IDLE))) begin
+        age[i] <= age[i] + 1'b1;
+      end
+      if (result_valid && (result_entry == IW'(i)) && (state[i] == PENDING)) begin
         mask[i] <= result_block;
       end
     end
   end
 
   // A result for an entry that a frame holds goes straight to that frame.
-  assign deliver_held = result_valid && (state[result_entry] == PENDING) && owned[result_entry];
-  assign deliver      = deliver_held
-                     || (result_valid && (state[result_entry] == PENDING)
-                         && claim_pending && (held_index == result_entry));
-  assign deliver_slot = deliver_held ? owner[result_entry] : act_slot;
+  assign deliver_held  = result_valid && (state[result_entry] == PENDING) && owned[result_entry];
+  assign deliver       = deliver_held
+                      || (result_valid && (state[result_entry] == PENDING)
+                          && claim_pending && (held_index == result_entry));
+  assign deliver_slot  = deliver_held ? owner[result_entry] : act_slot;
   assign deliver_mask  = result_block;
   assign deliver_entry = result_entry;
 
-  // REQUEST QUEUE
-  assign push_count = 2'(act && own_request) + 2'(take_first) + 2'(take_second);
+  // DISPATCH
+  // A frame's own mask goes first, since its verdict waits for it. Masks ahead follow by
+  // level, so the next PN of an association is computed before the ones after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_wanted <= '0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (act && own_request && (act_slot == 2'(s))) begin
+          own_wanted[s] <= 1'b1;
+        end else if (request_take && request_own && (own_pick == 2'(s))) begin
+          own_wanted[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign own_pick = own_wanted[0] ? 2'd0 : (own_wanted[1] ? 2'd1 : 2'd2);
+
+  // The choice among queued masks is registered, which keeps it off the round units' input.
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        waiting[l][i] = queued[i] && (state[i] == PENDING) && (level[i] == 2'(l + 1))
+                      && !(request_take && !request_own && (pick_index == IW'(i)));
+      end
+    end
+    best_found = 1'b0;
+    best_index = '0;
+    for (int l = 2; l >= 0; l--) begin
+      if (waiting[l] != '0) begin
+        best_found = 1'b1;
+        for (int i = ENTRIES - 1; i >= 0; i--) begin
+          if (waiting[l][i]) begin
+            best_index = IW'(i);
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count  <= '0;
-      queue_filled <= 1'b0;
-      own_room     <= 1'b1;
-      queue_head   <= '0;
-      queue_tail   <= '0;
+      pick_valid <= 1'b0;
     end else begin
-      queue_count  <= queue_count + 3'(push_count) - 3'(request_take);
-      queue_filled <= (queue_count + 3'(push_count) - 3'(request_take)) != 3'd0;
-      own_room     <= (queue_count + 3'(push_count) - 3'(request_take)) != 3'(QUEUE);
-      queue_tail  <= queue_tail + push_count;
-      if (request_take) begin
-        queue_head <= queue_head + 2'd1;
-      end
+      pick_valid <= best_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] position;
-    position = queue_tail;
-    if (act && own_request) begin
-      queue_own[position]   <= 1'b1;
-      queue_slot[position]  <= act_slot;
-      queue_entry[position] <= '0;
-      position = position + 2'd1;
-    end
-    if (take_first) begin
-      queue_own[position]   <= 1'b0;
-      queue_slot[position]  <= alloc_slot;
-      queue_entry[position] <= pick_first_at;
-      position = position + 2'd1;
-    end
-    if (take_second) begin
-      queue_own[position]   <= 1'b0;
-      queue_slot[position]  <= alloc_slot;
-      queue_entry[position] <= pick_second_at;
-    end
+    pick_index <= best_index;
   end
 
-  assign request_valid = queue_filled;
-  assign request_own   = queue_own[queue_head];
-  assign request_slot  = queue_slot[queue_head];
-  assign request_entry = queue_entry[queue_head];
-  assign request_pn    = pn[queue_entry[queue_head]];
+  assign pick_ready = pick_valid && queued[pick_index] && (state[pick_index] == PENDING);
+
+  assign request_valid = (own_wanted != '0) || pick_ready;
+  assign request_own   = own_wanted != '0;
+  assign request_slot  = request_own ? own_pick : key_slot[pick_index];
+  assign request_entry = pick_index;
+  assign request_pn    = pn[pick_index];
 
   always_comb begin
-    slot_requests = '0;
-    for (int q = 0; q < QUEUE; q++) begin
-      if (3'(2'(q - int'(queue_head))) < queue_count) begin
-        slot_requests[queue_slot[q]] = 1'b1;
+    slot_requests = own_wanted;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (queued[i] && (state[i] == PENDING)) begin
+        slot_requests[key_slot[i]] = 1'b1;
       end
     end
+    if (ask_active) begin
+      slot_requests[ask_key_slot] = 1'b1;
+    end
   end
 
   always_comb begin
-    busy = queue_count != '0;
+    busy = (own_wanted != '0) || ask_active;
     for (int i = 0; i < ENTRIES; i++) begin
       if ((state[i] == PENDING) || (state[i] == STALE)) begin
         busy = 1'b1;

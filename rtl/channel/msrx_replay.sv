@@ -15,7 +15,7 @@ module msrx_replay (
   output logic        advance,       // recovered >= next_pn
   output logic        last_pn,       // recovered = 2^64 - 1
   output logic [63:0] advanced_pn,   // recovered + 1
-  output logic [63:0] following_pn,  // recovered + 2
+  output logic        short_jump,    // recovered - next_pn < 2^29 without a carry into the upper half
   output logic [63:0] old_pn
 );
 
@@ -37,7 +37,7 @@ module msrx_replay (
   logic        upper_equal;
   logic        lower_reached;
   logic [32:0] lower_plus_one;
-  logic [32:0] lower_plus_two;
+  logic [32:0] lower_jump;
 
   logic [32:0] lower_difference;
   logic [31:0] upper_less;
@@ -111,7 +111,7 @@ module msrx_replay (
       upper_equal      <= stage2_recovered[63:32] == stage2_next[63:32];
       lower_reached    <= stage2_recovered[31:0] >= stage2_next[31:0];
       lower_plus_one   <= {1'b0, stage2_recovered[31:0]} + 33'd1;
-      lower_plus_two   <= {1'b0, stage2_recovered[31:0]} + 33'd2;
+      lower_jump       <= {1'b0, stage2_recovered[31:0]} - {1'b0, stage2_next[31:0]};
     end
   end
 
@@ -135,7 +135,7 @@ module msrx_replay (
       advance      <= upper_greater || (upper_equal && lower_reached);
       last_pn      <= &stage3_recovered;
       advanced_pn  <= {stage3_recovered[63:32] + {31'b0, lower_plus_one[32]}, lower_plus_one[31:0]};
-      following_pn <= {stage3_recovered[63:32] + {31'b0, lower_plus_two[32]}, lower_plus_two[31:0]};
+      short_jump   <= upper_equal && (lower_jump[32:29] == 4'd0);
       old_pn       <= stage3_next;
     end
   end

@@ -10,8 +10,9 @@ package msrx_pkg;
   localparam int PLAIN_CREDITS       = 8;    // egress buffer beats per channel, a power of two
   localparam int VERDICT_CREDITS     = 8;    // completion queue entries per channel
   localparam int MAX_FRAME_BYTES     = 2000;
-  localparam int INGRESS_BEATS       = 64;   // ingress FIFO of a channel
+  localparam int INGRESS_BEATS       = 48;   // ingress FIFO of a channel
   localparam int FRAME_RECORDS       = 8;    // frames a channel holds between first beat and verdict
+  localparam int MASK_ENTRIES        = 8;    // tag masks a channel keeps ahead
 
   // VERDICT CODES
   localparam logic [3:0] VERDICT_PASS      = 4'd0;
