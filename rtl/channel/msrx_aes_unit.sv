@@ -125,23 +125,19 @@ module msrx_aes_unit #(
   // LAST ROUND, WITHOUT MIXCOLUMNS
   // This XOR is apart from the one above, because a new block can load into the
   // slot in the same cycle.
-  always_ff @(posedge clk) begin
-    if (mix_valid && last) begin
-      out_block <= mix_state ^ mix_key[127:0];
-      out_tag   <= mix_tag;
-    end
-  end
+  // The result leaves from the last round's register, and the keystream unit registers it.
+  assign out_valid = mix_valid && last;
+  assign out_block = mix_state ^ mix_key[127:0];
+  assign out_tag   = mix_tag;
 
   // VALID BITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sub_valid <= 1'b0;
       mix_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       sub_valid <= load || (mix_valid && !last);
       mix_valid <= sub_valid;
-      out_valid <= mix_valid && last;
     end
   end
 

@@ -2187,7 +2187,7 @@ module msrx_channel
   // decisions after them are let through until a frame that needs its ICV is in bound again.
   // The registers below are read only by this check.
   localparam logic [3:0] VERDICT_BOUND = (ROUND_UNITS < 4) ? 4'd14 : 4'd8;
-  localparam int         MASK_LEAD     = 24;
+  localparam int         MASK_LEAD     = 23;
 
   logic [RECORDS-1:0][3:0]       rec_age;            // edge that would register a decision made now
   logic [RECORDS-1:0][15:0]      rec_last_edge;

@@ -32,7 +32,6 @@ module msrx_replay (
   logic        stage3_valid;
   logic [63:0] stage3_recovered;
   logic        stage3_late;
-  logic [63:0] stage3_next;
   logic        upper_greater;
   logic        upper_equal;
   logic        lower_reached;
@@ -106,7 +105,7 @@ module msrx_replay (
     if (stage2_valid) begin
       stage3_recovered <= stage2_recovered;
       stage3_late      <= stage2_late;
-      stage3_next      <= stage2_next;
+      old_pn           <= stage2_next;
       upper_greater    <= stage2_recovered[63:32] > stage2_next[63:32];
       upper_equal      <= stage2_recovered[63:32] == stage2_next[63:32];
       lower_reached    <= stage2_recovered[31:0] >= stage2_next[31:0];
@@ -117,6 +116,10 @@ module msrx_replay (
 
   assign lookup_valid = stage3_valid;
   assign lookup_pn    = stage3_recovered;
+
+  // The recovered PN and the old next PN hold until the next frame's second stage, which
+  // comes only after this result is taken.
+  assign recovered    = stage3_recovered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,13 +133,11 @@ module msrx_replay (
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      recovered    <= stage3_recovered;
       late         <= stage3_late;
       advance      <= upper_greater || (upper_equal && lower_reached);
       last_pn      <= &stage3_recovered;
       advanced_pn  <= {stage3_recovered[63:32] + {31'b0, lower_plus_one[32]}, lower_plus_one[31:0]};
       short_jump   <= upper_equal && (lower_jump[32:29] == 4'd0);
-      old_pn       <= stage3_next;
     end
   end
 
