@@ -421,6 +421,7 @@ module msrx_channel
   logic        restore_soon;       // and its ICV result can be known then
   logic        restore_window;     // restore_soon, a cycle later
   logic        dec_mask_in;        // the next frame at the verdict has or gets its mask now
+  logic        dec_icv_next;       // and needs its ICV
   logic [1:0]  dec_slot;
   logic        dec_needs_icv;
   logic        dec_advanced;
@@ -1468,14 +1469,16 @@ module msrx_channel
                         && (!rec_tagged[dec_record] || rec_len_done[dec_record]);
   assign restore_next   = dec_ready_next && rec_advanced[dec_record];
 
-  // A frame decided next cycle can restore then only if its mask is in by then, which it is
-  // when it holds the mask or receives it now. A frame that waits for its own mask does not
-  // hold up the advances of the frames behind it.
+  // A frame decided next cycle that needs its ICV can restore then only if its mask is in by
+  // then, which it is when it holds the mask or receives it now. A frame that waits for its own
+  // mask does not hold up the advances of the frames behind it. A frame decided without its ICV
+  // (a MAC error or a cut frame) may restore at any time.
   assign dec_mask_in  = slot_has_mask[rec_slot[dec_record]]
                      || (mask_claimed && (mask_claimed_slot == rec_slot[dec_record]))
                      || (own_valid && (own_slot == rec_slot[dec_record]))
                      || (deliver && (deliver_slot == rec_slot[dec_record]));
-  assign restore_soon = restore_next && dec_mask_in;
+  assign dec_icv_next = rec_tagged[dec_record] && !dec_cancel && !rec_cut[dec_record] && !rec_mac_err[dec_record];
+  assign restore_soon = restore_next && (!dec_icv_next || dec_mask_in);
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
@@ -1509,7 +1512,7 @@ module msrx_channel
   always_ff @(posedge gclk) begin
     dec_followed  <= followed_next;
     dec_slot      <= rec_slot[dec_record];
-    dec_needs_icv <= rec_tagged[dec_record] && !dec_cancel && !rec_cut[dec_record] && !rec_mac_err[dec_record];
+    dec_needs_icv <= dec_icv_next;
     dec_advanced  <= rec_advanced[dec_record];
     dec_set_exh   <= rec_set_exh[dec_record];
     dec_assoc     <= rec_assoc[dec_record];
