@@ -212,19 +212,19 @@ A completion is given for every delivered frame, and only in a cycle after the o
 
 Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
-The channel makes a frame's verdict and its PN write-back within 8 cycles of the edge that samples the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. It needs the frame's tag mask E(K, J0), which takes 28 cycles in a round unit, to have gone to the round units at least 24 cycles before that edge. The channel computes masks ahead for the next three PNs of each association after each frame, NEXT_PN write and key install, and keeps eight of them, so the bound holds for these frames:
+The channel makes a frame's verdict and its PN write-back within 8 cycles of the edge that samples the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. It needs the frame's tag mask E(K, J0), which takes 28 cycles in a round unit, to have gone to the round units at least 23 cycles before that edge. The channel computes masks ahead for the next three PNs of each association after each frame, NEXT_PN write and key install, and keeps eight of them, so the bound holds for these frames:
 
 - frames in order on an association (each PN one above the last), on up to eight associations of a channel in turn, and on up to four where frames of one association also come back to back, as long as each association sends a frame before 15 frames of others have asked for masks,
 - the first frame after one frame was lost (a PN two above the last), and after two were lost when a frame of another association comes between,
 - a frame that arrives late inside the replay window, while the mask of its PN, computed ahead when it was skipped, is still kept,
 - the first frame on an association after a NEXT_PN write or a key install whose SecTAG beat comes 40 cycles or more after the access completes,
-- a frame with any other PN whose last beat comes at least 35 cycles after its SecTAG beat (about 190 bytes or more with an explicit SCI), since its own mask is started right after its replay check.
+- a frame with any other PN whose last beat comes at least 34 cycles after its SecTAG beat (about 185 bytes or more with an explicit SCI), since its own mask is started right after its replay check.
 
 These frames are decided correctly but are not held to the bound:
 
 - a frame whose mask went to the round units later than that, as above: a frame with an unexpected PN that is shorter (a PN three or more above the last, or below a mask that was dropped), the first frame on an association after a core reset that software did not follow with an install or NEXT_PN write, and frames of more associations than the store keeps,
 - a truncated frame,
-- a frame held by back-pressure from the top, which shows as a wait for a free context slot,
+- a frame that waited for a free context slot, which happens only while back-pressure from the top holds up the frames before it,
 - the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 after the last of the above, since verdicts leave the channel in frame order.
 
 No design with four round units can hold a minimum frame with an unexpected PN to the bound. Its key leaves the key memory 3 cycles after its SecTAG beat and the rounds take 28 cycles more, while its last beat comes 7 cycles after that beat. The channel's assertion lets exactly the frames above through, and every other frame that misses the bound fails the run.

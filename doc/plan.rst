@@ -76,12 +76,12 @@ The verdict and the PN write-back of a frame must land within 8 cycles of its la
    * - 8
      - spare
 
-This needs E(K, J0) XOR ICV by cycle 6, so a frame's mask must be in its context slot by then. Counted from the edge s that samples the SecTAG beat of a 60-byte frame with an explicit SCI at line rate, its last beat comes at about s + 7, its PN is read at s + 3 and checked at s + 9, and its mask is needed by s + 13. A mask that is started at cycle a is in the slot at a + 31 (dispatch, 28 cycles of rounds, the result register and the slot). A frame that computes its own mask starts it a cycle after its check, so the mask arrives at about s + 41 and the verdict about 37 cycles after the last beat.
+This needs E(K, J0) XOR ICV by cycle 6, so a frame's mask must be in its context slot by then. Counted from the edge s that samples the SecTAG beat of a 60-byte frame with an explicit SCI at line rate, its last beat comes at about s + 7, its PN is read at s + 3 and checked at s + 9, and its mask is needed by s + 13. A mask that goes to the round units at cycle a is in the slot at a + 30 (28 cycles of rounds, the result register and the slot). A frame that computes its own mask sends it two cycles after its check, so the mask arrives at about s + 41 and the verdict about 37 cycles after the last beat.
 
 Masks ahead
 ~~~~~~~~~~~
 
-A frame is in bound if its mask went to the round units at least 24 cycles before its last beat, which for a 60-byte frame is 17 cycles before its SecTAG beat. The table gives the cycle at which each class of frame can have its mask started, in the worst case at line rate (frames of one association 19 cycles apart, s as above), and what starts it:
+A frame is in bound if its mask went to the round units at least 23 cycles before its last beat, which for a 60-byte frame is 16 cycles before its SecTAG beat. The table gives the cycle at which each class of frame can have its mask started, in the worst case at line rate (frames of one association 19 cycles apart, s as above), and what starts it:
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ A frame is in bound if its mask went to the round units at least 24 cycles befor
      - as its class
      - verdicts leave the channel in frame order
 
-So the first frame after a NEXT_PN write or install is in bound when its SecTAG beat comes about 27 or more cycles after the write reaches the memory, and nothing earlier can start the mask, since the PN or key is not known before. A frame with an unexpected PN is in bound when its last beat comes at least 35 cycles after its SecTAG beat, which takes about 190 bytes with an explicit SCI. No design with these round units can do better than about 153 bytes, because the key is out of its memory at s + 3 and the rounds take 28 cycles, and our replay check adds the other 8 cycles, since it reads the PN table after the association read and the mask store acts a cycle after the check. A frame behind a late one waits for the late verdict, because the top pairs each channel's verdicts with its frames in order.
+So the first frame after a NEXT_PN write or install is in bound when its SecTAG beat comes about 27 or more cycles after the write reaches the memory, and nothing earlier can start the mask, since the PN or key is not known before. A frame with an unexpected PN is in bound when its last beat comes at least 34 cycles after its SecTAG beat, which takes about 185 bytes with an explicit SCI. No design with these round units can do better than about 153 bytes, because the key is out of its memory at s + 3 and the rounds take 28 cycles, and our replay check adds the other 8 cycles, since it reads the PN table after the association read and the mask store acts a cycle after the check. A frame behind a late one waits for the late verdict, because the top pairs each channel's verdicts with its frames in order.
 
 The store's eight entries are placed by level: a free entry, then a ready mask of a higher level, then a mask of an association that has asked for none while 15 others did. Masks behind an association's next PN are freed at once in the same way. Eight entries hold the next PN of up to eight associations in turn, two levels for up to four, and all three for two. An association that sends no frame while 15 frames of others ask for masks can lose its masks. Each entry costs about 230 flops and its read and compare logic, and the eight entries cost about 400 um2 of cells more than the four of before. The channel's outline and utilization are fixed, so the ingress FIFO was cut to pay for them (Ingress FIFO), and sixteen entries, which sixteen associations in turn would need, would cost about 800 um2 more than the channel can find.
 
