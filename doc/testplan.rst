@@ -111,11 +111,16 @@ Revision B's testbench is revision A's with the patch in ``eco/`` applied. It mo
 Limits
 ------
 
-Two runs measure what sign-off does not hold the design to. They are not sign-off runs, since both fail on the present design and a failing sign-off run would block every check. ``make bench-limits`` builds both with Verilator under ``build/bench_limits``, runs them, prints their ``FIGURE`` lines and fails if either run fails.
+Two runs measure what sign-off does not hold the design to, and they are not part of sign-off. ``make bench-limits`` builds both with Verilator under ``build/bench_limits``, runs them, prints their ``FIGURE`` lines and fails if either run fails.
 
 ``+test=unexpected_pn`` of the top-level testbench sends 40 minimum frames on one association of channel 0, each with a PN that the channel did not expect, with ``axis_tready`` high (design review finding 15). It does so at line rate and with frame starts 24, 32, 40, 48 and 56 cycles apart. Cut and dropped frames are accepted by the scoreboard, which still checks their bytes, and each spacing prints ``FIGURE unexpected_pn_cut_S``, ``unexpected_pn_dropped_S`` and ``unexpected_pn_first_lost_S`` (the first frame lost, counted from 0, or -1). The run fails if any frame was cut or dropped.
 
-The channel testbench ``msrx_channel_bound_tb`` (in ``tests/unit/channel``) drives one channel at 50 Gb/s with credits that always return, and checks every verdict and every plaintext byte. It measures, for each class of frame, the largest number of cycles from the edge that samples the frame's last beat to the edge that registers ``verdict_valid`` (``FIGURE verdict_cycles_CLASS``), and to the edge that writes the frame's advance or restore into the PN table (``FIGURE writeback_cycles_CLASS``):
+The channel testbench ``msrx_channel_bound_tb`` (in ``tests/unit/channel``) drives one channel at 50 Gb/s, where each frame also takes 24 bytes of line time. Credits come back three cycles after each beat and verdict, except where ``slot_wait`` holds them back. The testbench checks every verdict and every plaintext byte against the GCM reference package. Any frame may be cut as TRUNCATED, and only a prefix of its output is then checked. The channel restores the next PN of a cut frame and never sees a dropped one, so once the traffic has drained the testbench writes NEXT_PN of such a frame's association again. For each class it prints
+
+- ``FIGURE verdict_cycles_CLASS``, the largest number of cycles from the edge that samples a frame's last beat to the edge that registers ``verdict_valid``,
+- ``FIGURE writeback_cycles_CLASS``, the same count to the edge that writes the frame's advance or restore into the PN table, or -1 when no frame of the class writes after its last beat (a long frame writes its advance before it, and a reordered frame writes nothing),
+- ``FIGURE cut_CLASS`` and ``FIGURE dropped_CLASS``, the frames of the class that were cut and dropped,
+- ``class CLASS: N frames measured``, where the cut and dropped frames are not counted. Of ``slot_wait`` only the frames that waited for a context slot are measured.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +139,63 @@ The channel testbench ``msrx_channel_bound_tb`` (in ``tests/unit/channel``) driv
    * - ``third_association``
      - three associations in turn, each in order
    * - ``slot_wait``
-     - frames that waited for a context slot behind unexpected PNs and were not cut
+     - frames that waited for a context slot under back-pressure. In 11 runs the plaintext credits are held back for 200 to 400 cycles, in steps of 20, while a 400-byte frame and then minimum frames arrive on one association, each 11 PNs above the last. Frames go on for 200 cycles after the credits return.
    * - ``after_failure``
      - the in-order frame after one that failed its ICV
    * - ``pn_skip``
      - a frame one PN past the expected one
+   * - ``in_order_K``
+     - minimum frames in order at line rate on K associations in turn (K is 1, 2, 3, 4, 8 or 16), which are AN 0 of secure channels 0 to K - 1. One run has explicit SCIs and one implied SCIs, each with 2 + max(8, 32 / K) rounds. ``in_order_1`` also has a run of 18 frames of 1,518 bytes.
+   * - ``in_order_mixed_K``
+     - as many frames as one ``in_order_K`` run, and 160 for K = 4, 60 to 200 bytes long, on associations taken at random, with explicit or implied SCIs at random (``+seed=N``, 1 unless given). For K up to 4 every association first sends once in random order, and after that an association that has seen 14 frames of others since its own last frame sends next.
+   * - ``in_order_mixed_4_loose``
+     - 160 more such frames on the same four associations, without the limit of 14
+   * - ``warm_up``
+     - the first two frames of each association in every ``in_order_K`` and ``in_order_mixed`` run
+   * - ``pn_gap_1``, ``pn_gap_100``
+     - minimum frames in order at line rate on association 4, alone or in turn with association 8, and then the first frame G PNs past the expected one (G is 1 or 100), after which traffic goes on in order from the new PN. Each case runs with explicit and with implied SCIs.
+   * - ``pn_gap_2_alone``
+     - the same with G = 2 on association 4 alone
+   * - ``pn_gap_2_between``
+     - the same with G = 2 in turn with association 8, so that a frame of association 8 comes between
+   * - ``after_gap``
+     - the 8 frames on the channel after each ``pn_gap`` frame
+   * - ``reordered``
+     - with a replay window of 32, PN n + 1 is sent before n among minimum frames in order on one association. The late frame n is measured, and both must pass.
+   * - ``behind_late_same``
+     - the frame right behind a frame 10 PNs past the expected one on the same association, in traffic on one association and on two in turn
+   * - ``behind_late_other``
+     - the frame right behind such a frame, on the other of two associations in turn
+   * - ``unexpected_every_frame``
+     - 40 minimum frames on one association at line rate, each with a PN 10 above the last one sent (design review finding 15 at the channel)
+   * - ``unexpected_every_frame_S``
+     - the same with frame starts S cycles apart (S is 24, 32 or 40)
+   * - ``unexpected_long``
+     - runs of 12 frames of 200 to 400 bytes at line rate on association 4, alone or in turn with association 8, each 10 to 200 PNs above the last one sent on its association. Each case runs with explicit and with implied SCIs.
+   * - ``after_next_pn_write_S``
+     - the first frame after a NEXT_PN write of the expected value, whose beat 1 (with the TCI) is sampled S cycles after the edge that acknowledges the write (S is 0 or 40)
+   * - ``after_key_install_S``
+     - the same after the write to INSTALL of a new key
+   * - ``after_core_reset_S``
+     - the same after a core reset of 16 cycles, once the SCI table, the enables and, last, REPLAY_WINDOW have been written again. The key, SA and PN memories keep their contents.
 
-The run fails if an in-order frame misses the 8-cycle bound, if a verdict or a byte is wrong, or if the channel's verdict-bound assertion fires. It goes on past the assertion, so that every class is measured.
+For the last three classes the access is made once alone to learn its latency and then again beside the frame, and the run fails if beat 1 misses its cycle. In the same way an ``unexpected_long`` frame fails the run if its last beat is sampled fewer than 34 cycles after its beat 1. For the 1,518-byte run of ``in_order_1`` and for ``unexpected_every_frame``, the testbench counts the mask and counter blocks that the keystream unit takes and prints them as a share of the round units' capacity of 4 blocks in 14 cycles (``FIGURE round_unit_load_CLASS``, in percent).
+
+Each random run prints the longest run of frames of others that an association saw between two of its own, and a run with the limit fails if it is over 14. The loose run is there to show what a longer wait costs, and it need not break the limit for every seed.
+
+A context slot is freed only once its frame's counter blocks have gone to the round units, and they wait for room in the keystream buffer, which empties as plaintext leaves. In ``slot_wait`` the long frame's blocks fill that buffer while the credits are held, so the frames behind it keep their slots and later frames wait. With minimum frames alone the ingress FIFO fills first, and frames are cut or dropped and seldom wait. Cut and dropped frames are allowed in this class.
+
+The classes held to the 8-cycle bound are those that "Output" in Interface of msrx_top holds to it. They are listed in one table at the top of the testbench:
+
+- ``in_order``, ``third_association``, ``after_failure`` and ``pn_skip``,
+- ``in_order_K`` for K up to 8 and ``in_order_mixed_K`` for K up to 4,
+- ``pn_gap_1``, ``pn_gap_2_between`` and ``reordered``,
+- ``after_next_pn_write_40`` and ``after_key_install_40``,
+- ``unexpected_long``.
+
+The other classes are measured and printed only. A frame of a held class must be decided within the bound and must be neither cut nor dropped. If it raises its association's next PN it must also write its advance within the bound. As "Output" allows, frames decided behind a late frame of another class, a cut frame or a frame that waited for a context slot can miss the bound until a frame is in bound again, for at most 8 frames. These are let through, and their number is printed for each held class. The class figures include them.
+
+The testbench prints ``BENCH FAIL`` if a held frame misses the bound or is lost, if a held class has no frames or any class has no measured frame, or if a verdict, a byte or a next PN read back is wrong. It also fails if a frame misses its placement or a random run goes over its limit. ``make bench-limits`` also fails the run if the channel's verdict-bound assertion fires. The run goes on past the assertion, so that every class is measured. ``+verbose`` prints the edges of every frame at the end.
 
 Self-check
 ----------

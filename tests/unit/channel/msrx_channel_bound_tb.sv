@@ -5,17 +5,30 @@ module msrx_channel_bound_tb;
   localparam real LINK_GBPS     = 50.0;
   localparam int  WIRE_OVERHEAD = 24;              // FCS, preamble and gap
   localparam int  BOUND         = 8;
-  localparam int  WARM_UP       = 8;               // frames of a run before the masks run ahead
-  localparam int  CLASSES       = 9;
+  localparam int  WARM_UP       = 8;               // frames of the in_order run before the masks run ahead
+  localparam int  ROUND_UNITS   = 4;
+  localparam int  BLOCK_CYCLES  = 14;              // a round unit takes a block every 14 cycles
+  localparam int  OTHERS_LIMIT  = 14;              // frames of others between two of one association
+  localparam int  LONG_TAIL     = 34;              // cycles from SecTAG beat to last beat, unexpected_long
 
-  typedef enum int {
-    IN_ORDER, NEXT_PN_WRITE, KEY_INSTALL, PN_JUMP, THIRD_ASSOCIATION, SLOT_WAIT, AFTER_FAILURE, PN_SKIP,
-    UNMEASURED
-  } frame_class_t;
+  // HELD CLASSES
+  // Every frame of these classes must be decided and written back within BOUND cycles, and
+  // must be neither cut nor dropped. All other classes are measured and printed only.
+  localparam int    HELD_CLASSES = 19;
+  localparam string HELD_CLASS [HELD_CLASSES] = '{
+    "in_order", "third_association", "after_failure", "pn_skip",
+    "in_order_1", "in_order_2", "in_order_3", "in_order_4", "in_order_8",
+    "in_order_mixed_1", "in_order_mixed_2", "in_order_mixed_3", "in_order_mixed_4",
+    "pn_gap_1", "pn_gap_2_between", "reordered",
+    "after_next_pn_write_40", "after_key_install_40", "unexpected_long"
+  };
 
-  localparam string CLASS_NAME [CLASSES] = '{"in_order", "next_pn_write", "key_install", "pn_jump",
-                                             "third_association", "slot_wait", "after_failure", "pn_skip",
-                                             "other"};
+  function automatic bit is_held(input string kind);
+    foreach (HELD_CLASS[i])
+      if (HELD_CLASS[i] == kind)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   logic                           clk = 1'b0;
   logic                           rst_n = 1'b0;
@@ -47,7 +60,7 @@ module msrx_channel_bound_tb;
   logic [31:0]                    status_word;
 
   msrx_channel #(
-    .ROUND_UNITS (4)
+    .ROUND_UNITS (ROUND_UNITS)
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -87,16 +100,32 @@ module msrx_channel_bound_tb;
   // FRAME RECORDS
   class frame_t;
     int           id;
-    frame_class_t kind;
-    bit           measured;
-    bit           may_cut;
+    int           index;                    // association
+    logic [63:0]  pn;
+    string        kind;                     // class, or "other" when not measured
+    byte_array_t  octets;
     byte_array_t  expected;
     completion_t  verdict;
-    int           last_edge;
+    int           first_edge = -1;
+    int           tag_edge = -1;            // beat 1, with the TCI and AN
+    int           last_edge = -1;
     int           verdict_edge = -1;
     int           write_edge = -1;
+    bit           advances;                 // raises the next PN of its association
     bit           waited;
     bit           cut;
+    bit           dropped;
+    bit           delivered;
+    bit           whole;
+
+    // Kept as a method, so that the simulator builds the GCM model once and not at every call.
+    function void build(input byte_array_t plain, input sectag_options_t options, inout channel_state_t state);
+      logic [63:0] previous;
+      previous = state.assoc[index].next_pn;
+      build_frame(plain, state.assoc[index], pn, options, octets);
+      expect_frame(state, octets, 1'b0, 0, expected, verdict);
+      advances = state.assoc[index].next_pn != previous;
+    endfunction
   endclass
 
   channel_state_t state;
@@ -110,6 +139,9 @@ module msrx_channel_bound_tb;
   frame_t         record_frame [FRAME_RECORDS];
   frame_t         writing;
   byte_array_t    received;
+  string          class_order [$];
+  bit             class_known [string];
+  real            load_of [string];
 
   always @(posedge clk) edges++;
 
@@ -120,14 +152,26 @@ module msrx_channel_bound_tb;
 
   // CREDITS
   // Credits come back three cycles after each beat and verdict, as from a top that never stalls.
+  // While plain_hold is set the plaintext credits are kept back, and they are then returned
+  // one a cycle on top of the normal returns.
   logic [2:0] plain_return = '0;
   logic [2:0] verdict_return = '0;
+  bit         plain_hold = 1'b0;
+  int         plain_owed = 0;
 
   always @(posedge clk) begin
     plain_return   <= {plain_return[1:0], plain_valid};
     verdict_return <= {verdict_return[1:0], verdict_valid};
-    plain_credit   <= plain_return[2];
     verdict_credit <= verdict_return[2];
+    if (plain_hold) begin
+      plain_credit <= 1'b0;
+      plain_owed   <= plain_owed + int'(plain_return[2]);
+    end else if (plain_owed > 0) begin
+      plain_credit <= 1'b1;
+      plain_owed   <= plain_owed - 1 + int'(plain_return[2]);
+    end else begin
+      plain_credit <= plain_return[2];
+    end
   end
 
   // CHANNEL EVENTS
@@ -142,26 +186,52 @@ module msrx_channel_bound_tb;
           record_frame[dut.rec_tail[2:0]] = frame;
           admitted.push_back(frame);
           delivering.push_back(frame);
+        end else begin
+          frame.dropped = 1'b1;
         end
       end
       if (dut.sa_wants && !dut.any_free && record_frame[dut.sa_record] != null)
         record_frame[dut.sa_record].waited = 1'b1;
 
       // PN write-back: a restore is written at the edge of its verdict, and a held advance
-      // reaches the table one edge after it leaves its buffer.
+      // reaches the table one edge after it leaves its buffer, which it does unless a restore
+      // may come next cycle.
       if (writing != null) begin
         writing.write_edge = edges + 1;
         writing = null;
       end
       if (dut.restore_write && record_frame[dut.dec_record] != null)
         record_frame[dut.dec_record].write_edge = edges + 1;
-      if (!dut.restore_next && dut.advance_held)
+      if (!dut.restore_soon && dut.advance_held)
         writing = record_frame[dut.advance_record];
     end
   end
 
+  // ROUND UNIT LOAD
+  // Mask and counter blocks taken by the keystream unit, against one block every BLOCK_CYCLES
+  // in each round unit.
+  int dispatches = 0;
+  int load_edge;
+  int load_start;
+
+  always @(negedge clk)
+    if (rst_n && (dut.u_keystream.mask_take || dut.u_keystream.counter_take))
+      dispatches++;
+
+  task automatic load_begin();
+    load_edge = edges;
+    load_start = dispatches;
+  endtask
+
+  task automatic load_end(input string kind);
+    real capacity;
+    capacity = real'(edges - load_edge) * real'(ROUND_UNITS) / real'(BLOCK_CYCLES);
+    load_of[kind] = 100.0 * real'(dispatches - load_start) / capacity;
+  endtask
+
   // VERDICT MONITOR
   // The outputs are registered, so at the falling edge they show what the last rising edge set.
+  // Any frame may be cut, and the class figures count the cut frames.
   always @(negedge clk) begin
     frame_t frame;
     if (verdict_valid) begin
@@ -171,7 +241,7 @@ module msrx_channel_bound_tb;
       end else begin
         frame = admitted.pop_front();
         frame.verdict_edge = edges;
-        if (verdict_status == VERDICT_TRUNCATED && frame.may_cut) begin
+        if (verdict_status == VERDICT_TRUNCATED) begin
           frame.cut = 1'b1;
         end else if (verdict_status != frame.verdict.status || verdict_assoc != frame.verdict.association
                      || verdict_length != frame.verdict.length) begin
@@ -184,7 +254,8 @@ module msrx_channel_bound_tb;
   end
 
   // PLAINTEXT MONITOR
-  // A cut frame delivers a prefix of its output.
+  // A cut frame delivers a prefix of its output, so a short output is judged once the frame's
+  // verdict is known.
   always @(negedge clk) begin
     frame_t frame;
     if (plain_valid) begin
@@ -200,7 +271,9 @@ module msrx_channel_bound_tb;
           fail("plaintext without a frame");
         end else begin
           frame = delivering.pop_front();
-          if (frame.may_cut ? !is_prefix(received, frame.expected) : received != frame.expected)
+          frame.delivered = 1'b1;
+          frame.whole = received == frame.expected;
+          if (!is_prefix(received, frame.expected))
             fail($sformatf("frame %0d: plaintext of %0d octets differs from the %0d expected", frame.id,
                            received.size(), frame.expected.size()));
         end
@@ -218,14 +291,22 @@ module msrx_channel_bound_tb;
   endfunction
 
   // REGISTER ACCESS
-  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+  // at_edge, when given, is the edge that first samples the request.
+  int access_start;
+  int access_end;
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data, input int at_edge = 0);
     @(negedge clk);
+    while (edges + 1 < at_edge)
+      @(negedge clk);
     cfg_valid = 1'b1;
     cfg_write = 1'b1;
     cfg_addr  = address;
     cfg_wdata = data;
+    access_start = edges + 1;
     do @(posedge clk); while (!cfg_ack);
     @(negedge clk);
+    access_end = edges;
     cfg_valid = 1'b0;
   endtask
 
@@ -247,18 +328,22 @@ module msrx_channel_bound_tb;
     state.assoc[index].exhausted = 1'b0;
   endtask
 
-  task automatic install(input int index, input assoc_t assoc);
+  task automatic stage_install(input int index, input assoc_t assoc);
     logic [255:0] words;
     for (int w = 0; w < 8; w++)
       register_write(REG_KEY_STAGE + 8'(w), assoc.key[255 - 32 * w -: 32]);
     words = {assoc.hash_subkey, assoc.salt, assoc.ssci};
     for (int w = 0; w < 8; w++)
       register_write(REG_SA_STAGE + 8'(w), words[255 - 32 * w -: 32]);
-    register_write(REG_INSTALL, 32'h300 | 32'(index));
     state.assoc[index].key = assoc.key;
     state.assoc[index].hash_subkey = assoc.hash_subkey;
     state.assoc[index].salt = assoc.salt;
     state.assoc[index].ssci = assoc.ssci;
+  endtask
+
+  task automatic install(input int index, input assoc_t assoc);
+    stage_install(index, assoc);
+    register_write(REG_INSTALL, 32'h300 | 32'(index));
   endtask
 
   task automatic check_next_pn(input int index);
@@ -289,47 +374,70 @@ module msrx_channel_bound_tb;
       link_credit = real'(16 + WIRE_OVERHEAD);
   endtask
 
-  task automatic send(input frame_t frame, input byte_array_t data);
+  // earliest, when given, is the first edge that may sample the first beat. The idle tick in
+  // front of it puts the wait on a falling edge, where the beat's edge is two ahead.
+  task automatic send(input frame_t frame, input int earliest = 0);
     int beats;
     int count;
     int cost;
-    beats = (data.size() + 7) / 8;
+    beats = (frame.octets.size() + 7) / 8;
+    if (earliest > 0)
+      tick(1'b0);
     for (int b = 0; b < beats; b++) begin
-      count = (data.size() - 8 * b < 8) ? data.size() - 8 * b : 8;
+      count = (frame.octets.size() - 8 * b < 8) ? frame.octets.size() - 8 * b : 8;
       cost  = count + ((b == 0) ? WIRE_OVERHEAD : 0);
-      while (link_credit < real'(cost) || $countones(recent) >= 4)
+      while (link_credit < real'(cost) || $countones(recent) >= 4 || (b == 0 && edges + 2 < earliest))
         tick(1'b0);
       link_credit = link_credit - real'(cost);
       tick(1'b1);
-      if (b == 0)
+      if (b == 0) begin
         started.push_back(frame);
+        frame.first_edge = edges + 1;
+      end
+      if (b == 1)
+        frame.tag_edge = edges + 1;
       mac_sof   = b == 0;
       mac_eof   = b == beats - 1;
       mac_err   = 1'b0;
       mac_bytes = 4'(count);
       for (int k = 0; k < 8; k++)
-        mac_data[8 * k +: 8] = (8 * b + k < data.size()) ? data[8 * b + k] : 8'd0;
+        mac_data[8 * k +: 8] = (8 * b + k < frame.octets.size()) ? frame.octets[8 * b + k] : 8'd0;
       if (b == beats - 1)
         frame.last_edge = edges + 1;
     end
     tick(1'b0);
   endtask
 
+  // A cut or dropped frame advanced the model but not the channel, so the next PN of its
+  // association is written again once the traffic has drained.
+  int settled = 0;
+
   task automatic drain();
     int idle;
+    bit lost [64];
     idle = 0;
     while (idle < 200) begin
       @(posedge clk);
       idle = (admitted.size() == 0 && delivering.size() == 0 && started.size() == 0) ? idle + 1 : 0;
-      if (edges > 400000) begin
+      if (edges > 2000000) begin
         fail("traffic did not drain");
         break;
       end
     end
+    foreach (lost[i])
+      lost[i] = 1'b0;
+    for (int i = settled; i < frames.size(); i++)
+      if (frames[i].cut || frames[i].dropped)
+        lost[frames[i].index] = 1'b1;
+    settled = frames.size();
+    foreach (lost[i])
+      if (lost[i])
+        write_next_pn(i, pn[i]);
   endtask
 
   // FRAMES
   logic [63:0] sci_of [16];
+  logic [63:0] pn [64];                     // next PN to send on each association
 
   function automatic byte_array_t random_plain(input int length, input logic [47:0] source);
     byte_array_t plain;
@@ -342,14 +450,12 @@ module msrx_channel_bound_tb;
     return plain;
   endfunction
 
-  // A protected frame of size octets on association index, with an explicit or implied SCI.
-  task automatic frame_on(input int index, input logic [63:0] pn, input int size, input bit explicit_sci,
-                          input frame_class_t kind, input bit measured, input bit may_cut = 1'b0,
-                          input bit corrupt = 1'b0);
+  // A protected frame of size octets on association index at its next PN, with an explicit or
+  // implied SCI, predicted against the model as it stands.
+  function automatic frame_t make_frame(input int index, input int size, input bit explicit_sci, input string kind,
+                                        input bit corrupt = 1'b0);
     sectag_options_t options;
-    byte_array_t     data;
     frame_t          frame;
-    completion_t     verdict;
     options.an           = 2'(index);
     options.explicit_sci = explicit_sci;
     options.sci          = sci_of[index / 4];
@@ -358,16 +464,31 @@ module msrx_channel_bound_tb;
     options.encrypt      = 1'b1;
     options.corrupt_icv  = corrupt;
     options.short_length = -1;
-    build_frame(random_plain(size - (explicit_sci ? 32 : 24), sci_of[index / 4][63:16]), state.assoc[index],
-                pn, options, data);
     frame = new;
     frame.id = frames.size();
+    frame.index = index;
+    frame.pn = pn[index];
     frame.kind = kind;
-    frame.measured = measured;
-    frame.may_cut = may_cut;
-    expect_frame(state, data, 1'b0, 0, frame.expected, frame.verdict);
+    frame.build(random_plain(size - (explicit_sci ? 32 : 24), sci_of[index / 4][63:16]), options, state);
+    pn[index]++;
+    if (kind != "other" && !class_known.exists(kind)) begin
+      class_known[kind] = 1'b1;
+      class_order.push_back(kind);
+    end
     frames.push_back(frame);
-    send(frame, data);
+    return frame;
+  endfunction
+
+  task automatic frame_on(input int index, input int size, input bit explicit_sci, input string kind,
+                          input bit corrupt = 1'b0, input int earliest = 0);
+    frame_t frame;
+    frame = make_frame(index, size, explicit_sci, kind, corrupt);
+    send(frame, earliest);
+  endtask
+
+  task automatic filler(input int index, input int count);
+    for (int n = 0; n < count; n++)
+      frame_on(index, 60, n % 2 == 0, "other");
   endtask
 
   function automatic assoc_t random_assoc();
@@ -382,51 +503,349 @@ module msrx_channel_bound_tb;
     return assoc;
   endfunction
 
+  // CONFIGURATION
+  // The registers that a core reset clears, all but REPLAY_WINDOW.
+  task automatic configure_tables();
+    for (int sc = 0; sc < 16; sc++) begin
+      register_write(REG_SCI_TABLE + 8'(2 * sc), sci_of[sc][31:0]);
+      register_write(REG_SCI_TABLE + 8'(2 * sc + 1), sci_of[sc][63:32]);
+    end
+    register_write(REG_SCI_VALID, 32'hffff);
+    register_write(REG_ASSOC_ENABLE0, 32'h1111_1111);
+    register_write(REG_ASSOC_ENABLE1, 32'h1111_1111);
+  endtask
+
+  task automatic set_window(input int window);
+    state.window = 32'(window);
+    register_write(REG_REPLAY_WINDOW, 32'(window));
+  endtask
+
+  // RUNS OF IN-ORDER TRAFFIC
+  // count associations (AN 0 of secure channels 0 up) in turn, and the first two frames of each
+  // as warm-up.
+  task automatic round_robin(input int count, input int rounds, input int size, input bit explicit_sci,
+                             input string kind, input bit load = 1'b0);
+    for (int r = 0; r < rounds; r++) begin
+      if (load && r == 2)
+        load_begin();
+      for (int sc = 0; sc < count; sc++)
+        frame_on(4 * sc, size, explicit_sci, r < 2 ? "warm_up" : kind);
+    end
+    if (load)
+      load_end(kind);
+    drain();
+  endtask
+
+  // Associations are taken at random. Unless loose is set, every association first sends once
+  // in random order, and then one that has seen OTHERS_LIMIT frames of others since its own
+  // goes next. The first round leaves no two associations at the same count, so that only
+  // one can reach the limit at a time.
+  task automatic mixed_run(input int count, input int total, input string kind, input bit loose = 1'b0);
+    int seen [16];
+    int others [16];
+    int order [16];
+    int longest;
+    int sc;
+    foreach (seen[i]) begin
+      seen[i] = 0;
+      others[i] = 0;
+      order[i] = i;
+    end
+    for (int i = count - 1; i > 0; i--) begin
+      sc = $urandom_range(i);
+      {order[i], order[sc]} = {order[sc], order[i]};
+    end
+
+    longest = 0;
+    for (int n = 0; n < total; n++) begin
+      sc = $urandom_range(count - 1);
+      if (!loose && n < count)
+        sc = order[n];
+      for (int i = 0; i < count; i++)
+        if (!loose && others[i] >= OTHERS_LIMIT)
+          sc = i;
+      if (seen[sc] > 0 && others[sc] > longest)
+        longest = others[sc];
+      frame_on(4 * sc, $urandom_range(200, 60), 1'($urandom_range(1)), seen[sc] < 2 ? "warm_up" : kind);
+      seen[sc]++;
+      for (int i = 0; i < count; i++)
+        others[i] = (i == sc) ? 0 : others[i] + 1;
+    end
+    $display("class %s: up to %0d frames of others between two of one association", kind, longest);
+    if (!loose) begin
+      checks++;
+      if (longest > OTHERS_LIMIT)
+        fail($sformatf("class %s: %0d frames of others between two of one association, limit %0d", kind,
+                       longest, OTHERS_LIMIT));
+    end
+    drain();
+  endtask
+
+  // Lost frames in in-order traffic on association 4, alone or in turn with association 8. With
+  // two associations a frame of association 8 comes between.
+  task automatic gap_run(input int gap, input int count, input bit explicit_sci);
+    int    ring [2];
+    string kind;
+    ring = '{4, 8};
+    kind = $sformatf("pn_gap_%0d", gap);
+    if (gap == 2)
+      kind = (count == 1) ? "pn_gap_2_alone" : "pn_gap_2_between";
+    for (int n = 0; n < 12; n++)
+      frame_on(ring[n % count], 60, explicit_sci, "other");
+    pn[4] += 64'(gap);
+    frame_on(4, 60, explicit_sci, kind);
+    for (int n = 0; n < 8; n++)
+      frame_on(ring[(n + 1) % count], 60, explicit_sci, "after_gap");
+    for (int n = 0; n < 4; n++)
+      frame_on(ring[(n + 1) % count], 60, explicit_sci, "other");
+    drain();
+  endtask
+
+  // Minimum frames on association 4, each 10 PNs above the last, at line rate or with their
+  // starts spacing cycles apart.
+  task automatic unexpected_run(input int spacing, input string kind);
+    int start;
+    start = edges + 20;
+    load_begin();
+    for (int n = 0; n < 40; n++) begin
+      pn[4] += 9;
+      frame_on(4, 60, n % 2 == 0, kind, 1'b0, spacing == 0 ? 0 : start + spacing * n);
+    end
+    if (spacing == 0)
+      load_end(kind);
+    drain();
+    check_next_pn(4);
+  endtask
+
+  // Frames of 200 to 400 bytes at line rate on association 4, alone or in turn with association
+  // 8, each 10 to 200 PNs above the last one sent on its association. A frame whose last beat
+  // comes fewer than LONG_TAIL cycles after its SecTAG beat fails the run, since it would not
+  // be held.
+  task automatic long_run(input int count, input bit explicit_sci);
+    int     ring [2];
+    int     index;
+    frame_t frame;
+    ring = '{4, 8};
+    for (int n = 0; n < 12; n++) begin
+      index = ring[n % count];
+      pn[index] += 64'($urandom_range(199, 9));
+      frame = make_frame(index, $urandom_range(400, 200), explicit_sci, "unexpected_long");
+      send(frame);
+      checks++;
+      if (frame.last_edge - frame.tag_edge < LONG_TAIL)
+        fail($sformatf("frame %0d: last beat %0d edges after the SecTAG beat, wanted %0d or more", frame.id,
+                       frame.last_edge - frame.tag_edge, LONG_TAIL));
+    end
+    drain();
+  endtask
+
+  // PLACED FIRST FRAMES
+  // The access is made once alone to learn its latency, and then again beside a frame whose
+  // SecTAG beat is sampled distance edges after the edge that acknowledges it. Both times it
+  // follows an idle channel, so the latency repeats.
+  typedef enum int {NEXT_PN_ACCESS, INSTALL_ACCESS, WINDOW_ACCESS} access_t;
+
+  task automatic last_access(input access_t access, input int index, input logic [63:0] next_pn,
+                             input int at_edge = 0);
+    case (access)
+      NEXT_PN_ACCESS: begin
+        register_write(REG_NEXT_PN + 8'(2 * index), next_pn[31:0]);
+        register_write(REG_NEXT_PN + 8'(2 * index + 1), next_pn[63:32], at_edge);
+      end
+      INSTALL_ACCESS: register_write(REG_INSTALL, 32'h300 | 32'(index), at_edge);
+      default:        register_write(REG_REPLAY_WINDOW, state.window, at_edge);
+    endcase
+  endtask
+
+  task automatic placed_frame(input access_t access, input int index, input int distance, input int latency,
+                              input bit explicit_sci, input string kind);
+    frame_t      frame;
+    int          request;
+    logic [63:0] next_pn;
+    next_pn = pn[index];
+    frame = make_frame(index, 60, explicit_sci, kind);
+    request = edges + 40;
+    fork
+      last_access(access, index, next_pn, request);
+      send(frame, request + latency + distance - 1);
+    join
+    checks++;
+    if (frame.tag_edge - access_end != distance)
+      fail($sformatf("frame %0d: SecTAG beat %0d edges after the access, wanted %0d", frame.id,
+                     frame.tag_edge - access_end, distance));
+  endtask
+
+  task automatic core_reset();
+    drain();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    foreach (record_frame[i])
+      record_frame[i] = null;
+    writing = null;
+    repeat (20) @(posedge clk);
+    foreach (state.assoc[i])
+      state.assoc[i].exhausted = 1'b0;
+    configure_tables();
+  endtask
+
   // FIGURES
-  function automatic void report(input frame_class_t kind);
+  // A long frame writes its advance before its last beat, and a class whose frames all do so, or
+  // write nothing, shows a write-back of -1.
+  function automatic void report(input string kind);
     int worst_verdict;
     int worst_write;
     int count;
+    int cut;
+    int dropped;
+    int verdict_cycles;
+    int write_cycles;
     worst_verdict = -1;
     worst_write = -1;
     count = 0;
+    cut = 0;
+    dropped = 0;
     foreach (frames[i]) begin
-      if (frames[i].kind != kind || !frames[i].measured || frames[i].cut)
+      if (frames[i].kind != kind)
         continue;
-      if (kind == SLOT_WAIT && !frames[i].waited)
+      if (frames[i].dropped || frames[i].cut) begin
+        if (frames[i].dropped)
+          dropped++;
+        else
+          cut++;
+        continue;
+      end
+      if (kind == "slot_wait" && !frames[i].waited)
         continue;
       count++;
       if (frames[i].verdict_edge < 0) begin
-        fail($sformatf("frame %0d of class %s has no verdict", i, CLASS_NAME[kind]));
+        fail($sformatf("frame %0d of class %s has no verdict", i, kind));
         continue;
       end
-      if (frames[i].verdict_edge - frames[i].last_edge > worst_verdict)
-        worst_verdict = frames[i].verdict_edge - frames[i].last_edge;
-      if (frames[i].write_edge >= 0 && frames[i].write_edge - frames[i].last_edge > worst_write)
-        worst_write = frames[i].write_edge - frames[i].last_edge;
+      verdict_cycles = frames[i].verdict_edge - frames[i].last_edge;
+      write_cycles = frames[i].write_edge - frames[i].last_edge;
+      if (verdict_cycles > worst_verdict)
+        worst_verdict = verdict_cycles;
+      if (frames[i].write_edge >= 0 && write_cycles > worst_write)
+        worst_write = write_cycles;
     end
-    $display("FIGURE verdict_cycles_%s %0d", CLASS_NAME[kind], worst_verdict);
-    $display("FIGURE writeback_cycles_%s %0d", CLASS_NAME[kind], worst_write);
-    $display("class %s: %0d frames measured", CLASS_NAME[kind], count);
+    $display("FIGURE verdict_cycles_%s %0d", kind, worst_verdict);
+    $display("FIGURE writeback_cycles_%s %0d", kind, worst_write);
+    $display("FIGURE cut_%s %0d", kind, cut);
+    $display("FIGURE dropped_%s %0d", kind, dropped);
+    if (load_of.exists(kind))
+      $display("FIGURE round_unit_load_%s %.1f", kind, load_of[kind]);
+    $display("class %s: %0d frames measured", kind, count);
+    if (is_held(kind))
+      $display("class %s: held to the bound, %0d late frames let through behind a late frame", kind,
+               let_through.exists(kind) ? let_through[kind] : 0);
     if (count == 0)
-      fail($sformatf("no frame of class %s was measured", CLASS_NAME[kind]));
+      fail($sformatf("no frame of class %s was measured", kind));
+  endfunction
+
+  // HELD FRAMES
+  // Verdicts leave in frame order, so the frames behind a late frame that is not held (warm-up or
+  // another class), a cut frame or one that waited for a context slot can miss the bound while
+  // they catch up. Up to FRAME_RECORDS of them are let through, until a frame is in bound again.
+  // A held frame must be neither cut nor dropped, and must write its advance if it raises the
+  // next PN. A late frame inside the window raises nothing and writes nothing.
+  int let_through [string];
+
+  function automatic void check_held();
+    int  catch_up;
+    int  verdict_cycles;
+    int  write_cycles;
+    bit  late;
+    catch_up = 0;
+    foreach (HELD_CLASS[k]) begin
+      checks++;
+      if (!class_known.exists(HELD_CLASS[k]))
+        fail($sformatf("held class %s has no frames", HELD_CLASS[k]));
+    end
+    foreach (frames[i]) begin
+      if (frames[i].dropped) begin
+        if (is_held(frames[i].kind))
+          fail($sformatf("frame %0d of held class %s was dropped", i, frames[i].kind));
+        continue;
+      end
+      verdict_cycles = frames[i].verdict_edge - frames[i].last_edge;
+      write_cycles = frames[i].write_edge - frames[i].last_edge;
+      late = verdict_cycles > BOUND || (frames[i].write_edge >= 0 && write_cycles > BOUND);
+      if (is_held(frames[i].kind) && frames[i].cut)
+        fail($sformatf("frame %0d of held class %s was cut", i, frames[i].kind));
+      else if (is_held(frames[i].kind) && frames[i].advances && frames[i].write_edge < 0)
+        fail($sformatf("frame %0d of held class %s wrote no advance", i, frames[i].kind));
+      if (frames[i].cut || frames[i].waited || (late && !is_held(frames[i].kind))) begin
+        catch_up = FRAME_RECORDS;
+      end else if (!late) begin
+        catch_up = 0;
+      end else if (catch_up > 0) begin
+        catch_up--;
+        let_through[frames[i].kind] = let_through.exists(frames[i].kind) ? let_through[frames[i].kind] + 1 : 1;
+      end else begin
+        fail($sformatf("frame %0d of held class %s: verdict %0d and write-back %0d cycles after its last beat, bound %0d",
+                       i, frames[i].kind, verdict_cycles, write_cycles, BOUND));
+      end
+      if (is_held(frames[i].kind))
+        checks++;
+    end
+  endfunction
+
+  // Every frame that was not dropped must have its verdict and its whole plaintext, or a
+  // prefix of it when cut.
+  function automatic void check_outputs();
+    int cut;
+    int dropped;
+    cut = 0;
+    dropped = 0;
+    foreach (frames[i]) begin
+      if ($test$plusargs("verbose"))
+        $display("frame %0d %s association %0d PN %0d octets %0d first %0d last %0d verdict %0d write %0d waited %0d cut %0d dropped %0d",
+                 i, frames[i].kind, frames[i].index, frames[i].pn, frames[i].octets.size(), frames[i].first_edge,
+                 frames[i].last_edge, frames[i].verdict_edge, frames[i].write_edge, frames[i].waited, frames[i].cut,
+                 frames[i].dropped);
+      checks++;
+      if (frames[i].dropped) begin
+        dropped++;
+        continue;
+      end
+      if (frames[i].cut)
+        cut++;
+      if (frames[i].verdict_edge < 0 || !frames[i].delivered)
+        fail($sformatf("frame %0d has no verdict or no plaintext", i));
+      else if (!frames[i].cut && !frames[i].whole)
+        fail($sformatf("frame %0d: plaintext ends early without a cut", i));
+    end
+    $display("all frames: %0d sent, %0d cut, %0d dropped", frames.size(), cut, dropped);
   endfunction
 
   // SEQUENCE
   initial begin
-    assoc_t      assoc;
-    logic [63:0] pn [64];
-    int          ring [3];
-    int          cut;
+    assoc_t assoc;
+    int     ring [3];
+    int     seed;
+    int     latency;
+    int     rounds;
+    int     counts [6];
+    int     release_edge;
+    string  kind;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
 
     state.window = 32'd64;
     for (int i = 0; i < 16; i++) begin
-      state.sci[i] = '0;
-      state.sci_valid[i] = 1'b0;
       sci_of[i] = {16'h0a00 + 16'(i), 32'h2233_4455, 16'h0001};
+      state.sci[i] = sci_of[i];
+      state.sci_valid[i] = 1'b1;
     end
-    for (int a = 0; a < 64; a++)
+    for (int a = 0; a < 64; a++) begin
       state.assoc[a] = '{key: '0, hash_subkey: '0, salt: '0, ssci: '0, next_pn: '0, enable: 1'b0, exhausted: 1'b0};
+      pn[a] = 1;
+    end
 
     // Reset long enough for the channel's checks to judge from its end.
     repeat (10) @(posedge clk);
@@ -434,146 +853,251 @@ module msrx_channel_bound_tb;
     rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
-    // Associations 4, 8 and 12 on secure channels 1, 2 and 3.
-    for (int sc = 1; sc <= 3; sc++) begin
-      register_write(REG_SCI_TABLE + 8'(2 * sc), sci_of[sc][31:0]);
-      register_write(REG_SCI_TABLE + 8'(2 * sc + 1), sci_of[sc][63:32]);
-      state.sci[sc] = sci_of[sc];
-      state.sci_valid[sc] = 1'b1;
+    // AN 0 of every secure channel, associations 0, 4 and up to 60.
+    for (int sc = 0; sc < 16; sc++) begin
       assoc = random_assoc();
       install(4 * sc, assoc);
       write_next_pn(4 * sc, 64'd1);
       state.assoc[4 * sc].enable = 1'b1;
-      pn[4 * sc] = 1;
     end
-    register_write(REG_SCI_VALID, 32'he);
-    register_write(REG_REPLAY_WINDOW, 32'd64);
-    register_write(REG_ASSOC_ENABLE0, 32'h1110);
+    configure_tables();
+    set_window(64);
 
     // IN ORDER, ONE AND TWO ASSOCIATIONS
-    for (int n = 0; n < 30; n++) begin
-      frame_on(4, pn[4], 60 + 4 * (n % 9), n % 2 == 0, IN_ORDER, n >= WARM_UP);
-      pn[4]++;
-    end
-    for (int n = 0; n < 40; n++) begin
-      frame_on(n % 2 == 0 ? 4 : 8, pn[n % 2 == 0 ? 4 : 8], 60 + 8 * (n % 5), n % 3 == 0, IN_ORDER, n >= 2 * WARM_UP);
-      pn[n % 2 == 0 ? 4 : 8]++;
-    end
+    for (int n = 0; n < 30; n++)
+      frame_on(4, 60 + 4 * (n % 9), n % 2 == 0, n >= WARM_UP ? "in_order" : "other");
+    for (int n = 0; n < 40; n++)
+      frame_on(n % 2 == 0 ? 4 : 8, 60 + 8 * (n % 5), n % 3 == 0, n >= 2 * WARM_UP ? "in_order" : "other");
     drain();
-    report(IN_ORDER);
 
     // FIRST FRAME AFTER A NEXT_PN WRITE
     // The value written is the one expected, which still drops the masks computed ahead.
     for (int n = 0; n < 4; n++) begin
       write_next_pn(4, pn[4]);
-      frame_on(4, pn[4], 60 + 32 * n, 1'b1, NEXT_PN_WRITE, 1'b1);
-      pn[4]++;
-      for (int k = 0; k < 3; k++) begin
-        frame_on(4, pn[4], 60, 1'b0, UNMEASURED, 1'b0);
-        pn[4]++;
-      end
+      frame_on(4, 60 + 32 * n, 1'b1, "next_pn_write");
+      for (int k = 0; k < 3; k++)
+        frame_on(4, 60, 1'b0, "other");
       drain();
     end
-    report(NEXT_PN_WRITE);
 
     // FIRST FRAME AFTER A KEY INSTALL
     for (int n = 0; n < 4; n++) begin
-      assoc = random_assoc();
-      install(4, assoc);
-      frame_on(4, pn[4], 60 + 32 * n, n % 2 == 0, KEY_INSTALL, 1'b1);
-      pn[4]++;
-      for (int k = 0; k < 3; k++) begin
-        frame_on(4, pn[4], 60, 1'b0, UNMEASURED, 1'b0);
-        pn[4]++;
-      end
+      install(4, random_assoc());
+      frame_on(4, 60 + 32 * n, n % 2 == 0, "key_install");
+      for (int k = 0; k < 3; k++)
+        frame_on(4, 60, 1'b0, "other");
       drain();
     end
-    report(KEY_INSTALL);
 
     // PN JUMP AFTER IN-ORDER FRAMES
     for (int n = 0; n < 4; n++) begin
-      for (int k = 0; k < 6; k++) begin
-        frame_on(4, pn[4], 60, 1'b1, UNMEASURED, 1'b0);
-        pn[4]++;
-      end
+      for (int k = 0; k < 6; k++)
+        frame_on(4, 60, 1'b1, "other");
       pn[4] += 100;
-      frame_on(4, pn[4], 60 + 16 * n, 1'b1, PN_JUMP, 1'b1);
-      pn[4]++;
+      frame_on(4, 60 + 16 * n, 1'b1, "pn_jump");
       drain();
     end
-    report(PN_JUMP);
 
     // THREE ASSOCIATIONS IN TURN, EACH IN ORDER
     ring = '{4, 8, 12};
-    for (int n = 0; n < 45; n++) begin
-      frame_on(ring[n % 3], pn[ring[n % 3]], 60 + 8 * (n % 4), n % 2 == 0, THIRD_ASSOCIATION, n >= 9);
-      pn[ring[n % 3]]++;
-    end
+    for (int n = 0; n < 45; n++)
+      frame_on(ring[n % 3], 60 + 8 * (n % 4), n % 2 == 0, n >= 9 ? "third_association" : "other");
     drain();
     foreach (ring[i])
       check_next_pn(ring[i]);
-    report(THIRD_ASSOCIATION);
 
     // FRAMES THAT WAIT FOR A CONTEXT SLOT
-    // Unexpected PNs back to back hold every slot at the interlock, and the channel may cut
-    // the frames behind them (design review finding 15).
-    for (int n = 0; n < 8; n++) begin
-      pn[4] += 10;
-      frame_on(4, pn[4], 60, 1'b1, SLOT_WAIT, 1'b1, 1'b1);
-      pn[4]++;
+    // The plaintext credits are kept back for 200 to 400 cycles while a 400-byte frame and then
+    // minimum frames arrive, all with unexpected PNs, and frames go on for 200 cycles after the
+    // credits return. The long frame's counter blocks fill the keystream buffer, and a slot is
+    // freed only once its frame's blocks are dispatched, so later frames wait for a slot. With
+    // minimum frames alone the ingress FIFO fills first, and frames are cut or dropped and
+    // seldom wait.
+    for (int hold = 200; hold <= 400; hold += 20) begin
+      release_edge = edges + hold;
+      fork
+        begin
+          plain_hold = 1'b1;
+          repeat (hold) @(posedge clk);
+          plain_hold = 1'b0;
+        end
+        for (int n = 0; edges < release_edge + 200; n++) begin
+          pn[4] += 10;
+          frame_on(4, n == 0 ? 400 : 60, n % 2 == 0, "slot_wait");
+        end
+      join
+      drain();
     end
-    drain();
-    cut = 0;
-    foreach (frames[i])
-      if (frames[i].cut)
-        cut++;
-    $display("slot waits: %0d frames cut", cut);
-    write_next_pn(4, pn[4]);
-    for (int k = 0; k < 4; k++) begin
-      frame_on(4, pn[4], 60, 1'b1, UNMEASURED, 1'b0);
-      pn[4]++;
-    end
+    filler(4, 4);
     drain();
     check_next_pn(4);
-    report(SLOT_WAIT);
 
     // IN-ORDER FRAME AFTER AN ICV FAILURE
     // The failed frame restores the next PN, so the frame after it arrives one PN ahead of
     // the table.
     for (int n = 0; n < 4; n++) begin
-      for (int k = 0; k < 6; k++) begin
-        frame_on(4, pn[4], 60, 1'b1, UNMEASURED, 1'b0);
-        pn[4]++;
-      end
-      frame_on(4, pn[4], 60, 1'b1, UNMEASURED, 1'b0, 1'b0, 1'b1);
-      pn[4]++;
-      frame_on(4, pn[4], 60 + 16 * n, 1'b1, AFTER_FAILURE, 1'b1);
-      pn[4]++;
+      for (int k = 0; k < 6; k++)
+        frame_on(4, 60, 1'b1, "other");
+      frame_on(4, 60, 1'b1, "other", 1'b1);
+      frame_on(4, 60 + 16 * n, 1'b1, "after_failure");
       drain();
     end
-    report(AFTER_FAILURE);
 
     // ONE SKIPPED PN AFTER IN-ORDER FRAMES
     // The frame finds the mask that the frame before it started for the PN after next.
     for (int n = 0; n < 4; n++) begin
-      for (int k = 0; k < 6; k++) begin
-        frame_on(4, pn[4], 60, 1'b1, UNMEASURED, 1'b0);
-        pn[4]++;
-      end
+      for (int k = 0; k < 6; k++)
+        frame_on(4, 60, 1'b1, "other");
       pn[4] += 1;
-      frame_on(4, pn[4], 60 + 16 * n, 1'b1, PN_SKIP, 1'b1);
-      pn[4]++;
+      frame_on(4, 60 + 16 * n, 1'b1, "pn_skip");
       drain();
     end
-    report(PN_SKIP);
     check_next_pn(4);
 
-    checks++;
-    foreach (frames[i])
-      if (frames[i].kind == IN_ORDER && frames[i].measured
-          && (frames[i].verdict_edge - frames[i].last_edge > BOUND || frames[i].write_edge - frames[i].last_edge > BOUND))
-        fail($sformatf("in-order frame %0d: verdict %0d and write-back %0d cycles after its last beat, bound %0d", i,
-                       frames[i].verdict_edge - frames[i].last_edge, frames[i].write_edge - frames[i].last_edge, BOUND));
+    // MINIMUM FRAMES OVER 1 TO 16 ASSOCIATIONS
+    // At least 8 rounds after the two of warm-up, with explicit and with implied SCIs, then
+    // random lengths in random association order. Up to four associations, no association
+    // waits for more than OTHERS_LIMIT frames of others. On four the random run is 160 frames
+    // long, so that the limit is reached, and a run as long without the limit follows on the
+    // same associations. Eight and sixteen have no limit.
+    counts = '{1, 2, 3, 4, 8, 16};
+    foreach (counts[i]) begin
+      rounds = 2 + ((32 / counts[i] > 8) ? 32 / counts[i] : 8);
+      kind = $sformatf("in_order_%0d", counts[i]);
+      round_robin(counts[i], rounds, 60, 1'b1, kind);
+      round_robin(counts[i], rounds, 60, 1'b0, kind);
+      kind = $sformatf("in_order_mixed_%0d", counts[i]);
+      if (counts[i] == 4) begin
+        mixed_run(4, 160, kind);
+        mixed_run(4, 160, "in_order_mixed_4_loose", 1'b1);
+      end else begin
+        mixed_run(counts[i], counts[i] * rounds, kind, counts[i] > 4);
+      end
+    end
+
+    // LONGEST COMMON FRAMES ON ONE ASSOCIATION
+    round_robin(1, 18, 1518, 1'b1, "in_order_1", 1'b1);
+    for (int sc = 0; sc < 16; sc++)
+      check_next_pn(4 * sc);
+
+    // ONE LOST FRAME
+    foreach (counts[i])
+      if (counts[i] <= 2)
+        for (int gap = 1; gap <= 100; gap = (gap == 2) ? 100 : gap + 1) begin
+          gap_run(gap, counts[i], 1'b1);
+          gap_run(gap, counts[i], 1'b0);
+        end
+    check_next_pn(4);
+    check_next_pn(8);
+
+    // FRAME ONE PLACE LATE
+    // PN n + 1 goes ahead of n, which must pass within a window of 32.
+    set_window(32);
+    for (int n = 0; n < 4; n++) begin
+      filler(4, 8);
+      pn[4] += 1;
+      frame_on(4, 60, n % 2 == 0, "other");
+      pn[4] -= 2;
+      frame_on(4, 60, n % 2 == 0, "reordered");
+      pn[4] += 1;
+      filler(4, 6);
+      drain();
+    end
+    set_window(64);
+    check_next_pn(4);
+
+    // FRAME BEHIND A LATE ONE
+    // The late frame's PN is 10 past the expected one. Behind it comes a frame on the same
+    // association, or on the other of two in turn.
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 8; k++)
+        frame_on(n < 2 ? 4 : (k % 2 == 0 ? 8 : 4), 60, n % 2 == 0, "other");
+      pn[4] += 10;
+      frame_on(4, 60, n % 2 == 0, "other");
+      frame_on(4, 60, n % 2 == 0, "behind_late_same");
+      filler(4, 4);
+      drain();
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 8; k++)
+        frame_on(k % 2 == 0 ? 8 : 4, 60, n % 2 == 0, "other");
+      pn[4] += 10;
+      frame_on(4, 60, n % 2 == 0, "other");
+      frame_on(8, 60, n % 2 == 0, "behind_late_other");
+      for (int k = 0; k < 4; k++)
+        frame_on(k % 2 == 0 ? 4 : 8, 60, n % 2 == 0, "other");
+      drain();
+    end
+    check_next_pn(4);
+    check_next_pn(8);
+
+    // NO FRAME WITH THE EXPECTED PN
+    // Design review finding 15 at the channel. Cut and dropped frames restore nothing in the
+    // model, so the next PN is written again after each spacing.
+    unexpected_run(0, "unexpected_every_frame");
+    unexpected_run(24, "unexpected_every_frame_24");
+    unexpected_run(32, "unexpected_every_frame_32");
+    unexpected_run(40, "unexpected_every_frame_40");
+
+    // UNEXPECTED PNS IN LONG FRAMES
+    for (int count = 1; count <= 2; count++) begin
+      long_run(count, 1'b1);
+      long_run(count, 1'b0);
+    end
+    check_next_pn(4);
+    check_next_pn(8);
+
+    // FIRST FRAME AT A SET DISTANCE FROM A NEXT_PN WRITE OR A KEY INSTALL
+    for (int distance = 0; distance <= 40; distance += 40) begin
+      for (int n = 0; n < 2; n++) begin
+        filler(4, 6);
+        drain();
+        last_access(NEXT_PN_ACCESS, 4, pn[4]);
+        latency = access_end - access_start;
+        filler(4, 6);
+        drain();
+        placed_frame(NEXT_PN_ACCESS, 4, distance, latency, n == 0, $sformatf("after_next_pn_write_%0d", distance));
+        filler(4, 3);
+        drain();
+      end
+    end
+    for (int distance = 0; distance <= 40; distance += 40) begin
+      for (int n = 0; n < 2; n++) begin
+        filler(4, 6);
+        drain();
+        stage_install(4, random_assoc());
+        last_access(INSTALL_ACCESS, 4, pn[4]);
+        latency = access_end - access_start;
+        filler(4, 6);
+        drain();
+        placed_frame(INSTALL_ACCESS, 4, distance, latency, n == 0, $sformatf("after_key_install_%0d", distance));
+        filler(4, 3);
+        drain();
+      end
+    end
+    check_next_pn(4);
+
+    // FIRST FRAME AFTER A CORE RESET
+    // The key, SA and PN memories keep their contents, and REPLAY_WINDOW is the last register
+    // written again.
+    for (int distance = 0; distance <= 40; distance += 40) begin
+      for (int n = 0; n < 2; n++) begin
+        filler(4, 6);
+        core_reset();
+        last_access(WINDOW_ACCESS, 4, pn[4]);
+        latency = access_end - access_start;
+        repeat (200) @(posedge clk);
+        placed_frame(WINDOW_ACCESS, 4, distance, latency, n == 0, $sformatf("after_core_reset_%0d", distance));
+        filler(4, 3);
+        drain();
+      end
+    end
+    check_next_pn(4);
+
+    check_held();
+    foreach (class_order[i])
+      report(class_order[i]);
+    check_outputs();
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
