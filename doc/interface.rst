@@ -445,7 +445,7 @@ Revision A reads these bits as reserved. It stores CTRL bits 2 and 1 and reads t
      - CANCELLED
      - the channel's fail lockout holds, and it replaces every other verdict
 
-The rule for CTRL in "Where requests meet" applies to ENABLE alone. The channel reads BURN when it decides a frame and CLEAR when it gives the frame's verdict, which under back-pressure on the completions can be hundreds of cycles later. A frame that starts after the APB write of CTRL has completed sees the new values. A frame in flight during the write, or decided and waiting for a completion entry, can see each of the two bits old or new on its own.
+The rule for CTRL in "Where requests meet" applies to ENABLE alone. The channel reads BURN when it decides a frame and CLEAR, which it registers first, in the cycle before it gives the frame's verdict, which under back-pressure on the completions can be hundreds of cycles later. A frame that starts after the APB write of CTRL has completed sees the new values. A frame in flight during the write, or decided and waiting for a completion entry, can see each of the two bits old or new on its own.
 
 Neither feature moves a verdict, a PN write-back or a completion by a cycle. BURN is registered ahead of the verdict and only masks the restore's write, and the lockout replaces the code in the verdict's output register. The 8-cycle bound of "Output" therefore holds for the same frames as in revision A.
 

@@ -1,6 +1,6 @@
 --- a/rtl/common/msrx_pkg.sv
 +++ b/rtl/common/msrx_pkg.sv
-@@ -23,6 +23,12 @@
+@@ -24,6 +24,12 @@
    localparam logic [3:0] VERDICT_EXHAUSTED = 4'd6;
    localparam logic [3:0] VERDICT_MAC_ERROR = 4'd7;
    localparam logic [3:0] VERDICT_TRUNCATED = 4'd8;
@@ -15,16 +15,17 @@
    localparam logic [7:0] REG_CTRL           = 8'h00;   // top slice
 --- a/rtl/channel/msrx_channel.sv
 +++ b/rtl/channel/msrx_channel.sv
-@@ -387,6 +387,8 @@
+@@ -434,6 +434,9 @@
    logic [10:0] dec_delivered;
    logic        dec_fail;
    logic        dec_restore;
 +  logic        dec_burn;          // CTRL burn bit, a cycle old
++  logic        dec_clear;         // CTRL clear bit, a cycle old
 +  logic        dec_keep;          // an ICV failure keeps its advance
  
    logic        pn_write_request;
    logic        pn_write_grant;
-@@ -429,6 +431,9 @@
+@@ -476,6 +479,9 @@
    logic [5:0]  emit_assoc;
    logic        emit;
    logic [3:0]  verdict_credits;
@@ -34,7 +35,7 @@
  
    sequence_t   out_seq;
    logic [2:0]  out_record;
-@@ -458,7 +463,7 @@
+@@ -505,7 +511,7 @@
    logic [15:0] sci_valid;
    logic        config_busy;
  
@@ -43,7 +44,7 @@
    logic [CHANNEL_SCAN_CHAINS:0]   unused_scan;
  
    // WAKE STAGE
-@@ -478,7 +483,7 @@
+@@ -525,7 +531,7 @@
      .cfg_addr        (cfg_addr),
      .cfg_wdata       (cfg_wdata),
      .cfg_ack         (cfg_ack),
@@ -52,25 +53,45 @@
      .busy            (busy),
      .beat_valid      (w_valid),
      .beat_sof        (w_sof),
-@@ -1230,6 +1235,7 @@
+@@ -1135,7 +1141,8 @@
+   end
+ 
+   // The follower of a failed frame takes over its committed value a cycle after the verdict,
+-  // which is before the follower can be decided.
++  // which is before the follower can be decided. A failure that keeps its advance commits it,
++  // and the follower keeps the value that it read.
+   always_ff @(posedge gclk) begin
+     if (!reset_n) begin
+       handover <= 1'b0;
+@@ -1147,7 +1154,7 @@
+   always_ff @(posedge gclk) begin
+     handover_slot <= dec_slot;
+     for (int s = 0; s < SLOTS; s++) begin
+-      handover_valid[s] <= pred_valid[s] && (pred_slot[s] == dec_slot);
++      handover_valid[s] <= pred_valid[s] && (pred_slot[s] == dec_slot) && !dec_keep;
+     end
+   end
+ 
+@@ -1516,6 +1523,8 @@
      dec_advanced  <= rec_advanced[dec_record];
      dec_set_exh   <= rec_set_exh[dec_record];
      dec_assoc     <= rec_assoc[dec_record];
 +    dec_burn      <= ctrl_word[CTRL_BURN];
++    dec_clear     <= ctrl_word[CTRL_CLEAR];
      if (rec_cut[dec_record]) begin
        dec_base_code <= VERDICT_TRUNCATED;
      end else if (rec_mac_err[dec_record]) begin
-@@ -1254,7 +1260,8 @@
+@@ -1540,7 +1549,8 @@
    assign dec_code    = !dec_needs_icv ? dec_base_code
                       : slot_now_ok[dec_slot] ? VERDICT_PASS : VERDICT_ICV_FAIL;
    assign dec_fail    = dec_fire && (dec_code != VERDICT_PASS);
--  assign dec_restore = dec_fail && dec_advanced;
+-  assign dec_restore = dec_fail && dec_advanced && !dec_followed;
 +  assign dec_keep    = dec_burn && dec_needs_icv;
-+  assign dec_restore = dec_fail && dec_advanced && !dec_keep;
++  assign dec_restore = dec_fail && dec_advanced && !dec_followed && !dec_keep;
    assign restore_write = dec_restore;
  
    // A frame that restores the next PN returns its tag mask to the store a cycle after the
-@@ -1395,7 +1402,7 @@
+@@ -1685,7 +1695,7 @@
        if (resolve && set_exhausted) begin
          exhausted[r4_assoc] <= 1'b1;
        end
@@ -79,7 +100,7 @@
          exhausted[dec_assoc] <= 1'b0;
        end
        if (software_fresh) begin
-@@ -1493,11 +1500,31 @@
+@@ -1785,11 +1795,32 @@
    always_ff @(posedge gclk) begin
      if (emit) begin
        verdict_assoc  <= emit_assoc;
@@ -93,8 +114,9 @@
 +  // Verdicts are counted as they are given, in frame order. Only a pass ends a run of ICV
 +  // failures, because any other verdict can be had without the key. The eighth failure sets
 +  // the lock and every later verdict is given as cancelled. The clear bit of CTRL holds both
-+  // at zero while it is set.
-+  assign lock_enable = !ctrl_word[CTRL_CLEAR];
++  // at zero while it is set. It is registered first, since it comes from the top's register
++  // slice with little of the cycle left.
++  assign lock_enable = !dec_clear;
 +
 +  always_ff @(posedge gclk) begin
 +    if (!reset_n || !lock_enable) begin
@@ -112,7 +134,7 @@
    // EGRESS
  
    assign out_record = out_seq[2:0];
-@@ -1827,7 +1854,8 @@
+@@ -2121,7 +2152,8 @@
  
    // GATE, STATUS AND SCAN
    // The root gate stays open until no frame, verdict, write-back, credit or register
@@ -122,20 +144,20 @@
    assign busy = (live != '0)
                || in_frame
                || !fifo_empty
-@@ -1844,9 +1872,10 @@
+@@ -2139,9 +2171,10 @@
                || config_busy
                || egress_busy
                || verdict_valid
 -              || (verdict_credits != 4'(VERDICT_CREDITS));
 +              || (verdict_credits != 4'(VERDICT_CREDITS))
-+              || (!lock_enable && (fail_locked || (fail_count != '0)));
++              || (ctrl_word[CTRL_CLEAR] && (fail_locked || (fail_count != '0)));
  
 -  assign status_word = {30'b0, |exhausted, clock_open};
 +  assign status_word = {25'b0, fail_count, 1'b0, fail_locked, |exhausted, clock_open};
  
    // CHECKS
    // The checks are off while the reset is low or still unknown, as it is before the first
-@@ -1938,8 +1967,8 @@
+@@ -2266,8 +2299,8 @@
    // Scan chains are stitched after synthesis, which connects these ports.
    assign scan_out = '0;
  

@@ -64,13 +64,13 @@ names = ["status_word"]
 reason = "bits 31 to 7 and bit 3 of the status word are reserved for a later functional change and are tied low"
 
 # ECO
-# Revision B is an ECO on revision A's routed layout. The new flops of the burn bit and the fail lockout
+# Revision B is an ECO on revision A's routed layout. The new flops of the burn and clear bits and the fail lockout
 # hang on existing leaves of the clock tree, which adds sinks but no clock cell.
 [frozen]
 start = "build/msrx_channel/route.def"
 keep = ["pins", "outline", "clock_tree"]
-except = ["dec_burn*", "fail_count*", "fail_locked*"]
-reason = "the ECO's five new flops join existing clock leaves as sinks"
+except = ["dec_burn*", "dec_clear*", "fail_count*", "fail_locked*"]
+reason = "the ECO's six new flops join existing clock leaves as sinks"
 
 [[goal]]
 figure = "cells_added"

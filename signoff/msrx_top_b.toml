@@ -110,15 +110,15 @@ reason = "scan inputs, which the functional SDC leaves untimed for setup; with s
 
 # ECO
 # Revision B's top is revision A's routed top with revision B's channel views, so its synthesized netlist
-# is revision A's. The change as a whole may add 150 cells and move 400, and the channel's ECO adds 48
-# and moves none, which leaves the top 102 to add.
+# is revision A's. The change as a whole may add 150 cells and move 400, and the channel's ECO adds 58
+# and moves none, which leaves the top 92 to add.
 [frozen]
 start = "build/msrx_top/final.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
-max = 102
+max = 92
 
 [[goal]]
 figure = "cells_moved"
@@ -126,6 +126,6 @@ max = 400
 
 # POWER AND IR DROP
 # As for revision A: the feed points under the bump pads, and each channel's power from revision A's
-# whole run, since the ECO adds 48 cells to about 100,000.
+# whole run, since the ECO adds 58 cells to about 100,000.
 [power]
 macro_mw.msrx_channel = 18.984

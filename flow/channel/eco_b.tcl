@@ -231,6 +231,17 @@ set advanced_kept [new_net dec_advanced_kept_n]
 add_cell OR2x2_ASAP7_75t_L eco_restore_keep A $advanced_n B $dec_keep Y $advanced_kept
 move_pin [lindex $restore_loads 0] $advanced_kept
 
+# A failure that keeps its advance hands no committed value to the frame that follows it, which
+# keeps the value that it read. The keep is taken on the choice of the follower, which is known a
+# cycle ahead, and not on the failure, which comes from the ICV compare.
+foreach slot {0 1 2} {
+    set handover [find_inst [format {handover_valid\[%d\]$_SDFF_PP0_} $slot]]
+    set handover_kept [new_net handover_kept$slot]
+    add_cell OA21x2_ASAP7_75t_R eco_handover_keep$slot A1 [pin_net $burn QN] A2 $needs_icv_n \
+        B [pin_net $handover D] Y $handover_kept
+    move_pin [$handover findITerm D] $handover_kept
+}
+
 set set_exhausted_kept [new_net dec_set_exh_kept_n]
 set exhausted_loads [functional_loads $set_exhausted_n]
 add_cell OR2x2_ASAP7_75t_R eco_exhausted_keep A $set_exhausted_n B $dec_keep Y $set_exhausted_kept
@@ -277,12 +288,16 @@ foreach flop $status_flops bit {0 1 2 3} code $emit_code {
 
 # FAIL COUNTER
 # An ICV failure (code 2) counts up and a pass (code 0) clears the count, each only on emit while not
-# locked. The clear bit of CTRL and the reset hold both at zero. Bit 1 of the code comes last from the
+# locked. The clear bit of CTRL, registered first, and the reset hold both at zero. Bit 1 of the code comes last from the
 # ICV compare, with about 75 ps to spare at the verdict registers, so it enters at the last gate. While
 # counting, a set bit 1 takes the raised count and a clear one takes zero; otherwise the count is held.
 lassign $emit_code code0 code1 code2 code3
-set clear_n [new_net clear_n]
-add_cell INVx1_ASAP7_75t_R eco_clear A $clear_input Y $clear_n
+# The clear bit goes straight to a flop as well, through a hold buffer, since the port's minimum
+# input delay is 0.
+set clear_held [new_net ctrl_clear_held]
+add_cell HB3xp67_ASAP7_75t_R eco_ctrl_clear_hold A $clear_input Y $clear_held
+set clear [add_cell SDFHx1_ASAP7_75t_R {dec_clear$_DFF_P_} D $clear_held QN [new_net dec_clear_n]]
+set clear_n [pin_net $clear QN]
 set live [new_net lockout_live]
 add_cell AND2x2_ASAP7_75t_R eco_lockout_live A $reset_n B $clear_n Y $live
 
@@ -305,16 +320,16 @@ add_cell AND3x1_ASAP7_75t_R eco_count_raised3 A $live B $low_pair C $count2 Y $r
 set fail_or_pass [new_net fail_or_pass]
 add_cell NOR3x1_ASAP7_75t_L eco_fail_or_pass A $code3 B $code2 C $code0 Y $fail_or_pass
 set counting [new_net counting]
-add_cell AND3x1_ASAP7_75t_L eco_counting A $emit B $locked_n C $fail_or_pass Y $counting
+add_cell AND3x2_ASAP7_75t_L eco_counting A $emit B $locked_n C $fail_or_pass Y $counting
 set counting_n [new_net counting_n]
 add_cell NAND3x1_ASAP7_75t_L eco_counting_n A $emit B $locked_n C $fail_or_pass Y $counting_n
 foreach index {0 1 2 3} {
     set chosen [new_net count_chosen$index]
-    add_cell AO22x1_ASAP7_75t_L eco_count_chosen$index A1 $counting A2 $raised($index) B1 $counting_n B2 $held($index) \
+    add_cell AO22x2_ASAP7_75t_L eco_count_chosen$index A1 $counting A2 $raised($index) B1 $counting_n B2 $held($index) \
         Y $chosen
     set kept [new_net count_kept$index]
     add_cell AND2x2_ASAP7_75t_L eco_count_kept$index A $counting_n B $held($index) Y $kept
-    add_cell AO21x1_ASAP7_75t_L eco_count_next$index A1 $code1 A2 $chosen B $kept Y $next($index)
+    add_cell AO21x2_ASAP7_75t_L eco_count_next$index A1 $code1 A2 $chosen B $kept Y $next($index)
 }
 
 # ROOT GATE HELD OPEN
@@ -325,6 +340,17 @@ set open_next [new_net open_next]
 set open_pin [$clock_open findITerm D]
 add_cell AO21x1_ASAP7_75t_R eco_open_next A1 $clear_input A2 $lockout_any B [$open_pin getNet] Y $open_next
 move_pin $open_pin $open_next
+
+# SCAN INPUT BUFFERS
+# Each new flop takes its scan input through a buffer beside it. It keeps hold on the path from the
+# flop before it in its chain, which can sit on a leaf of the tree 40 ps earlier.
+set scan_buffer [dict create]
+foreach flop [concat [list $burn $clear] $lockout] {
+    set scan_net [new_net "[string map {$ _ [ _ ] _} [$flop getName]]_scan_in"]
+    [$flop findITerm SI] connect $scan_net
+    dict set scan_buffer [$flop getName] \
+        [add_cell BUFx2_ASAP7_75t_R "eco_scan_hold[llength [dict keys $scan_buffer]]" Y $scan_net]
+}
 
 # PLACEMENT
 # Each new cell starts at the mean place of the cells it connects to, first those placed before the ECO,
@@ -405,7 +431,7 @@ while {[llength $nets] > 0} {
         lappend leaves $net
     }
 }
-foreach flop [concat [list $burn] $lockout] {
+foreach flop [concat [list $burn $clear] $lockout] {
     lassign [$flop getLocation] x y
     set nearest 1e30
     foreach net $leaves {
@@ -452,7 +478,7 @@ proc chain_step {net depth pure} {
 
 # Each new flop goes into its chain right after the nearest existing scan flop that is not the last of
 # its chain, and takes that flop's scan enable.
-foreach flop [concat [list $burn] $lockout] {
+foreach flop [concat [list $burn $clear] $lockout] {
     lassign [$flop getLocation] x y
     set candidates {}
     foreach inst [$block getInsts] {
@@ -471,7 +497,7 @@ foreach flop [concat [list $burn] $lockout] {
     }
     [$flop findITerm SE] connect [pin_net $previous SE]
     touch [pin_net $previous SE]
-    [$flop findITerm SI] connect $link
+    [[dict get $scan_buffer [$flop getName]] findITerm A] connect $link
     touch $link
     move_pin [lindex $step 0] [pin_net $flop QN]
     puts "ECO [$flop getName] stitched after [$previous getName]"
