@@ -359,6 +359,7 @@ module msrx_channel
   logic         act_ask;
   logic [1:0]   act_slot;
   logic [5:0]   act_assoc;
+  logic         act_stale;
   logic         prime_start;      // an install or NEXT_PN write has landed
   logic [5:0]   prime_start_assoc;
   logic         prime_pending;    // masks to start for a written association
@@ -372,6 +373,7 @@ module msrx_channel
   logic         read_prime2;
   logic         prime_data;       // its PN is in pn_data
   logic         prime_ask;
+  logic         mask_asking;
   logic         prime_cancel;
   logic         prime_fresh;      // the write that started it shows as a change now
   logic [1:0]   prime_slot;
@@ -879,7 +881,7 @@ module msrx_channel
   assign prime_pn_read     = prime_loading && !prime_wait1 && !pn_read && !retry_read && !software_read && !read_prime1
                           && !read_prime2 && !prime_data;
   assign prime_cancel      = prime_start || (change && (change_assoc == prime_assoc) && !prime_fresh);
-  assign prime_ask         = prime_data && !act_ask;
+  assign prime_ask         = prime_data && !act && !pn_busy && !mask_asking;
 
   // The PN waits in pn_data for one cycle only, so a frame's ask in that cycle sends the
   // entry to be read again.
@@ -973,9 +975,10 @@ module msrx_channel
   end
 
   // A frame sent back from the check reads again only when no other frame of its association
-  // waits for its verdict.
+  // waits for its verdict. A software write to the association waits for this frame, so the
+  // frame does not wait for it.
   always_comb begin
-    retry_hold = pn_write_request && (pn_assoc == r4_assoc);
+    retry_hold = 1'b0;
     for (int k = 0; k < RECORDS; k++) begin
       if (rec_valid[k] && rec_pending[k] && (rec_assoc[k] == r4_assoc) && (3'(k) != r4_record)) begin
         retry_hold = 1'b1;
@@ -1113,7 +1116,7 @@ module msrx_channel
     pred_found_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_busy[s] && slot_last[s] && !slot_prime[s] && rec_pending[slot_record[s]]
-          && (rec_assoc[slot_record[s]] == rec_assoc[pn_record])) begin
+          && (rec_assoc[slot_record[s]] == rec_assoc[pn_record]) && !(dec_fire && (dec_slot == 2'(s)))) begin
         pred_found      = 1'b1;
         pred_found_slot = 2'(s);
       end
@@ -1147,7 +1150,7 @@ module msrx_channel
   always_ff @(posedge gclk) begin
     handover_slot <= dec_slot;
     for (int s = 0; s < SLOTS; s++) begin
-      handover_valid[s] <= pred_valid[s] && (pred_slot[s] == dec_slot);
+      handover_valid[s] <= pred_valid[s] && slot_busy[s] && (pred_slot[s] == dec_slot);
     end
   end
 
@@ -1159,7 +1162,7 @@ module msrx_channel
         pred_valid[s] <= pred_found;
       end else if (retry_read && (r4_slot == 2'(s))) begin
         pred_valid[s] <= 1'b0;
-      end else if (dec_fire && (pred_slot[s] == dec_slot)) begin
+      end else if ((dec_fire && (pred_slot[s] == dec_slot)) || (release_slot && (released_slot == 2'(s)))) begin
         pred_valid[s] <= 1'b0;
       end
       if (pn_read && (rec_slot[pn_record] == 2'(s))) begin
@@ -1171,7 +1174,9 @@ module msrx_channel
   assign frame_ask = resolve && resolve_go && advance_write && !slot_stale[r4_slot];
 
   // The mask store acts a cycle after the check, which keeps the check's decision off its
-  // entries. No other frame reaches its lookup before then.
+  // entries. No other frame reaches its lookup before then. A frame that read its key before an
+  // install of its association takes no mask from the store and asks for none, and computes
+  // its own with the key that it read.
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       act     <= 1'b0;
@@ -1186,6 +1191,8 @@ module msrx_channel
     act_slot  <= r4_slot;
     act_assoc <= r4_assoc;
   end
+
+  assign act_stale = slot_stale[act_slot] || (change && (change_assoc == act_assoc));
 
   msrx_mask_store #(
     .ENTRIES (MASK_ENTRIES)
@@ -1203,13 +1210,14 @@ module msrx_channel
     .act              (act),
     .act_slot         (act_slot),
     .act_assoc        (act_assoc),
-    .claim            (1'b1),
-    .own_request      (!mask_found),
-    .ask              (act_ask || prime_ask),
+    .claim            (!act_stale),
+    .own_request      (!mask_found || act_stale),
+    .ask              ((act_ask && !act_stale) || prime_ask),
     .ask_slot         (act_ask ? act_slot : prime_slot),
     .ask_assoc        (act_ask ? act_assoc : prime_assoc),
     .ask_pn           (act_ask ? advanced_pn : pn_data),
     .ask_count        ((act_ask && !mask_found) ? 2'd2 : 2'd3),
+    .asking           (mask_asking),
     .invalidate       (invalidate),
     .invalidate_assoc (invalidate_assoc),
     .release_slot     (release_slot),
@@ -1308,7 +1316,7 @@ module msrx_channel
           slot_result[s] <= 1'b1;
           slot_ok[s]     <= slot_tag[s] == 128'd0;
         end
-        if (act && !mask_found && (act_slot == 2'(s))) begin
+        if (act && (!mask_found || act_stale) && (act_slot == 2'(s))) begin
           slot_own[s] <= 1'b1;
         end else if (own_valid && (own_slot == 2'(s))) begin
           slot_own[s] <= 1'b0;
@@ -1502,7 +1510,8 @@ module msrx_channel
   always_comb begin
     followed_next = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (pred_valid[s] && (pred_slot[s] == rec_slot[dec_record]) && rec_resolved[slot_record[s]]
+      if (pred_valid[s] && slot_busy[s] && rec_pending[slot_record[s]]
+          && (pred_slot[s] == rec_slot[dec_record]) && rec_resolved[slot_record[s]]
           && !(advance_held && (advance_record == slot_record[s]))) begin
         followed_next = 1'b1;
       end

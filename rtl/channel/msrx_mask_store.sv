@@ -29,6 +29,7 @@ module msrx_mask_store #(
   input  logic [5:0]    ask_assoc,
   input  logic [63:0]   ask_pn,
   input  logic [1:0]    ask_count,        // 1 to 3
+  output logic          asking,
 
   // SOFTWARE CHANGES
   input  logic          invalidate,
@@ -101,7 +102,9 @@ module msrx_mask_store #(
   logic [IW-1:0]       ask_known_at;
   logic                ask_step;
   logic                ask_cancel;
+  logic                ask_start;
   logic [ENTRIES-1:0]  usable;
+  logic [ENTRIES-1:0]  spare;              // may be taken: ready, or queued and not yet sent, held by no frame
   logic [ENTRIES-1:0]  evictable;
   logic [ENTRIES-1:0]  idle;               // ready masks of an association without recent frames
   logic [ENTRIES-1:0]  choice;
@@ -192,12 +195,14 @@ module msrx_mask_store #(
   // or a change of the association ends the asks still open.
   assign ask_cancel = invalidate && (invalidate_assoc == ask_association);
   assign ask_step   = ask_active && ask_compared && !ask_cancel;
+  assign ask_start  = ask && !(invalidate && (invalidate_assoc == ask_assoc));
+  assign asking     = ask_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ask_active   <= 1'b0;
       ask_compared <= 1'b0;
-    end else if (ask) begin
+    end else if (ask_start) begin
       ask_active   <= 1'b1;
       ask_compared <= 1'b0;
     end else if (ask_cancel) begin
@@ -212,7 +217,7 @@ module msrx_mask_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (ask) begin
+    if (ask_start) begin
       ask_level       <= 2'd1;
       ask_last        <= ask_count;
       ask_key_slot    <= ask_slot;
@@ -228,16 +233,18 @@ module msrx_mask_store #(
     end
   end
 
-  // A place is a free entry, then a ready mask of a lower level that no frame holds, then one
-  // whose association has asked for none while IDLE others did.
+  // A place is a free entry, then a ready or unsent mask of a lower level that no frame holds,
+  // then one whose association has asked for none while IDLE others did. The entry that the
+  // last lookup found is kept for the frame that acts on it.
   // Nothing but an ask takes a place, so a free or ready entry stays so until the ask uses it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       usable[i]    = state[i] == FREE;
-      evictable[i] = (state[i] == READY) && !owned[i] && !(claim_ready && (held_index == IW'(i)))
-                   && (level[i] > ask_level);
-      idle[i]      = (state[i] == READY) && !owned[i] && !(claim_ready && (held_index == IW'(i)))
-                   && (age[i] == (IW + 1)'(IDLE));
+      spare[i]     = !owned[i] && !(held_hit && (held_index == IW'(i)))
+                   && ((state[i] == READY)
+                       || ((state[i] == PENDING) && queued[i] && !(request_take && !request_own && (pick_index == IW'(i)))));
+      evictable[i] = spare[i] && (level[i] > ask_level);
+      idle[i]      = spare[i] && (age[i] == (IW + 1)'(IDLE));
     end
     choice = (usable != '0) ? usable : ((evictable != '0) ? evictable : idle);
     place_found = 1'b0;
@@ -382,9 +389,9 @@ module msrx_mask_store #(
       // masks, which lie behind its next PN, free to be taken.
       if ((place && (place_index == IW'(i))) || (promote && (ask_known_at == IW'(i)))) begin
         age[i] <= '0;
-      end else if (ask && (assoc[i] == ask_assoc)) begin
+      end else if (ask_start && (assoc[i] == ask_assoc)) begin
         age[i] <= (IW + 1)'(IDLE);
-      end else if (ask && (age[i] != (IW + 1)'(IDLE))) begin
+      end else if (ask_start && (age[i] != (IW + 1)'(IDLE))) begin
         age[i] <= age[i] + 1'b1;
       end
       if (result_valid && (result_entry == IW'(i)) && (state[i] == PENDING)) begin
