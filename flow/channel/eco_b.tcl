@@ -346,7 +346,7 @@ move_pin $open_pin $open_next
 # flop before it in its chain, which can sit on a leaf of the tree 40 ps earlier.
 set scan_buffer [dict create]
 foreach flop [concat [list $burn $clear] $lockout] {
-    set scan_net [new_net "[string map {$ _ [ _ ] _} [$flop getName]]_scan_in"]
+    set scan_net [new_net "eco_scan_in[llength [dict keys $scan_buffer]]"]
     [$flop findITerm SI] connect $scan_net
     dict set scan_buffer [$flop getName] \
         [add_cell BUFx2_ASAP7_75t_R "eco_scan_hold[llength [dict keys $scan_buffer]]" Y $scan_net]
