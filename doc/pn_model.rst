@@ -3,12 +3,19 @@ PN replay models
 
 Each channel keeps a next PN per association in its 64-entry PN table. A
 frame reads it after the lookup, advances it at once to max(next PN, PN + 1)
-and restores it at the verdict if the frame fails and had changed it
+and restores it at the verdict if the frame fails and had raised it
 (lolo-msrx architecture, Channel pipeline items 2 to 4 and 9, and Memories).
+Frames of one association may follow each other through the table read
+before their verdicts, under the follow rule described below. Before it, a
+frame read the table only when no frame of its association waited for a
+verdict. Frames with unexpected PNs on one association were then decided
+no faster than one per time from table read to verdict, which is longer
+than a minimum frame on the wire (lolo-msrx design review, finding 15).
+
 We checked this protocol in two Murphi models before the RTL, which also
-cover findings 2 and 6 of the lolo-msrx design review. One covers the
-messages between the sender, the replay state and software. The other covers
-the replay pipeline cycle by cycle. Both run under rumur 2025.02.02 (Debian
+cover findings 2 and 6 of the review. One covers the messages between the
+sender, the replay state and software. The other covers the replay pipeline
+cycle by cycle, with the follow rule. Both run under rumur 2025.02.02 (Debian
 package ``rumur``, installed by the make target if missing) with
 
 .. code-block:: sh
@@ -17,26 +24,47 @@ package ``rumur``, installed by the make target if missing) with
 
 which checks both clean models and all planted bugs, and fails if a clean
 model fails or a planted bug gives no counterexample. Output goes to
-``build/model_check/``.
+``build/model_check/`` (``MODEL_OUT``), and ``MODEL_THREADS`` sets the
+verifier threads (two by default).
 
 Abstraction
 -----------
 
-Both models use the same small PN space.
+Both models use a small PN space. The pipeline model's is smaller, so that
+three frames of one association can wait for their verdicts within the run
+time.
 
-- The 32-bit PN field of the SecTAG has 4 values and the upper half has 3, so
-  the PN space holds 12 values and PN 11 stands for 2^64 - 1.
-- The window is picked at reset from 0, 1 and 2, which keeps it below the
-  size of the low part as XPN requires.
-- Software writes next PN values 0, 7 or 11 (7 lies past the first wrap of
-  the low part).
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Message model
+     - Pipeline model
+   * - Values of the 32-bit PN field (low part)
+     - 4
+     - 3
+   * - Values of the upper half
+     - 3
+     - 2
+   * - PN that stands for 2^64 - 1
+     - 11
+     - 5
+   * - Window, picked at reset
+     - 0, 1 or 2
+     - 0 or 2
+   * - Next PN values written by software
+     - 0, 7, 11
+     - 0, 4, 5
+
+- The window stays below the size of the low part, as XPN requires.
+- Software values 7 and 4 lie past the first wrap of the low part.
 - There are two associations, declared as a scalarset so that symmetric
   states are merged.
 - The ICV result is a free choice at each verdict.
 
-This reaches the clamp at zero, the wrap of the low part, the carry out of
-the top and the exhausted flag. A model PN of block b and low part l maps to
-b x 2^32 + l on the chip. The bench cases below use real values with the
+Both models reach the clamp at zero, the wrap of the low part, the carry out
+of the top and the exhausted flag. A model PN of block b and low part l maps
+to b x 2^32 + l on the chip. The bench cases below use real values with the
 same relations.
 
 Message model
@@ -72,28 +100,81 @@ decisions from the registers at its start and applies them at its end. It
 holds:
 
 - the lookup stage, the table read stage and the check stage (advance),
-- two slots for checked frames waiting for their verdicts, with the verdict
-  and restore in one cycle,
+- three slots for checked frames waiting for their verdicts, with the
+  verdict and restore in one cycle,
 - the PN table as a register file with registered read data and no
-  read-during-write bypass, plus the exhausted and hold flops,
-- one write port with the arbitration below,
+  read-during-write bypass, plus the exhausted flags,
+- one read port and one write port, with the arbitration below,
 - one software write request from the register slice.
 
 A SecTAG can enter the lookup stage in any cycle, and the oldest checked
-frame can end with a pass or a fail in any cycle. Alongside the hardware, the
-model keeps the message model's next PN per association and updates it at
-each check, verdict and software write.
+frame can end with a pass or a fail in any cycle. The PN field of a frame is
+picked when the frame reads the table, and the software value when the write
+lands, because nothing looks at either before. Alongside the hardware, the
+model keeps an in-order reference, which is the message model's next PN per
+association after the frames decided so far. The reference takes each frame
+at its verdict in arrival order, a failing frame leaves it unchanged, and a
+software write sets it.
+
+Follow rule
+~~~~~~~~~~~
+
+A frame is waiting from the cycle it enters the table read stage to its
+verdict. The committed value c(A) of association A is the reference's next
+PN, and the oldest waiting frame of A holds it. A frame F of A is handled as
+follows.
+
+#. **Read.** F enters the table read stage when no software write to A
+   waits, every waiting frame of A has finished its check (its advance
+   written, or nothing to write), none of them set the exhausted flag, and A
+   has fewer than three waiting frames. The read itself waits a cycle while
+   the frame decided in that cycle is of A and could restore.
+#. **Committed value.** A frame that reads with no waiting frame of A takes
+   the value it read as c. When the oldest waiting frame O of A is decided,
+   the next waiting frame of A takes c = max(c(O), x(O) + 1) if O passed and
+   c = c(O) if O failed, where x(O) is the recovered PN of O.
+#. **Check.** F recovers x from the value v it read. If F has earlier
+   waiting frames of A, it also recovers x_m from the c of the oldest of
+   them. If x and x_m differ (the carry out included), F goes back and reads
+   again once the read conditions hold and no other frame of A waits. If a restore
+   to A was written since F's read, F goes back and reads again once the read
+   conditions hold, a waiting software write aside. Otherwise F advances as
+   before. It writes x + 1 if x >= v (or sets the exhausted flag at
+   2^64 - 1) through the same write port with the same priorities.
+#. **Verdict.** A frame O could restore if it is not cancelled and x(O) >=
+   c(O). If it then fails, the verdict cycle writes R = max(c(O), x(N) + 1
+   over every other checked, uncancelled waiting frame N of A), which clears
+   the exhausted flag if O set it. A pass writes nothing.
+#. **Software write.** It waits until no frame of A is waiting, and blocks
+   new reads of A from its request on, as before.
+
+The value that F reads assumes that every frame ahead passes, and c assumes
+that every one fails, so the reference value at F's verdict lies between
+them. When both give the same PN, so does every value between, which is why
+F is recovered twice. Frames are still decided in arrival order. A frame
+that goes back stays in the check stage and reads from there, so the frames
+behind it wait.
+
+Properties
+~~~~~~~~~~
 
 The model checks these properties.
 
-- **Ownership.** An advance is written only when no older frame of the
-  association waits for a verdict. A restore is written only over the advance
-  of the same frame. A software write lands only when no frame of the
-  association is between its table read and its verdict.
-- **Data.** The registered read data at the check equals the next PN of the
-  message model, and so does the table at the end of each cycle.
-- **Order.** No table read meets a write to the same entry in the same cycle,
-  and no frame reads ahead of a waiting software write to its association.
+- **Data.** At the end of each cycle the table entry of A equals max(c(A),
+  x(W) + 1 over the checked and uncancelled waiting frames W of A), which is
+  c(A) when no frame of A waits. Here 2^64 stands for 2^64 - 1 with the
+  exhausted flag set. The oldest waiting frame of A holds c(A).
+- **Recovery.** At each check, the recovered PN and its cancel equal the
+  reference for the frame at its place, for every verdict that the frames
+  ahead can still get. At each verdict the recovered PN equals the
+  reference. A cancelled frame keeps no PN field, so it is compared at its
+  check only.
+- **Ownership.** An advance is written only over the entry that the frame
+  read. A software write lands only when no frame of the association is
+  waiting.
+- **Order.** No table read meets a write to the same entry in the same
+  cycle, and no frame enters the read stage ahead of a waiting software
+  write.
 - **Replay.** The replay properties of the message model hold.
 - **Progress.** The pipeline and the software write can always drain.
 
@@ -102,7 +183,8 @@ Frames complete in arrival order by construction in both models.
 Results
 -------
 
-Both clean models hold. Run times are for two verifier threads.
+Both clean models hold with the rules above. Run times are for four verifier
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +196,22 @@ Both clean models hold. Run times are for two verifier threads.
    * - messages
      - 3
      - 4,433,606
-     - about 70 s
+     - about 60 s
    * - pipeline
-     - 5 (lookup, read, check, 2 waiting)
-     - 2,266,350
-     - about 40 s
+     - 6 (lookup, read, check, 3 slots)
+     - 1,293,361
+     - about 140 s
 
 Each planted bug gives a counterexample in under a second. The whole
-``make model`` takes about two and a half minutes with the C builds.
+``make model`` takes about four minutes with the C builds. Most of the
+pipeline model's time goes to the liveness check, which rumur runs on one
+thread after the search. With the default two threads the pipeline model
+takes about 170 s.
+
+We also ran the clean pipeline model once with a wider PN space, outside
+``make model``. It held with 4 values of the low part (5,772,384 states,
+about 12 minutes) and with 3 values of the upper half (2,969,335 states,
+about 6 minutes).
 
 What we decided
 ---------------
@@ -130,37 +220,83 @@ What we decided
   restore is written in its verdict cycle and does not wait. An advance that
   meets a restore stalls the check stage for one cycle, and the stages behind
   it stall too. Software takes only a cycle with no restore and no advance.
-- **Hold.** The hold on an association is set when a frame enters the table
-  read stage and cleared by that frame's verdict. It covers every frame,
-  including frames that turn out cancelled or below next PN. The narrower
-  rule (hold only while a write-back is pending) lets a software write land
-  between the check and the verdict of a frame that wrote nothing (bug
-  ``BUG_EARLY_RELEASE`` below). On in-order traffic all frames advance, so
-  the wider hold costs nothing there.
-- **Release.** The lookup stage sees the release in the verdict cycle itself,
-  so a waiting frame reads in the next cycle without a bubble. This keeps a
-  cycle out of the interlock loop of finding 6. It is safe only because the
-  restore does not wait for the port (``BUG_ADVANCE_FIRST``).
-- **Software write against a pending write-back.** The write waits until the
-  frame's verdict and its restore are written, then lands, so the software
-  value stands. A waiting software write also blocks new reads of its
-  association, so it waits for at most one frame of that association. Frames
-  of other associations go on until a blocked frame reaches the lookup stage.
-- **Held value.** A frame holds the entry as its table read returned it, next
-  PN and exhausted flag together, and not the max. Because of the hold, this
-  is the table value just before the frame's advance. An exhausted entry
-  cancels its frames, so a frame that advanced read the flag clear, and
-  writing the pair back clears the flag only when this frame set it.
-- **Changed.** A frame changed the entry if its recovered PN is at least the
-  next PN it read, compared in 65 bits. A frame with PN 2^64 - 1 on an entry
-  at 2^64 - 1 therefore counts, since it sets the exhausted flag.
+- **Hold.** An association is held while any of its frames is between the
+  table read stage and its verdict. This covers every frame, including
+  frames that turn out cancelled or below next PN. The narrower rule (hold only while a
+  write-back is pending) lets a software write land between the check and
+  the verdict of a frame that wrote nothing (bug ``BUG_EARLY_RELEASE``
+  below). On in-order traffic all frames advance, so the wider hold costs
+  nothing there.
+- **Release.** The lookup stage sees the frame decided in a cycle as gone in
+  that cycle, for the count of waiting frames and for the exhausted flag, and
+  so does a frame that waits to read on its own. A waiting frame therefore
+  reads in the next cycle without a bubble. This keeps a cycle out of the
+  interlock loop of finding 6. It is safe only because the restore does not
+  wait for the port (``BUG_ADVANCE_FIRST``).
+- **Software write against a pending write-back.** The write waits until
+  every waiting frame of its association has its verdict and restore
+  written, then lands, so the software value stands. A waiting software write
+  also blocks new reads of its association, so it waits for at most the three
+  frames that are already waiting. Frames of other associations go on until a
+  blocked frame reaches the lookup stage.
+- **Restore value.** A frame no longer holds the entry it read for its
+  restore. A frame behind it may have raised the entry since, so the restore
+  is computed from c and the recovered PNs of the frames behind.
+- **Raised.** A frame could restore if its recovered PN is at least its c,
+  compared in 65 bits, whatever its verdict turns out to be. A frame that
+  wrote nothing, because a frame ahead had taken the entry past its PN, can
+  still raise the entry above c once it is the oldest, since the restore of
+  the frame ahead counts its PN. The read stage waits on this condition and
+  not on the fail, so it does not depend on the ICV compare.
+- **Restore in the check cycle.** A restore written in the cycle of a
+  frame's check counts as written between its read and its check. The
+  restore value leaves out that frame, and a frame that completed its check
+  with nothing to write would be left above the table. With only earlier
+  restores counted, the model failed (W = 2, next PN 0, a frame with PN 0
+  advances to 1, its copy reads 1 and has nothing to write, and the first
+  frame fails and restores 0 in the copy's check cycle).
+- **Compare of the two recoveries.** x and x_m are compared as recovered
+  PNs with the carry out. The exhausted flag is left to the read condition
+  (``BUG_FOLLOW_EXHAUSTED``).
+- **Committed value at the read.** A frame takes its c at its read when no
+  earlier frame of its association waits, and otherwise from the verdict of
+  the frame ahead. A frame in the table read stage holds no c yet.
+- **Second read.** A frame that goes back stays in the check stage and uses
+  the read port from there. The table read stage behind it is stalled in
+  those cycles, so one read port is enough.
+- **Waiting frames per association.** At most three, the number of context
+  slots. The safety properties also hold without this limit, where a fourth
+  frame waits in the check stage for a slot (1,454,893 states). The limit is
+  therefore for the slots, and not for the protocol.
+- **Reading on its own.** A frame whose two recoveries differ waits until
+  no frame of its association waits. An earlier read is not wrong, but it
+  reads the same value and goes back again. The safety properties hold
+  without the wait, with the same state count, so the wait only keeps the
+  read port free.
 - **Top of the PN space.** PN 2^64 - 1 leaves next PN at 2^64 - 1 and sets
   the exhausted flag. A software write clears the flag.
 - **Carry out of the top.** When the recovery needs the upper half plus one
   and the upper half is already all ones, the PN lies beyond 2^64 - 1. The
   frame is cancelled and writes nothing.
 
-The models also showed three points that the RTL and the specification
+The follow rule was first checked as proposed, and two of its parts gave
+counterexamples. The rule above has both changed.
+
+- The read condition on a possible restore was tested when the frame entered
+  the table read stage. The read comes a cycle or more later, so a restore
+  could still meet it (W = 0, next PN 0, a frame with PN 0 advances to 1, a
+  second frame enters the read stage in a cycle without a verdict, and the
+  first frame fails and restores 0 in the second frame's read cycle). The
+  condition is now tested in the read cycle. A restore in the cycle of entry
+  lands before the read, so the entry needs no test.
+- A waiting software write also held back a second read. The frame that
+  reads again is already waiting, so the software write waits for it, and
+  the two deadlocked (W = 0, next PN 0, a frame with PN 0 advances to 1, its
+  copy reads 1 and is recovered as 3 against 0 from c, software requests a
+  write to the association, and the first frame passes). A second read now
+  ignores a waiting software write.
+
+The models also showed four points that the RTL and the specification
 should state.
 
 - The recovered PN cannot be below the lowest acceptable PN, so the late test
@@ -177,13 +313,45 @@ should state.
   the condition because it saves a write port cycle, and because it becomes
   necessary if the hold is ever narrowed (it fails together with early
   release).
+- The two recoveries of a following frame differ exactly when the PN
+  recovered from c lies below the lowest acceptable PN after every frame
+  ahead passes. That is a frame replayed or late against the frames ahead,
+  such as a copy of one of them, so a frame with a PN above those ahead
+  always follows. In the model's small PN space frames go back far more
+  often than on the chip.
+
+How the RTL carries the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel's RTL takes the rule in a narrower form, so that no 64-bit
+recovery or maximum has to be formed twice. The model was not run with the
+narrower form.
+
+- A following frame must advance the PN, by less than 2^29 and within the
+  same 2^32 block, and every frame that it follows must have done the same,
+  with REPLAY_WINDOW below 2^29. Then the recovery from c gives the same PN
+  for up to three waiting frames, which is the model's test of x against x_m.
+  Any other following frame goes back and reads alone, which is the model's
+  path for a recovery that differs, taken more often.
+- Since every following frame advanced past the frame ahead of it, R is the
+  table's value whenever a checked follower exists, so a failing frame with
+  a checked follower writes nothing, and one without writes c, as the model
+  does.
+- A restore that lands after a frame's read, including in the cycle of the
+  table's read, sends the frame back to read, in place of the model's test
+  in the read cycle. The RTL reads the table a cycle after the read decision.
+- A frame that goes back waits for no software write (the deadlock above).
+- The committed value passes from a failed frame to its follower a cycle
+  after the verdict, which is before the follower can be decided.
 
 Planted bugs and bench cases
 ----------------------------
 
 Each planted bug is a constant in its model, false by default, and
 ``make model`` runs each one with the constant set. The table lists what the
-checker found.
+checker found. Some bugs break more than one property, and the search with
+several threads may report either. Pipeline values are in its own PN space,
+where 5 is the top.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +378,7 @@ checker found.
      - both
      - advance over an unseen write, table read meets a write
      - two frames with PN 0 on one association read next PN 0 back to back
+       (pipeline: the second reads while the first writes its advance)
    * - ``BUG_EARLY_RELEASE``
      - messages
      - next PN below a passed PN
@@ -236,6 +405,35 @@ checker found.
      - frame read ahead of a waiting software write
      - a software write and a frame on the same association are both waiting,
        and the frame reads first
+   * - ``BUG_RESTORE_OWN_OLD``
+     - pipeline
+     - table differs from the committed value raised by the waiting frames
+     - W = 0, next PN 0, a frame with PN 0 advances to 1, a frame with PN 1
+       follows and advances to 2, and the first fails and writes back 0
+   * - ``BUG_NO_RECHECK``
+     - pipeline
+     - PN recovered or cancelled unlike the in-order reference
+     - W = 0, next PN 0, a frame with PN 0 advances to 1, and its copy is
+       recovered as 3 while the first can still fail
+   * - ``BUG_FOLLOW_EXHAUSTED``
+     - pipeline
+     - frame cancelled unlike the in-order reference
+     - W = 0, next PN 4, a frame with PN 5 sets the exhausted flag, and its
+       copy follows and is cancelled while the first can still fail
+   * - ``BUG_STALE_ADVANCE``
+     - pipeline
+     - table below the committed value raised by the waiting frames, or
+       advance over a write the frame did not read
+     - W = 2, next PN 0, a frame with PN 0 advances to 1, its copy reads 1
+       and has nothing to write, and the first fails and restores 0 in the
+       copy's check cycle
+   * - ``BUG_NO_COMMIT_PASS``
+     - pipeline
+     - oldest frame does not hold the committed value (with that check
+       removed, table below the committed value)
+     - W = 0, next PN 0, a frame with PN 1 advances to 2, a frame with PN 2
+       follows and advances to 3, the first passes, and the second fails and
+       restores 0 instead of 2
 
 Each counterexample becomes a case for the top-level testbench. Next PN is
 read back over APB after each case. "Bad ICV" means a frame with a corrupted
@@ -279,10 +477,50 @@ ICV.
    as 2^32 + 100 and fail.
 #. **Software write under load** (``BUG_SW_NO_RESERVE``). Send back-to-back
    minimum-size frames on X at line rate with increasing PNs and write next
-   PN on X during the run. Expect the write to complete within one frame's
-   time from table read to verdict plus a few cycles, and the first frame on
-   X that reads the table after the request to be checked against the
-   written value.
+   PN on X during the run. Expect the write to complete within the time from
+   table read to verdict of the frames of X already waiting (at most three)
+   plus a few cycles, and the first frame on X that reads the table after the
+   request to be checked against the written value.
+
+Cases 9 to 14 need frames of one association to read the table before the
+verdict of the frame ahead. Each starts with a NEXT_PN write, and the frames
+are minimum-size and back to back. The first frame after the write computes
+its own tag mask, so its verdict comes late and the frames behind it follow.
+
+9. **Follower of a failing frame** (``BUG_RESTORE_OWN_OLD``, and the restore
+   condition of the follow rule as first proposed). Set W = 0 and write next
+   PN 100. Send PN 100 with a bad ICV and PN 101 with a good ICV. Move the
+   second frame so that the verdict of the first falls in each cycle from the
+   second frame's SecTAG beat to a few cycles after its check. Expect a fail,
+   a pass and next PN 102 in all runs. Then send PN 101 again and expect a fail (recovered as
+   2^32 + 101).
+10. **Copy of a failing frame** (``BUG_NO_RECHECK``). Set W = 0 and write
+    next PN 100. Send PN 100 with a bad ICV and an exact copy with a good
+    ICV. Expect a fail, a pass (the copy is recovered as 100, not as
+    2^32 + 100) and next PN 101. Repeat after writing next PN 2^64 - 2 with
+    PN field 0xFFFFFFFE, where a copy checked against the advanced value
+    would be cancelled beyond 2^64 - 1. Expect a fail, a pass and next PN
+    2^64 - 1 with the exhausted flag clear.
+11. **Copy of a failing last PN** (``BUG_FOLLOW_EXHAUSTED``). Set W = 0 and
+    write next PN 2^64 - 2. Send PN 2^64 - 1 with a bad ICV and an exact copy
+    with a good ICV. Expect a fail, then a pass rather than a cancel, and
+    next PN 2^64 - 1 with the exhausted flag set.
+12. **In-window copy while the frame ahead fails** (``BUG_STALE_ADVANCE``).
+    Set W = 32 and write next PN 100. Send PN 100 with a bad ICV and an exact
+    copy with a good ICV. The copy reads 101, is recovered as 100 inside the
+    window and has nothing to write. Move the copy so that the verdict of the
+    first frame falls in each cycle from the copy's table read to its check.
+    Expect a fail, a pass and next PN 101 in all runs.
+13. **Pass ahead of a failing follower** (``BUG_NO_COMMIT_PASS``). Set W = 0
+    and write next PN 100. Send PN 101 with a good ICV and PN 102 with a bad
+    ICV. Expect a pass, a fail and next PN 102. Then send PN 101 again and
+    expect a fail (recovered as 2^32 + 101).
+14. **Software write behind a frame that reads again** (the software
+    condition of the follow rule as first proposed). Set W = 0 and write next
+    PN 100. Send PN 100 with a good ICV and an exact copy, and write next PN
+    500 while the first frame waits for its verdict. Expect a pass, a fail
+    (the copy recovered as 2^32 + 100), the write to land after the copy's
+    verdict and next PN 500.
 
 What the models leave out
 -------------------------
@@ -299,11 +537,21 @@ What the models leave out
 - The APB bridge and its clock crossing, reduced to one request register.
 - The ICV itself. A frame can pass with any recovered PN, which is wider than
   the chip, where a frame passes only if the recovered PN is the sender's.
-- More than two associations, three frames in the message model, or two
-  waiting frames in the pipeline model. The PN space and the software values
-  were cut to keep the run short. With a 16-value PN space and all 16
-  software values, the message model took 28 minutes for 75 million states,
-  and 13 minutes with symmetry reduction.
+- More than two associations, three frames in the message model, or three
+  slots for checked frames in the pipeline model. The PN space and the
+  software values were cut to keep the run short. With a 16-value PN space
+  and all 16 software values, the message model took 28 minutes for 75
+  million states, and 13 minutes with symmetry reduction.
+- W = 1 and more than 3 values of the low part in the pipeline model. W = 2
+  covers the window and W = 0 the PN jumps. Three values of the low part
+  leave little room between the value a frame reads and c, so frames read
+  again far more often than on the chip. The model still reaches three
+  waiting frames of one association that each raised the entry, a frame that
+  reads on its own behind two others, a second read after a restore, and a
+  restore raised by a frame behind.
+- Throughput. The model shows that the follow rule keeps the replay state
+  right, not that frames with unexpected PNs now keep up with the wire. The
+  limit run of finding 15 measures that.
 - Liveness is checked in rumur's form, where from every reachable state a
   drained state can be reached. This rules out deadlock but not starvation.
   Starvation of a software write is covered instead by the order check
