@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, the first full testbench runs found finding 13, and a review of the changes that followed found 14 and 15. A review of the revision B specification against its RTL patch and the reference model found 16 to 18, and the limit runs of the testbench found 19 and 20. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
+The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, the first full testbench runs found finding 13, and a review of the changes that followed found 14 and 15. A review of the revision B specification against its RTL patch and the reference model found 16 to 18, and the limit runs of the testbench found 19 and 20. A review of the channel's change at the cause of findings 15, 19 and 20 (masks ahead in an eight-entry store, frames that follow at the advance) found 22 to 31. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ The plan was reviewed against the requirements before design work, in passes for
    * - 15
      - One association with a PN gap before every frame, 60-byte frames at 50G: each frame computes its own mask and waits at the interlock for the one before, about 24 cycles a frame against 19 on the wire. The first frame that waits for a context slot fills the 3-block GHASH queue and is cut, with ``axis_tready`` high. Measured: from the sixth frame on, 16 of 40 frames cut and 3 dropped at line rate, 7 cut at 32 cycles a frame, none at 40 or more. The same cut reached a frame on another association behind two such frames.
      - medium
-     - Not fixed. Taking the context slot at the PN read would remove it, a change to the channel after its timing closed. The specification states it as a limit of the channel (Where requests meet), and the figure stands as a listed miss.
-     - ``+test=unexpected_pn`` under ``make bench-limits`` (outside the sign-off runs), which fails on this design
+     - Frames that follow: a frame reads the PN table once the earlier frames of its association have written their advances, not after their verdicts, so such frames are decided one per 19 cycles. Taking the context slot later would not have helped, since the verdict set the pace.
+     - ``+test=unexpected_pn`` under ``make bench-limits``: no frame cut or dropped at any spacing; the channel bench's ``unexpected_every_frame`` classes
    * - 16
      - BURN set, window 0, one association in order from PN 1,000. One replay of the frame with PN 1,000 fails and is burned, and next PN becomes 2^32 + 1,001. The sender's frames 1,001 to 1,007 are recovered into that range and fail as well, and 1,007 is the eighth failure in a row. LOCKED sets about seven frame times after the replay, and from then on every completion of the channel is CANCELLED, untagged frames and the other associations included. The specification says only that the association's later frames fail until software writes NEXT_PN.
      - medium
@@ -105,17 +105,67 @@ The plan was reviewed against the requirements before design work, in passes for
    * - 19
      - One association in order, then a frame whose PN skips one (expected n, frame n + 1). The mask computed ahead for n + 1 is still pending for the PN after the expected one, the channel takes it as a mask ahead, and the frame is decided 19 cycles after its last beat. The specification lets a frame whose PN was not expected through the 8-cycle bound, but the channel's bound assertion counts it as held and fires. The same was seen with PNs stepping by two and after a MAC_ERROR frame.
      - medium
-     - Not fixed. The verdict is correct and only late, and the frames behind it wait in order. Classing such a frame as without a mask ahead, in the channel or in its assertion, is a change to the channel after its timing closed.
-     - The channel bench under ``make bench-limits`` (its PN skip class), which fails on this design. The sign-off runs do not reach the case.
+     - Masks are kept for the next three PNs of an association, so the mask of the PN after the expected one was started a frame earlier (8 cycles). The assertion now judges every frame by when its mask went to the round units.
+     - The channel bench's ``pn_skip`` and ``pn_gap_1`` classes, held to the bound
    * - 20
      - The 8-cycle bound holds for in-order traffic on at most two associations of a channel (8 cycles, PN write-back 6, measured). The first frame after a NEXT_PN write or a key install waits for its own mask (37 cycles), as does a PN jump (37), a frame on a third interleaved association (37, write-back 18) and a frame that waited for a context slot (152, write-back 121).
      - low
-     - Stated in the specification as the frames the bound is held for. Starting a mask when software writes NEXT_PN or installs a key, when the PN is already known, would remove the first two classes at the cost of a request into the keystream units from the register path. Not done, since the channel's timing had closed.
-     - The channel bench under ``make bench-limits``, which prints the count of each class.
+     - An eight-entry store with levels, and masks started by NEXT_PN writes and installs. The plan budgets each class, and the specification leaves out only what that budget leaves (the channel bench's figures by class are in its Limits section).
+     - The channel bench under ``make bench-limits``, which holds each class that the specification holds and prints every class's figures
    * - 21
      - The receive-stream rule of 4 beats in any 7 cycles allows frames back to back with no time for their FCS, preamble and gap. With 2,000-byte frames on all six links paced so, channel 0 gave an in-order completion 88 cycles after its last beat, over the bound of 86, although the design is within it at the 50 Gb/s line rate.
      - low
      - The specification now counts 24 bytes of line time for each frame in the receive-stream rules, as the testbench's driver always has, so the completion bound is stated for traffic that a 50 Gb/s link can deliver.
      - A probe run of the top's testbench with the faster pacing (not part of the bench).
+   * - 22
+     - A frame that follows reads the PN table in the cycle of its predecessor's verdict. Its predecessor pointer is set and never cleared, since that verdict has passed, and a later frame that takes the predecessor's slot and fails is taken as followed and restores nothing. A forged frame (bad ICV, PN next + 1000) on association 4 left next PN at 0x561 instead of 0x178, about 500 cycles later.
+     - high
+     - No pointer to a frame decided in the cycle of the read, the pointer cleared when its slot is released, and the followed test qualified by the follower's slot being busy and pending.
+     - A directed case of the review's own bench (the follower's start swept over its predecessor's verdict, then a forged frame on the same and on another association, next PN read back), run on the fixed RTL. The project's benches have no such case yet.
+   * - 23
+     - A MAC_ERROR frame with a PN jump, decided before its own mask arrives, restored the PN table with the port's pending advance value (association 4 at 0x0b, PN 0x6f: next PN 0x70). The restore select waited for the frame's mask. Revision B's testbench found the same (``burn_lockout``).
+     - high
+     - The restore select waits for the mask only for frames that need their ICV.
+     - Revision B's ``verdicts`` run. The review's bench also ran it on the fixed RTL. Revision A's testbench has no case for it yet.
+   * - 24
+     - A frame that read its key before an install of its association claimed a mask that the install's new priming had computed with the new key, and failed its ICV (13 of 13 install placements 4 to 28 cycles after the frame's key read).
+     - medium
+     - A frame whose slot went stale claims no mask and asks for none, and computes its own with the key it read.
+     - The review's own bench (``install_wait``) on the fixed RTL. The project's benches have no such case yet.
+   * - 25
+     - A frame that read the old key asked for masks in the cycle after the install's invalidate, since the stale mark is registered, and placed masks with the old key for the next PNs, which the first frames under the new key then failed with (2 of 31 placements).
+     - medium
+     - The ask is dropped when the frame's slot is stale or a change of its association falls in the act cycle, and an ask that meets an invalidate of its association does not start.
+     - The review's own bench (``install_ask``) on the fixed RTL: the frames under the new key pass. Its old-key frames sent within 4 cycles of the install fail there, correctly, since their association read comes after the install. The project's benches have no such case yet.
+   * - 26
+     - The masks started by a NEXT_PN write were cut short when a frame of another association asked a cycle later, and the association's first frame 46 cycles after the access took 38 cycles (1 of 20 placements).
+     - medium
+     - Masks for a written association are asked for only while no frame is between its PN read and its check and the ask engine is free, and read again otherwise.
+     - The review's own bench (``prime``) on the fixed RTL. The project's benches have no such case yet.
+   * - 27
+     - Four associations, bursts of two back-to-back 60-byte frames in turn: a level-3 mask held an entry, and the second frame of one association found no place for its level-2 mask (22 cycles, every round).
+     - medium
+     - An ask may take an entry of a higher level that is queued and not yet sent, and the entry that the last lookup found is kept for its frame.
+     - The review's own bench (``rr``) on the fixed RTL, within 8 cycles. The project's benches have no such case yet.
+   * - 28
+     - The specification held a frame with an unexpected PN to the bound from 35 cycles between its SecTAG beat and its last beat (about 190 bytes). With an explicit SCI the own mask goes 15 cycles after the SecTAG beat, so a 182-byte frame took 11 cycles.
+     - low
+     - The specification states the measured threshold: 41 cycles and about 200 bytes with an explicit SCI, 38 cycles and 182 bytes with an implied one.
+     - The channel bench's ``unexpected_long`` class (200 to 400 bytes), and the review's own bench (``jumpsize``)
+   * - 29
+     - The verdict-bound assertion lets through every frame whose mask went late. A frame of a held class whose mask was late because of a fault (cases 26 and 27) passes it.
+     - medium
+     - The specification says what the assertion checks (the mask's lead) and that the channel bench holds each class to the bound.
+     - The channel bench, which holds each class
+   * - 30
+     - Pairs on one association at 50G: a frame with a PN jump, then a frame 6 below it inside the window. The second follows, does not advance and waits for the first frame's verdict alone, holding the PN read stage and a slot, and 16 of 80 frames were cut with ``axis_tready`` high. With a 200-byte frame on another association after each pair, the FIFO peaked at 40 of 48.
+     - medium
+     - Not fixed. The specification states it as a limit of the channel (Where requests meet), and the figure is listed with the verdict bound.
+     - The review's own bench (``altern``), which fails on this design. The project's benches have no such case yet.
+   * - 31
+     - The channel bench failed at the RTL that it was written against (no frame of the slot_wait class), since frames that follow no longer wait for a slot.
+     - low
+     - The slot_wait class comes from withheld plaintext credits.
+     - ``make bench-limits``
 
 Two points hold only under a condition, which the plan states. The top's 2.2% IR share holds if the top is fed through the straps under each bump pad rather than at one point a bump. Each SRAM input needs room for about five hold buffers at the macro's pin edge.

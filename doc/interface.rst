@@ -218,7 +218,7 @@ The channel makes a frame's verdict and its PN write-back within 8 cycles of the
 - the first frame after one frame was lost (a PN two above the last), and after two were lost when a frame of another association comes between,
 - a frame that arrives late inside the replay window, while the mask of its PN, computed ahead when it was skipped, is still kept,
 - the first frame on an association after a NEXT_PN write or a key install whose SecTAG beat comes 40 cycles or more after the access completes,
-- a frame with any other PN whose last beat comes at least 34 cycles after its SecTAG beat (about 185 bytes or more with an explicit SCI), since its own mask is started right after its replay check.
+- a frame with any other PN whose last beat comes at least 41 cycles after its SecTAG beat with an explicit SCI (about 200 bytes or more), or 38 cycles with an implied SCI (about 182 bytes), since its own mask is started right after its replay check.
 
 These frames are decided correctly but are not held to the bound:
 
@@ -227,7 +227,7 @@ These frames are decided correctly but are not held to the bound:
 - a frame that waited for a free context slot, which happens only while back-pressure from the top holds up the frames before it,
 - the frames decided after one of the above until a frame that needs its ICV is decided in bound again, at most 8 after the last of the above, since verdicts leave the channel in frame order.
 
-No design with four round units can hold a minimum frame with an unexpected PN to the bound. Its key leaves the key memory 3 cycles after its SecTAG beat and the rounds take 28 cycles more, while its last beat comes 7 cycles after that beat. The channel's assertion lets exactly the frames above through, and every other frame that misses the bound fails the run.
+No design with four round units can hold a minimum frame with an unexpected PN to the bound. Its key leaves the key memory 3 cycles after its SecTAG beat and the rounds take 28 cycles more, while its last beat comes 7 to 9 cycles after that beat. The channel's assertion holds every frame whose mask went to the round units 23 cycles or more before its last beat, besides cut frames, frames that waited for a slot and the frames decided behind them, and any such frame that misses the bound fails the run. The channel's testbench holds each class of the first list (Test plan, section Limits).
 
 Completion latency
 ~~~~~~~~~~~~~~~~~~
@@ -371,6 +371,7 @@ Where requests meet
 - PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association reads the table once every earlier frame of the association that holds it has been checked and has written its advance, and is checked against the value so written. If one of those earlier frames fails, its restore leaves the table at the largest of the value before it and the advances of the frames that follow it, so the outcome of every frame is the one that it would have if frames were checked one at a time in arrival order. A later frame waits for the verdicts before it instead, and reads again if it read too early, when it does not advance the PN, when it or a frame before it advances the PN by 2^29 or more or past a multiple of 2^32, when a frame before it set the exhausted flag, when REPLAY_WINDOW is 2^29 or more, or when a restore landed after its read. A software write to a held association waits for the verdicts and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for the frames that hold it at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
+- A frame below the PN of an earlier frame of its association that waits for its verdict (a reordered frame) does not advance the PN, so it reads the table again alone after that verdict, and the frames behind it on the channel wait for its read. A link that sends such a frame after every frame with an unexpected PN, at line rate, loses frames although the top takes every beat (16 of 80 minimum frames cut in the review of this design).
 - Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
 - APB against either reset. See below.
 

@@ -143,7 +143,7 @@ Overflow
 
 One FIFO entry, one egress credit and one verdict slot stay reserved for an end marker. When the FIFO fills because the top has stopped taking beats, the frame being received is cut, ended with the reserved entries and cancelled as TRUNCATED. Frames that start while the FIFO is still full are dropped whole at the wake stage, before the replay check, with no output and no completion, and are counted in DROPPED. This bounds the per-frame state under an AXI stall of any length.
 
-Frames that all compute their own mask no longer run out of context slots at line rate. Each holds a slot from its association read to its verdict, about 43 cycles, so three slots hold frames 19 cycles apart with one to spare.
+Frames that all compute their own mask no longer run out of context slots at line rate. Each holds a slot from its association read to its verdict, about 43 cycles, so frames 19 cycles apart keep about 2.3 of the three slots in use. A reordered frame that reads again alone holds its slot and the PN read stage for a verdict more, and a link that alternates such frames with unexpected PNs at line rate still runs out (design review, finding 30).
 
 Memories
 --------
