@@ -56,8 +56,11 @@ threads, from the RTL of its time, under the frozen outline and the unchanged co
      - round units without result registers, replay copies cut
      - placed +11.7 ps; routed, slow setup +15.8 ps, fast hold +4.0 ps, 0 DRC, 19,310 um2
    * - ch7f
-     - 268a5b9, the landed channel
+     - 268a5b9
      - routed, slow setup +23.8 ps, fast hold +2.6 ps, 0 DRC, 19,342 um2 (57.5%), 101,158 cells without fill
+   * - ch7g
+     - 63e3497, with the review's fixes
+     - routed, slow setup +24.2 ps, fast hold +5.9 ps, 0 DRC, 19,204 um2 (57.1%)
 
 ::
 
@@ -70,8 +73,8 @@ Release 1.0's channel (r3) routed at +25.3 ps and +2.1 ps with 19,422 um2 (57.7%
 .. image:: s07_channel_route.png
    :width: 500
 
-Revision B's ECO on ch7f
-------------------------
+Revision B's ECO on ch7f and ch7g
+---------------------------------
 
 The patch needed a rebase, and two parts of the change needed revision B's keep too: a failure that
 BURN keeps must restore nothing (the follower's advance stands) and must hand no committed value to its
@@ -99,6 +102,9 @@ follower. The ECO stage (``make revb-channel-eco`` with ``CHANNEL=build/ch7f``) 
      - 58
      - a buffer before each new flop's scan input: setup and hold met at all three corners, 0 moved,
        equivalent to the synthesized patched RTL
+   * - revb11
+     - 58
+     - on ch7g, with the patch rebased on the review's fixes: met at all three corners, 0 moved, equivalent
 
 ::
 
@@ -198,6 +204,18 @@ The top-level testbench's ``unexpected_pn`` run cuts and drops no frame at any s
 dropped at line rate). The round units accept a block in 94.6% of their capacity with 1,518-byte frames
 at line rate, and in 80.8% with minimum frames that all carry unexpected PNs (own mask and two ahead a
 frame). The workload run gives 49.997 Gb/s on every channel, as before.
+
+The review
+----------
+
+A review of the change (design review, findings 22 to 31) worked cases through it in a bench of its
+own and found six faults in the RTL, two of them high: a follower's pointer left set when its
+predecessor was decided in the cycle of its read, after which a forged frame restored nothing, and the
+MAC-error restore above. Both and four medium ones (masks across an install, priming cut short,
+level-3 masks holding places) are fixed in 63e3497, and the review's cases pass on it. The pipeline model
+of the PN protocol, changed for the follow rule, found a deadlock between a frame that reads again and
+a waiting software write, fixed in the same commit. One limit stays: a reordered frame after every
+frame with an unexpected PN at line rate (16 of 80 cut).
 
 What was not run
 ----------------
