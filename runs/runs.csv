@@ -81,3 +81,11 @@ r3c,msrx_channel,signoff-release-pass,84370,25.3,,2.1,0,0,15978,s06-release-run.
 r3e,msrx_channel_eco,signoff-release-pass,85513,25.3,,2.1,0,0,15984,s06-release-run.rst
 r3t,msrx_top,signoff-release-fail,24927,9.8,,5.9,0,0,7479,s06-release-run.rst
 r3b,msrx_top_b,signoff-release-fail,24927,10.9,,6.0,0,0,7481,s06-release-run.rst
+s7a,msrx_channel,synth,86483,,,,,,16862.5,s07-channel-verdict-classes.rst
+s7c,msrx_channel,place,84730,-58.5,-3451.7,,,,18559,s07-channel-verdict-classes.rst
+s7d,msrx_channel,place,86160,-14.1,-38.5,,,,18629,s07-channel-verdict-classes.rst
+s7e,msrx_channel,route,101313,15.8,0.0,4.0,0,0,19310,s07-channel-verdict-classes.rst
+s7f,msrx_channel,route,101158,23.8,0.0,2.6,0,0,19342,s07-channel-verdict-classes.rst
+s7g,msrx_channel,route,100565,24.2,0.0,5.9,0,0,19204,s07-channel-verdict-classes.rst
+s7b10,msrx_channel_eco,eco-route,,,,,0,0,,s07-channel-verdict-classes.rst
+s7b11,msrx_channel_eco,eco-route,,,,,0,0,,s07-channel-verdict-classes.rst
