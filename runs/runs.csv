@@ -87,5 +87,5 @@ s7d,msrx_channel,place,86160,-14.1,-38.5,,,,18629,s07-channel-verdict-classes.rs
 s7e,msrx_channel,route,101313,15.8,0.0,4.0,0,0,19310,s07-channel-verdict-classes.rst
 s7f,msrx_channel,route,101158,23.8,0.0,2.6,0,0,19342,s07-channel-verdict-classes.rst
 s7g,msrx_channel,route,100565,24.2,0.0,5.9,0,0,19204,s07-channel-verdict-classes.rst
-s7b10,msrx_channel_eco,eco-route,,,,,0,0,,s07-channel-verdict-classes.rst
-s7b11,msrx_channel_eco,eco-route,,,,,0,0,,s07-channel-verdict-classes.rst
+s7b10,msrx_channel_eco,eco-route,58,4.9,0.0,2.7,0,0,,s07-channel-verdict-classes.rst
+s7b11,msrx_channel_eco,eco-route,58,24.2,0.0,5.5,0,0,,s07-channel-verdict-classes.rst
