@@ -111,7 +111,8 @@ follower. The ECO stage (``make revb-channel-eco`` with ``CHANNEL=build/ch7f``) 
     ECO cells added 58, removed 4, moved 0, resized 0, nets rerouted 90
     FINISH slow failing setup endpoints 0, hold endpoints 0
     FINISH fast failing setup endpoints 0, hold endpoints 0
-    Verdict: EQUIVALENT (exit 0)
+
+The equivalence verdicts of the ECO runs are among the tool log excerpts (``tools/logs``).
 
 Verdict and write-back cycles by class
 --------------------------------------
