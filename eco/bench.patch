@@ -316,7 +316,7 @@
        end
        cpl_pending = 1'b0;
      endfunction
-@@ -2575,6 +2736,7 @@
+@@ -2595,6 +2756,7 @@
        reg_expect(c, {REG_DROPPED, 2'b00}, '0, "DROPPED after rst_n");
        for (int v = 0; v < 9; v++)
          reg_expect(c, {REG_COUNTERS, 2'b00} + 4 * v, '0, $sformatf("COUNT %s after rst_n", status_name(4'(v))));
@@ -324,7 +324,7 @@
      endtask
  
      task automatic test_core_reset();
-@@ -3109,6 +3271,460 @@
+@@ -3129,6 +3291,460 @@
                         $sformatf("channel %0d SCI entry %0d word %0d after rst_n", c, w / 2, w % 2));
      endtask
  
@@ -785,7 +785,7 @@
    endclass
  
    bench_t tb = new;
-@@ -3202,7 +3818,7 @@
+@@ -3222,7 +3838,7 @@
      // about twice the simulated time of a passing run
      case (test_name)
        "workload":     watchdog_us = 60;
@@ -794,7 +794,7 @@
        "stall":        watchdog_us = 90;
        "idle_config":  watchdog_us = 150;
        "reset_random": watchdog_us = 150;
-@@ -3223,15 +3839,28 @@
+@@ -3243,15 +3859,28 @@
        "minsize":     tb.test_minsize();
        "unexpected_pn": tb.test_unexpected_pn();
        "residue":     tb.test_residue();

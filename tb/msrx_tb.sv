@@ -1804,6 +1804,18 @@ module msrx_tb;
       end
       wait_quiet('1, 6000);
 
+      // On every link a frame below the PN of the frame ahead of it, which jumped and waits for
+      // its own mask, reads the table again alone after that frame's verdict. With a window of 0
+      // it is recovered 2^32 ahead and fails.
+      for (int c = 0; c < LANES; c++) begin
+        logic [63:0] ahead;
+        ahead = (c == 0) ? pn[0] : 64'd31;
+        send(tagged_frame(c, 0, ahead + 64'd9, 60, c % 2 == 0));
+        send(tagged_frame(c, 0, ahead + 64'd3, 60, c % 2 == 1));
+      end
+      pn[0] += 64'd10;
+      wait_quiet('1, 6000);
+
       // unexpected PNs on one association
       // Each frame computes its own mask and waits at the interlock, so later frames wait for a
       // context slot and read their association late. The specification lets the channel cut them.
@@ -2201,6 +2213,14 @@ module msrx_tb;
       next_pn_during_frame(C, 64'h0000_0002_0000_0100, 64'h0000_0002_0000_0400, 1'b1);
       send(tagged_frame(C, 0, 64'h0000_0002_0000_0400, 80));
       send(tagged_frame(C, 0, 64'h0000_0002_0000_0401, 80));
+      wait_quiet(6'b001000, 4000);
+
+      // A frame inside the window right behind one that jumped follows it, does not advance, and
+      // reads the table again alone after that frame's verdict.
+      for (int n = 0; n < 3; n++) begin
+        send(tagged_frame(C, 0, 64'h0000_0002_0000_0410 + 64'(32 * n), 60));
+        send(tagged_frame(C, 0, 64'h0000_0002_0000_040A + 64'(32 * n), 60));
+      end
       wait_quiet(6'b001000, 4000);
 
       // the low word only stages, and reads show the table
