@@ -78,8 +78,8 @@ Revision B's testbench is revision A's with the patch in ``eco/`` applied. It mo
      - All six channels configured, 12 back-to-back 1,518-byte frames on each link, then 3,000 cycles with links up and no frames. Prints ``FIGURE rx_gbps`` (the slowest link, 1,538 bytes a frame, counted between its second and last completions) and the load and idle window markers.
      - throughput goal of 49.5 Gb/s, activity for power
    * - ``minsize``
-     - Back-to-back 60-byte frames at line rate (one in about 19 cycles) on one association with explicit SCI, a PN jump, then four associations in turn, then all six links at once. No frame may be cut and DROPPED must stay 0. Last, six frames with unexpected PNs on channel 5, whose later frames wait for a context slot and read their association late. These may be cut or dropped, as the specification allows, and in-order frames follow.
-     - design review findings 4, 6 and 10, completion rate, association read after a slot wait
+     - Back-to-back 60-byte frames at line rate (one in about 19 cycles) on one association with explicit SCI, a PN jump, then four associations in turn, then all six links at once. Then on every link a frame nine PNs ahead, whose mask is computed for it, and right behind it a frame six below that, which reads the PN table again alone after the first frame's verdict (with a window of 0 it is recovered 2^32 ahead and fails). No frame may be cut and DROPPED must stay 0. Last, six frames with unexpected PNs on channel 5, whose later frames wait for a context slot and read their association late. These may be cut or dropped, as the specification allows, and in-order frames follow.
+     - design review findings 4, 6 and 10, completion rate, a frame that reads the PN table again, association read after a slot wait
    * - ``residue``
      - Sizes 60 to 92 bytes in every combination of encrypted or integrity-only and explicit or implied SCI, so that the secure data length takes every residue modulo 16 and the last beat every length, then ES and SCB with implied SCI and random sizes up to 124. All at line rate on one association, which the last PN then exhausts.
      - findings 5 and 11, SL boundaries 47 and 48
@@ -87,7 +87,7 @@ Revision B's testbench is revision A's with the patch in ``eco/`` applied. It mo
      - ICV failures (ICV, ciphertext, header and integrity-only data corrupted), each followed by the same PN passing. MAC errors on protected, untagged and malformed frames. Every malformed rule, NO_SA by unknown explicit and implied SCI, invalid entry and disabled association, LATE, untagged frames, frames of 2,000 and 2,040 bytes, the lowest of two equal SCI entries, EXHAUSTED, and all nine counters. Three times, an advance on association 2 held behind a late verdict on association 0 while a frame on association 3 reads the PN table, with both next PNs read back. Then BURN clear and set: the failure's next PN, MAC errors and over-length frames still restored, a replay that moves next PN past the sender until NEXT_PN is written, and PN 2^64 - 1 failing with its exhausted flag kept. Seven failures among frames of every other verdict, then a pass. Eight failures followed by frames of every verdict, all CANCELLED, with next PN, COUNT and STATUS read and channel 0 unaffected. Ten failures with CLEAR set. Eight failures decided while ``cpl_ready`` is low. A pass on one association ending a run on the other, and eight failures split across two associations.
      - frame format, verdict order, restore on failure, PN write port, BURN, fail lockout
    * - ``replay``
-     - Window 32 and next PN 1,000: a reordered frame, a replay below the lowest PN (ICV_FAIL, since it is recovered into the next 2^32 range), the lowest PN itself. A new association with next PN 1 (PN 0 is LATE). XPN recovery across 2^32. PN 2^64 - 1 failing, then passing, the exhausted flag in EXHAUSTED and STATUS, its clearing by NEXT_PN. A recovery that wraps past 2^64 - 1 (LATE). NEXT_PN written while a 1,518-byte frame on the association owes its verdict, passing and failing. NEXT_PN reads after a low word alone.
+     - Window 32 and next PN 1,000: a reordered frame, a replay below the lowest PN (ICV_FAIL, since it is recovered into the next 2^32 range), the lowest PN itself. A new association with next PN 1 (PN 0 is LATE). XPN recovery across 2^32. PN 2^64 - 1 failing, then passing, the exhausted flag in EXHAUSTED and STATUS, its clearing by NEXT_PN. A recovery that wraps past 2^64 - 1 (LATE). NEXT_PN written while a 1,518-byte frame on the association owes its verdict, passing and failing. NEXT_PN reads after a low word alone. Three pairs of a frame 16 PNs ahead and a frame 6 below it inside the window, back to back, the second reading the table again after the first's verdict.
      - finding 2, PN table rules
    * - ``install``
      - Key and SA installs, SA alone, key alone, association enable off and on, and SCI entry changes, all while frames on three associations of the same channel arrive. The same three installs between in-order 60- to 92-byte frames, whose tag masks computed ahead under the old key must be dropped. CTRL written during a frame, while disabled, and back on, and its reserved bits. Then CLEAR written while frames arrive at line rate: set and cleared during passes behind eight failures, returned to 0 during a run of failures, and set and cleared during failures on a locked channel. Last, the eighth failure starts at 16 offsets, 3 cycles apart, around the write that sets CLEAR.
