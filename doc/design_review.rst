@@ -121,32 +121,32 @@ The plan was reviewed against the requirements before design work, in passes for
      - A frame that follows reads the PN table in the cycle of its predecessor's verdict. Its predecessor pointer is set and never cleared, since that verdict has passed, and a later frame that takes the predecessor's slot and fails is taken as followed and restores nothing. A forged frame (bad ICV, PN next + 1000) on association 4 left next PN at 0x561 instead of 0x178, about 500 cycles later.
      - high
      - No pointer to a frame decided in the cycle of the read, the pointer cleared when its slot is released, and the followed test qualified by the follower's slot being busy and pending.
-     - A directed case of the review's own bench (the follower's start swept over its predecessor's verdict, then a forged frame on the same and on another association, next PN read back), run on the fixed RTL. The project's benches have no such case yet.
+     - The channel bench's ``follower_pointer`` class: the follower's start swept over its predecessor's verdict, then a forged frame on the same and on another association, next PN read back.
    * - 23
      - A MAC_ERROR frame with a PN jump, decided before its own mask arrives, restored the PN table with the port's pending advance value (association 4 at 0x0b, PN 0x6f: next PN 0x70). The restore select waited for the frame's mask. Revision B's testbench found the same (``burn_lockout``).
      - high
      - The restore select waits for the mask only for frames that need their ICV.
-     - Revision B's ``verdicts`` run. The review's bench also ran it on the fixed RTL. Revision A's testbench has no case for it yet.
+     - Revision B's ``verdicts`` run, and the channel bench's ``mac_error_jump`` class: a MAC_ERROR frame with a PN jump, and a cut frame whose mask is not yet in, next PN read back after each.
    * - 24
      - A frame that read its key before an install of its association claimed a mask that the install's new priming had computed with the new key, and failed its ICV (13 of 13 install placements 4 to 28 cycles after the frame's key read).
      - medium
      - A frame whose slot went stale claims no mask and asks for none, and computes its own with the key it read.
-     - The review's own bench (``install_wait``) on the fixed RTL. The project's benches have no such case yet.
+     - The channel bench's ``install_wait`` class, installs swept over the wait of a frame that has read its key.
    * - 25
      - A frame that read the old key asked for masks in the cycle after the install's invalidate, since the stale mark is registered, and placed masks with the old key for the next PNs, which the first frames under the new key then failed with (2 of 31 placements).
      - medium
      - The ask is dropped when the frame's slot is stale or a change of its association falls in the act cycle, and an ask that meets an invalidate of its association does not start.
-     - The review's own bench (``install_ask``) on the fixed RTL: the frames under the new key pass. Its old-key frames sent within 4 cycles of the install fail there, correctly, since their association read comes after the install. The project's benches have no such case yet.
+     - The channel bench's ``install_ask`` class. The frames under the new key must pass, and a frame whose association read comes after the install must fail its ICV with the new key's bytes.
    * - 26
      - The masks started by a NEXT_PN write were cut short when a frame of another association asked a cycle later, and the association's first frame 46 cycles after the access took 38 cycles (1 of 20 placements).
      - medium
      - Masks for a written association are asked for only while no frame is between its PN read and its check and the ask engine is free, and read again otherwise.
-     - The review's own bench (``prime``) on the fixed RTL. The project's benches have no such case yet.
+     - The channel bench's ``prime_cut`` class, held to the bound.
    * - 27
      - Four associations, bursts of two back-to-back 60-byte frames in turn: a level-3 mask held an entry, and the second frame of one association found no place for its level-2 mask (22 cycles, every round).
      - medium
-     - An ask may take an entry of a higher level that is queued and not yet sent, and the entry that the last lookup found is kept for its frame.
-     - The review's own bench (``rr``) on the fixed RTL, within 8 cycles. The project's benches have no such case yet.
+     - Tried in 63e3497: an ask may take an entry of a higher level that is queued and not yet sent, and the entry that the last lookup found is kept for its frame. Not enough: the second frame of one association claims a mask that is still being computed, that entry stays until the mask arrives, and the frame's ask for PN + 2 finds the eight entries full. Not fixed. Listed with the verdict bound.
+     - The channel bench's ``bursts_four`` class, a listed miss. The second frame of association 0 still takes 21 or 22 cycles in every round (17 or 18 with implied SCIs), as the review's own bench also measured on the fixed RTL.
    * - 28
      - The specification held a frame with an unexpected PN to the bound from 35 cycles between its SecTAG beat and its last beat (about 190 bytes). With an explicit SCI the own mask goes 15 cycles after the SecTAG beat, so a 182-byte frame took 11 cycles.
      - low
@@ -156,12 +156,12 @@ The plan was reviewed against the requirements before design work, in passes for
      - The verdict-bound assertion lets through every frame whose mask went late. A frame of a held class whose mask was late because of a fault (cases 26 and 27) passes it.
      - medium
      - The specification says what the assertion checks (the mask's lead) and that the channel bench holds each class to the bound.
-     - The channel bench, which holds each class
+     - The channel bench, which holds each class, with ``prime_cut`` for case 26 and ``bursts_four`` for case 27, a listed miss
    * - 30
      - Pairs on one association at 50G: a frame with a PN jump, then a frame 6 below it inside the window. The second follows, does not advance and waits for the first frame's verdict alone, holding the PN read stage and a slot, and 16 of 80 frames were cut with ``axis_tready`` high. With a 200-byte frame on another association after each pair, the FIFO peaked at 40 of 48.
      - medium
      - Not fixed. The specification states it as a limit of the channel (Where requests meet), and the figure is listed with the verdict bound.
-     - The review's own bench (``altern``), which fails on this design. The project's benches have no such case yet.
+     - The channel bench's ``reorder_after_jump`` class, measured only (15 of 80 frames cut).
    * - 31
      - The channel bench failed at the RTL that it was written against (no frame of the slot_wait class), since frames that follow no longer wait for a slot.
      - low

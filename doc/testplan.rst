@@ -178,8 +178,22 @@ The channel testbench ``msrx_channel_bound_tb`` (in ``tests/unit/channel``) driv
      - the same after the write to INSTALL of a new key
    * - ``after_core_reset_S``
      - the same after a core reset of 16 cycles, once the SCI table, the enables and, last, REPLAY_WINDOW have been written again. The key, SA and PN memories keep their contents.
+   * - ``follower_pointer``
+     - a frame 10 PNs ahead on association 4 and the next frame behind it, whose first beat comes 40 to 44 cycles after the first frame's, so that one placement reads the PN table in the cycle of the first frame's verdict. A forged frame (bad ICV, 1000 PNs ahead) on association 4 or 8 follows each pair, and next PN is read back.
+   * - ``mac_error_jump``
+     - a 60-byte MAC_ERROR frame 100 PNs ahead, decided before its own mask is in. Then, with the plaintext credits held and a frame of 328 to 376 bytes on association 8 filling the ingress FIFO, such a MAC_ERROR frame and the frame behind it, which claims the mask that the first asked for and is cut after its PN beat. Next PN is read back after each case.
+   * - ``install_wait``
+     - an install of association 4 requested 22 to 62 cycles after the start of a frame 2^29 PNs ahead, in steps of 8. The next frame behind it reads its key early and waits for the first frame's verdict before its PN read. A frame under the new key follows, and next PN is read back.
+   * - ``install_ask``
+     - an in-order frame on association 4 with an install requested 0 to 16 cycles after its start, and two frames under the new key. Next PN is read back.
+   * - ``prime_cut``
+     - a NEXT_PN write of the expected value to association 4, swept over 9 cycles, while association 8 sends minimum frames at line rate, and the first frame on association 4, whose beat 1 is sampled 40 or more cycles after the access completes
+   * - ``bursts_four``
+     - minimum frames on associations 0, 4, 8 and 12 in turn, two back to back on each, in 6 rounds of which the first two are ``warm_up``, with explicit and with implied SCIs
+   * - ``reorder_after_jump``
+     - 40 pairs at line rate on association 4: a frame 10 PNs ahead, then a frame 6 below it inside the window of 64
 
-For the last three classes the access is made once alone to learn its latency and then again beside the frame, and the run fails if beat 1 misses its cycle. In the same way an ``unexpected_long`` frame fails the run if its last beat is sampled fewer than 34 cycles after its beat 1. For the 1,518-byte run of ``in_order_1`` and for ``unexpected_every_frame``, the testbench counts the mask and counter blocks that the keystream unit takes and prints them as a share of the round units' capacity of 4 blocks in 14 cycles (``FIGURE round_unit_load_CLASS``, in percent).
+For ``after_next_pn_write_S``, ``after_key_install_S`` and ``after_core_reset_S`` the access is made once alone to learn its latency and then again beside the frame, and the run fails if beat 1 misses its cycle. In the same way an ``unexpected_long`` frame fails the run if its last beat is sampled fewer than 34 cycles after its beat 1. For the 1,518-byte run of ``in_order_1`` and for ``unexpected_every_frame``, the testbench counts the mask and counter blocks that the keystream unit takes and prints them as a share of the round units' capacity of 4 blocks in 14 cycles (``FIGURE round_unit_load_CLASS``, in percent).
 
 Each random run prints the longest run of frames of others that an association saw between two of its own, and a run with the limit fails if it is over 14. The loose run is there to show what a longer wait costs, and it need not break the limit for every seed.
 
@@ -190,12 +204,16 @@ The classes held to the 8-cycle bound are those that "Output" in Interface of ms
 - ``in_order``, ``third_association``, ``after_failure`` and ``pn_skip``,
 - ``in_order_K`` for K up to 8 and ``in_order_mixed_K`` for K up to 4,
 - ``pn_gap_1``, ``pn_gap_2_between`` and ``reordered``,
-- ``after_next_pn_write_40`` and ``after_key_install_40``,
-- ``unexpected_long``.
+- ``after_next_pn_write_40``, ``after_key_install_40`` and ``prime_cut``,
+- ``unexpected_long`` and ``bursts_four``.
 
 The other classes are measured and printed only. A frame of a held class must be decided within the bound and must be neither cut nor dropped. If it raises its association's next PN it must also write its advance within the bound. As "Output" allows, frames decided behind a late frame of another class, a cut frame or a frame that waited for a context slot can miss the bound until a frame is in bound again, for at most 8 frames. These are let through, and their number is printed for each held class. The class figures include them.
 
-The testbench prints ``BENCH FAIL`` if a held frame misses the bound or is lost, if a held class has no frames or any class has no measured frame, or if a verdict, a byte or a next PN read back is wrong. It also fails if a frame misses its placement or a random run goes over its limit. ``make bench-limits`` also fails the run if the channel's verdict-bound assertion fires. The run goes on past the assertion, so that every class is measured. ``+verbose`` prints the edges of every frame at the end.
+A held class that the channel is known to miss is a listed miss, in a second table of the testbench. Its frames over the bound are counted and printed (``class CLASS: listed miss, N frames over the bound``) and do not fail the run, but a listed class found in bound does, so that the table follows the design. ``bursts_four`` is the only listed miss. In every round after the warm-up the second frame of association 0 is decided 21 or 22 cycles after its last beat, or 17 or 18 with implied SCIs. Association 0 starts the run with one mask ahead, so its second frame claims a mask that is still being computed. That entry is freed only when the mask arrives, the frame's own ask for PN + 2 then finds no place in the full store, and every later round starts the same way.
+
+The directed runs ``follower_pointer``, ``mac_error_jump``, ``install_wait`` and ``install_ask`` check exact verdicts, plaintext and next PN, and their timing is printed only. Each of them must also reach the situation that it is there for, or the run fails: a PN read in the verdict cycle of a frame of its association, a MAC_ERROR frame and a cut frame restoring before their mask is in, an install between a frame's key read and its verdict, and installs on both sides of a frame's key read. In the same way ``prime_cut`` fails the run if the masks asked for the written association never wait for a frame of association 8. A frame sent under the old key gets the verdict of the key that its association read. The testbench sees the channel's key and SA read and the install's write, and a frame that read after the install must fail its ICV with the bytes that the new key gives. Next PN is then taken from the verdicts seen, each frame that passed raising it past its PN. ``reorder_after_jump`` is a limit of the channel (Where requests meet, in Interface of msrx_top), and its cut and dropped frames are printed only.
+
+The testbench prints ``BENCH FAIL`` if a held frame misses the bound or is lost, if a held class has no frames or any class has no measured frame, or if a verdict, a byte or a next PN read back is wrong. It also fails if a frame misses its placement, a random run goes over its limit, a directed run misses its situation or a listed miss is in bound. ``make bench-limits`` also fails the run if the channel's verdict-bound assertion fires. The run goes on past the assertion, so that every class is measured. ``+verbose`` prints the edges of every frame at the end.
 
 Self-check
 ----------

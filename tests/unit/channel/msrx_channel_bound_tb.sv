@@ -10,22 +10,37 @@ module msrx_channel_bound_tb;
   localparam int  BLOCK_CYCLES  = 14;              // a round unit takes a block every 14 cycles
   localparam int  OTHERS_LIMIT  = 14;              // frames of others between two of one association
   localparam int  LONG_TAIL     = 34;              // cycles from SecTAG beat to last beat, unexpected_long
+  localparam int  QUIET         = 64;              // idle cycles that end a step of a directed run
 
   // HELD CLASSES
   // Every frame of these classes must be decided and written back within BOUND cycles, and
   // must be neither cut nor dropped. All other classes are measured and printed only.
-  localparam int    HELD_CLASSES = 19;
+  localparam int    HELD_CLASSES = 21;
   localparam string HELD_CLASS [HELD_CLASSES] = '{
     "in_order", "third_association", "after_failure", "pn_skip",
     "in_order_1", "in_order_2", "in_order_3", "in_order_4", "in_order_8",
     "in_order_mixed_1", "in_order_mixed_2", "in_order_mixed_3", "in_order_mixed_4",
     "pn_gap_1", "pn_gap_2_between", "reordered",
-    "after_next_pn_write_40", "after_key_install_40", "unexpected_long"
+    "after_next_pn_write_40", "after_key_install_40", "unexpected_long", "prime_cut", "bursts_four"
   };
 
   function automatic bit is_held(input string kind);
     foreach (HELD_CLASS[i])
       if (HELD_CLASS[i] == kind)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // LISTED MISSES
+  // Held classes that the channel is known to miss. Their frames over the bound are counted and
+  // printed instead of failing the run. A listed class found in bound fails the run, so that the
+  // list is kept to what the design misses.
+  localparam int    MISSED_CLASSES = 1;
+  localparam string MISSED_CLASS [MISSED_CLASSES] = '{"bursts_four"};
+
+  function automatic bit is_missed(input string kind);
+    foreach (MISSED_CLASS[i])
+      if (MISSED_CLASS[i] == kind)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -117,14 +132,30 @@ module msrx_channel_bound_tb;
     bit           dropped;
     bit           delivered;
     bit           whole;
+    bit           mac_error;                // MAC_ERROR with the last beat
+    bit           alternative;              // an install of its association is staged
+    byte_array_t  expected_new;             // plaintext and verdict under the staged key
+    completion_t  verdict_new;
+    int           installs;                 // installs of its association when built
+    bit           read_new;                 // its key and SA read came after an install
 
     // Kept as a method, so that the simulator builds the GCM model once and not at every call.
     function void build(input byte_array_t plain, input sectag_options_t options, inout channel_state_t state);
       logic [63:0] previous;
       previous = state.assoc[index].next_pn;
       build_frame(plain, state.assoc[index], pn, options, octets);
-      expect_frame(state, octets, 1'b0, 0, expected, verdict);
+      expect_frame(state, octets, mac_error, 0, expected, verdict);
       advances = state.assoc[index].next_pn != previous;
+    endfunction
+
+    // The outcome if the channel reads the staged key, against the model before this frame.
+    function void build_new(input assoc_t staged, input channel_state_t state);
+      state.assoc[index].key = staged.key;
+      state.assoc[index].hash_subkey = staged.hash_subkey;
+      state.assoc[index].salt = staged.salt;
+      state.assoc[index].ssci = staged.ssci;
+      expect_frame(state, octets, mac_error, 0, expected_new, verdict_new);
+      alternative = 1'b1;
     endfunction
   endclass
 
@@ -138,6 +169,12 @@ module msrx_channel_bound_tb;
   frame_t         delivering [$];           // plaintext not yet complete
   frame_t         record_frame [FRAME_RECORDS];
   frame_t         writing;
+  int             installs [64];
+  int             install_edge = -1;        // last install granted
+  int             read_at_verdict = 0;      // follower PN reads in the verdict cycle of its association
+  int             cut_unmasked = 0;         // cut frames restoring before their tag mask is in
+  int             mac_error_unmasked = 0;   // and MAC_ERROR frames
+  int             prime_held = 0;           // masks of a written association held back by a frame's
   byte_array_t    received;
   string          class_order [$];
   bit             class_known [string];
@@ -192,6 +229,33 @@ module msrx_channel_bound_tb;
       end
       if (dut.sa_wants && !dut.any_free && record_frame[dut.sa_record] != null)
         record_frame[dut.sa_record].waited = 1'b1;
+
+      // Key reads and installs. An install is granted only in a cycle without a read, and a
+      // frame that reads after it is decrypted with the new key.
+      if (dut.key_grant || dut.sa_grant) begin
+        installs[dut.install_assoc]++;
+        install_edge = edges + 1;
+      end
+      if (dut.sa_read && record_frame[dut.sa_record] != null) begin
+        frame = record_frame[dut.sa_record];
+        if (frame.alternative && installs[frame.index] != frame.installs) begin
+          frame.read_new = 1'b1;
+          frame.expected = frame.expected_new;
+          frame.verdict = frame.verdict_new;
+        end
+      end
+
+      // Situations that the directed runs must reach
+      if (dut.pn_read && dut.follows && dut.dec_fire && dut.rec_assoc[dut.dec_record] == dut.rec_assoc[dut.pn_record])
+        read_at_verdict++;
+      if (dut.prime_data && !dut.prime_ask)
+        prime_held++;
+      if (dut.restore_next && !dut.dec_icv_next && !dut.dec_mask_in && record_frame[dut.dec_record] != null) begin
+        if (dut.rec_cut[dut.dec_record])
+          cut_unmasked++;
+        else if (dut.rec_mac_err[dut.dec_record])
+          mac_error_unmasked++;
+      end
 
       // PN write-back: a restore is written at the edge of its verdict, and a held advance
       // reaches the table one edge after it leaves its buffer, which it does unless a restore
@@ -328,17 +392,25 @@ module msrx_channel_bound_tb;
     state.assoc[index].exhausted = 1'b0;
   endtask
 
-  task automatic stage_install(input int index, input assoc_t assoc);
+  task automatic stage_words(input assoc_t assoc);
     logic [255:0] words;
     for (int w = 0; w < 8; w++)
       register_write(REG_KEY_STAGE + 8'(w), assoc.key[255 - 32 * w -: 32]);
     words = {assoc.hash_subkey, assoc.salt, assoc.ssci};
     for (int w = 0; w < 8; w++)
       register_write(REG_SA_STAGE + 8'(w), words[255 - 32 * w -: 32]);
+  endtask
+
+  function automatic void take_key(input int index, input assoc_t assoc);
     state.assoc[index].key = assoc.key;
     state.assoc[index].hash_subkey = assoc.hash_subkey;
     state.assoc[index].salt = assoc.salt;
     state.assoc[index].ssci = assoc.ssci;
+  endfunction
+
+  task automatic stage_install(input int index, input assoc_t assoc);
+    stage_words(assoc);
+    take_key(index, assoc);
   endtask
 
   task automatic install(input int index, input assoc_t assoc);
@@ -352,9 +424,12 @@ module msrx_channel_bound_tb;
     register_read(REG_NEXT_PN + 8'(2 * index), low);
     register_read(REG_NEXT_PN + 8'(2 * index + 1), high);
     checks++;
-    if ({high, low} != state.assoc[index].next_pn)
+    if ({high, low} != state.assoc[index].next_pn) begin
       fail($sformatf("association %0d next PN %016x, expected %016x", index, {high, low},
                      state.assoc[index].next_pn));
+      // Written over with the model's value, so that one miss does not fail the runs after it.
+      write_next_pn(index, state.assoc[index].next_pn);
+    end
   endtask
 
   // MAC DRIVER
@@ -398,7 +473,7 @@ module msrx_channel_bound_tb;
         frame.tag_edge = edges + 1;
       mac_sof   = b == 0;
       mac_eof   = b == beats - 1;
-      mac_err   = 1'b0;
+      mac_err   = (b == beats - 1) && frame.mac_error;
       mac_bytes = 4'(count);
       for (int k = 0; k < 8; k++)
         mac_data[8 * k +: 8] = (8 * b + k < frame.octets.size()) ? frame.octets[8 * b + k] : 8'd0;
@@ -412,11 +487,10 @@ module msrx_channel_bound_tb;
   // association is written again once the traffic has drained.
   int settled = 0;
 
-  task automatic drain();
+  task automatic settle(input int quiet = 200);
     int idle;
-    bit lost [64];
     idle = 0;
-    while (idle < 200) begin
+    while (idle < quiet) begin
       @(posedge clk);
       idle = (admitted.size() == 0 && delivering.size() == 0 && started.size() == 0) ? idle + 1 : 0;
       if (edges > 2000000) begin
@@ -424,6 +498,11 @@ module msrx_channel_bound_tb;
         break;
       end
     end
+  endtask
+
+  task automatic drain(input int quiet = 200);
+    bit lost [64];
+    settle(quiet);
     foreach (lost[i])
       lost[i] = 1'b0;
     for (int i = settled; i < frames.size(); i++)
@@ -438,6 +517,8 @@ module msrx_channel_bound_tb;
   // FRAMES
   logic [63:0] sci_of [16];
   logic [63:0] pn [64];                     // next PN to send on each association
+  bit          staged [64];                 // an install is staged and not yet acknowledged
+  assoc_t      staged_assoc [64];
 
   function automatic byte_array_t random_plain(input int length, input logic [47:0] source);
     byte_array_t plain;
@@ -451,11 +532,13 @@ module msrx_channel_bound_tb;
   endfunction
 
   // A protected frame of size octets on association index at its next PN, with an explicit or
-  // implied SCI, predicted against the model as it stands.
+  // implied SCI, predicted against the model as it stands. While an install of the association
+  // is staged, the frame's outcome under the new key is kept too.
   function automatic frame_t make_frame(input int index, input int size, input bit explicit_sci, input string kind,
-                                        input bit corrupt = 1'b0);
+                                        input bit corrupt = 1'b0, input bit mac_error = 1'b0);
     sectag_options_t options;
     frame_t          frame;
+    channel_state_t  unchanged;
     options.an           = 2'(index);
     options.explicit_sci = explicit_sci;
     options.sci          = sci_of[index / 4];
@@ -469,7 +552,13 @@ module msrx_channel_bound_tb;
     frame.index = index;
     frame.pn = pn[index];
     frame.kind = kind;
+    frame.mac_error = mac_error;
+    frame.installs = installs[index];
+    if (staged[index])
+      unchanged = state;
     frame.build(random_plain(size - (explicit_sci ? 32 : 24), sci_of[index / 4][63:16]), options, state);
+    if (staged[index])
+      frame.build_new(staged_assoc[index], unchanged);
     pn[index]++;
     if (kind != "other" && !class_known.exists(kind)) begin
       class_known[kind] = 1'b1;
@@ -691,6 +780,271 @@ module msrx_channel_bound_tb;
     configure_tables();
   endtask
 
+  // DIRECTED RUNS
+  // The next PN that the frames from first on leave on an association, from the value before
+  // them. Frames are taken one at a time in arrival order, and each frame that passed raises the
+  // value past its PN.
+  function automatic void follow_outcomes(input int index, input int first, input logic [63:0] previous);
+    logic [63:0] next_pn;
+    next_pn = previous;
+    for (int i = first; i < frames.size(); i++)
+      if (frames[i].index == index && frames[i].verdict_edge >= 0 && !frames[i].cut
+          && frames[i].verdict.status == VERDICT_PASS && frames[i].pn + 64'd1 > next_pn)
+        next_pn = frames[i].pn + 64'd1;
+    state.assoc[index].next_pn = next_pn;
+  endfunction
+
+  // A frame 10 PNs ahead and the next frame behind it, whose start is swept so that its PN read
+  // meets the first frame's verdict. A forged frame (bad ICV, 1000 PNs ahead) then takes the
+  // first frame's context slot, on association 4 or 8, and must restore the next PN.
+  task automatic follower_run(input int victim, input int earliest, input int latest);
+    frame_t first;
+    frame_t second;
+    int     seen;
+    int     count;
+    string  met;
+    seen = read_at_verdict;
+    met = "";
+    for (int delay = earliest; delay <= latest; delay++) begin
+      filler(4, 2);
+      filler(8, 1);
+      drain(QUIET);
+      pn[4] += 10;
+      first = make_frame(4, 60, 1'b1, "other");
+      second = make_frame(4, 60, 1'b1, "follower_pointer");
+      count = read_at_verdict;
+      send(first);
+      send(second, first.first_edge + delay);
+      drain(QUIET);
+      if (read_at_verdict != count)
+        met = {met, $sformatf(" %0d", delay)};
+      pn[victim] += 1000;
+      frame_on(victim, 60, 1'b1, "follower_pointer", 1'b1);
+      pn[victim] -= 1001;
+      drain(QUIET);
+      check_next_pn(victim);
+    end
+    $display("class follower_pointer: forged frame on association %0d, PN read in the verdict cycle at delays%s",
+             victim, met);
+    checks++;
+    if (read_at_verdict == seen)
+      fail($sformatf("follower_pointer: no PN read met its predecessor's verdict (forged frame on association %0d)",
+                     victim));
+  endtask
+
+  // MAC_ERROR frames 100 PNs ahead on association 4, decided before their own tag mask is in.
+  task automatic mac_error_run();
+    frame_t frame;
+    int     seen;
+    seen = mac_error_unmasked;
+    for (int n = 0; n < 2; n++) begin
+      filler(4, 6);
+      drain(QUIET);
+      pn[4] += 100;
+      frame = make_frame(4, 60, n == 0, "mac_error_jump", 1'b0, 1'b1);
+      send(frame);
+      drain(QUIET);
+      check_next_pn(4);
+    end
+    checks++;
+    if (mac_error_unmasked == seen)
+      fail("mac_error_jump: no MAC_ERROR frame restored before its tag mask was in");
+  endtask
+
+  // While the plaintext credits are held, a long frame on association 8 fills the ingress FIFO.
+  // On association 4 a MAC_ERROR frame 100 PNs ahead follows, decided at once, and the next frame
+  // behind it, which claims the mask that the first asked for and is cut after its PN beat. It
+  // is decided before that mask is in. The cut beat moves with the length of the long frame.
+  task automatic cut_run();
+    frame_t      error;
+    frame_t      frame;
+    logic [63:0] previous;
+    int          first;
+    int          seen;
+    seen = cut_unmasked;
+    for (int size = 328; size <= 376; size += 8) begin
+      filler(4, 2);
+      filler(8, 1);
+      drain(QUIET);
+      previous = state.assoc[4].next_pn;
+      first = frames.size();
+      plain_hold = 1'b1;
+      frame_on(8, size, 1'b1, "other");
+      pn[4] += 100;
+      error = make_frame(4, 60, 1'b1, "mac_error_jump", 1'b0, 1'b1);
+      frame = make_frame(4, 60, 1'b0, "mac_error_jump");
+      send(error);
+      send(frame);
+      repeat (60) @(posedge clk);
+      plain_hold = 1'b0;
+      settle(QUIET);
+      follow_outcomes(4, first, previous);
+      check_next_pn(4);
+      drain(QUIET);
+    end
+    $display("class mac_error_jump: %0d cut frames restored before their tag mask was in", cut_unmasked - seen);
+    checks++;
+    if (cut_unmasked == seen)
+      fail("mac_error_jump: no cut frame restored before its tag mask was in");
+  endtask
+
+  // An install of association 4 swept over the wait of a frame that has read its key. The frame
+  // ahead of it is 2^29 PNs ahead, so the frame waits for that frame's verdict before its PN
+  // read. The sweep starts 22 cycles after the first frame's start, near the second frame's key
+  // read. A frame under the new key follows.
+  task automatic install_wait_run();
+    frame_t      jump;
+    frame_t      behind;
+    assoc_t      fresh;
+    logic [63:0] previous;
+    int          first;
+    int          start;
+    int          between;
+    int          read_new;
+    between = 0;
+    read_new = 0;
+    for (int delay = 0; delay <= 40; delay += 8) begin
+      filler(4, 4);
+      drain(QUIET);
+      fresh = random_assoc();
+      stage_words(fresh);
+      staged[4] = 1'b1;
+      staged_assoc[4] = fresh;
+      previous = state.assoc[4].next_pn;
+      first = frames.size();
+      pn[4] += 64'h2000_0000;
+      jump = make_frame(4, 60, 1'b1, "other");
+      behind = make_frame(4, 60, 1'b0, "install_wait");
+      start = edges + 10;
+      fork
+        begin
+          send(jump, start);
+          send(behind);
+        end
+        register_write(REG_INSTALL, 32'h300 | 32'd4, start + 22 + delay);
+      join
+      staged[4] = 1'b0;
+      take_key(4, fresh);
+      settle(QUIET);
+      if (!behind.read_new && behind.verdict_edge > install_edge)
+        between++;
+      read_new += int'(behind.read_new);
+      follow_outcomes(4, first, previous);
+      frame_on(4, 60, 1'b1, "install_wait");
+      settle(QUIET);
+      check_next_pn(4);
+    end
+    $display("class install_wait: of 6 frames, %0d read the new key and %0d read the old key and were decided after the install",
+             read_new, between);
+    checks++;
+    if (between == 0)
+      fail("install_wait: no install fell between a frame's key read and its verdict");
+  endtask
+
+  // An in-order frame on association 4 with an install swept over its key read and its check,
+  // and two frames under the new key after it.
+  task automatic install_ask_run();
+    frame_t      frame;
+    assoc_t      fresh;
+    logic [63:0] previous;
+    int          first;
+    int          start;
+    int          read_new;
+    read_new = 0;
+    for (int delay = 0; delay <= 16; delay++) begin
+      filler(4, 2);
+      drain(QUIET);
+      fresh = random_assoc();
+      stage_words(fresh);
+      staged[4] = 1'b1;
+      staged_assoc[4] = fresh;
+      previous = state.assoc[4].next_pn;
+      first = frames.size();
+      frame = make_frame(4, 60, 1'b1, "install_ask");
+      start = edges + 10;
+      fork
+        send(frame, start);
+        register_write(REG_INSTALL, 32'h300 | 32'd4, start + delay);
+      join
+      staged[4] = 1'b0;
+      take_key(4, fresh);
+      settle(QUIET);
+      read_new += int'(frame.read_new);
+      follow_outcomes(4, first, previous);
+      for (int k = 0; k < 2; k++)
+        frame_on(4, 60, 1'b1, "install_ask");
+      settle(QUIET);
+      check_next_pn(4);
+    end
+    $display("class install_ask: %0d of 17 frames read the new key", read_new);
+    checks++;
+    if (read_new == 0 || read_new == 17)
+      fail("install_ask: the installs did not fall on both sides of the key read");
+  endtask
+
+  // A NEXT_PN write of association 4 while association 8 sends at line rate, and the first frame
+  // on association 4 at least 40 cycles after the access. The write is swept over 9 cycles.
+  task automatic prime_run();
+    frame_t frame;
+    bit     written;
+    int     seen;
+    seen = prime_held;
+    for (int delay = 6; delay <= 14; delay++) begin
+      filler(4, 2);
+      filler(8, 2);
+      drain(QUIET);
+      written = 1'b0;
+      fork
+        begin
+          while (!written)
+            frame_on(8, 60, 1'b1, "other");
+          while (edges + 20 < access_end + 40)
+            frame_on(8, 60, 1'b1, "other");
+          frame = make_frame(4, 60, 1'b1, "prime_cut");
+          send(frame, access_end + 40);
+          filler(8, 2);
+        end
+        begin
+          last_access(NEXT_PN_ACCESS, 4, pn[4], edges + 80 + delay);
+          written = 1'b1;
+        end
+      join
+      drain(QUIET);
+      checks++;
+      if (frame.tag_edge - access_end < 40)
+        fail($sformatf("frame %0d: SecTAG beat %0d edges after the access, wanted 40 or more", frame.id,
+                       frame.tag_edge - access_end));
+    end
+    $display("class prime_cut: %0d times the written association's masks waited for a frame's", prime_held - seen);
+    checks++;
+    if (prime_held == seen)
+      fail("prime_cut: the written association's masks never met a frame's");
+  endtask
+
+  // Four associations in turn, two back-to-back minimum frames each.
+  task automatic burst_run(input bit explicit_sci);
+    for (int r = 0; r < 6; r++)
+      for (int sc = 0; sc < 4; sc++)
+        for (int b = 0; b < 2; b++)
+          frame_on(4 * sc, 60, explicit_sci, r < 2 ? "warm_up" : "bursts_four");
+    drain();
+  endtask
+
+  // Pairs at line rate on association 4: a frame 10 PNs ahead, then one 6 below it.
+  task automatic reorder_run();
+    filler(4, 8);
+    drain();
+    for (int n = 0; n < 40; n++) begin
+      pn[4] += 10;
+      frame_on(4, 60, 1'b1, "reorder_after_jump");
+      pn[4] -= 7;
+      frame_on(4, 60, 1'b0, "reorder_after_jump");
+      pn[4] += 6;
+    end
+    drain();
+    check_next_pn(4);
+  endtask
+
   // FIGURES
   // A long frame writes its advance before its last beat, and a class whose frames all do so, or
   // write nothing, shows a write-back of -1.
@@ -738,7 +1092,9 @@ module msrx_channel_bound_tb;
     if (load_of.exists(kind))
       $display("FIGURE round_unit_load_%s %.1f", kind, load_of[kind]);
     $display("class %s: %0d frames measured", kind, count);
-    if (is_held(kind))
+    if (is_missed(kind))
+      $display("class %s: listed miss, %0d frames over the bound", kind, over_bound.exists(kind) ? over_bound[kind] : 0);
+    else if (is_held(kind))
       $display("class %s: held to the bound, %0d late frames let through behind a late frame", kind,
                let_through.exists(kind) ? let_through[kind] : 0);
     if (count == 0)
@@ -752,6 +1108,7 @@ module msrx_channel_bound_tb;
   // A held frame must be neither cut nor dropped, and must write its advance if it raises the
   // next PN. A late frame inside the window raises nothing and writes nothing.
   int let_through [string];
+  int over_bound [string];                  // frames of a listed miss over the bound
 
   function automatic void check_held();
     int  catch_up;
@@ -784,12 +1141,20 @@ module msrx_channel_bound_tb;
       end else if (catch_up > 0) begin
         catch_up--;
         let_through[frames[i].kind] = let_through.exists(frames[i].kind) ? let_through[frames[i].kind] + 1 : 1;
+      end else if (is_missed(frames[i].kind)) begin
+        catch_up = FRAME_RECORDS;
+        over_bound[frames[i].kind] = over_bound.exists(frames[i].kind) ? over_bound[frames[i].kind] + 1 : 1;
       end else begin
         fail($sformatf("frame %0d of held class %s: verdict %0d and write-back %0d cycles after its last beat, bound %0d",
                        i, frames[i].kind, verdict_cycles, write_cycles, BOUND));
       end
       if (is_held(frames[i].kind))
         checks++;
+    end
+    foreach (MISSED_CLASS[k]) begin
+      checks++;
+      if (!over_bound.exists(MISSED_CLASS[k]))
+        fail($sformatf("listed miss %s is in bound", MISSED_CLASS[k]));
     end
   endfunction
 
@@ -1093,6 +1458,31 @@ module msrx_channel_bound_tb;
       end
     end
     check_next_pn(4);
+
+    // FOLLOWER READ IN ITS PREDECESSOR'S VERDICT CYCLE
+    follower_run(4, 40, 44);
+    follower_run(8, 40, 44);
+
+    // RESTORE BEFORE THE TAG MASK IS IN
+    mac_error_run();
+    cut_run();
+
+    // INSTALL AGAINST A FRAME'S KEY READ AND CHECK
+    install_wait_run();
+    install_ask_run();
+
+    // FIRST FRAME AFTER A NEXT_PN WRITE, WITH OTHER TRAFFIC AT LINE RATE
+    prime_run();
+
+    // FOUR ASSOCIATIONS IN BURSTS OF TWO
+    burst_run(1'b1);
+    burst_run(1'b0);
+    for (int sc = 0; sc < 4; sc++)
+      check_next_pn(4 * sc);
+
+    // REORDERED FRAME AFTER EVERY PN JUMP
+    // The channel cuts some of these frames at line rate, so the class is measured only.
+    reorder_run();
 
     check_held();
     foreach (class_order[i])
