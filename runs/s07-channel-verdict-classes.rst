@@ -212,8 +212,10 @@ The review
 A review of the change (design review, findings 22 to 31) worked cases through it in a bench of its
 own and found six faults in the RTL, two of them high: a follower's pointer left set when its
 predecessor was decided in the cycle of its read, after which a forged frame restored nothing, and the
-MAC-error restore above. Both and four medium ones (masks across an install, priming cut short,
-level-3 masks holding places) are fixed in 63e3497, and the review's cases pass on it. The pipeline model
+MAC-error restore above. Both and three medium ones (masks across an install, priming cut short) are
+fixed in 63e3497, and the channel bench's classes made from the review's cases pass on it and fail on
+each planted fault. The fourth medium one (bursts of two on four associations, 22 cycles) was not fixed
+by the change tried for it and is listed. The pipeline model
 of the PN protocol, changed for the follow rule, found a deadlock between a frame that reads again and
 a waiting software write, fixed in the same commit. One limit stays: a reordered frame after every
 frame with an unexpected PN at line rate (16 of 80 cut).
