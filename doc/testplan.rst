@@ -259,6 +259,13 @@ the unchanged design it holds in every run. Sign-off's mutants are simulated on 
 it, without assertions, and the bench may not reach inside the design, so this assertion does not
 count against that mutant there (see the mutants row of the pending list).
 
+``make assertion-faults`` plants one design fault for each of the channel's assertions and for the
+completion bound, and each must fire in its run while the unchanged design passes the same runs. On the
+channel of 63e3497 the GHASH queue's fault (``queue_not_overrun``: the queue takes one block more) no
+longer fires in ``stall`` or any other run of the top-level testbench. The queue fills only while a frame
+waits for its context slot's hash subkey, and frames that follow at the advance no longer wait for
+slots in those runs. It is a listed miss until a run reaches a slot wait with the queue full.
+
 Sign-off proves a surviving mutant equivalent only within 20 s of processor time a proof, which at the
 top is about the time that the proof's model takes to load, so no proof there settles. ``make
 mutant-proofs`` proves such a survivor at its own unit instead: the patch in ``tests/mutants`` writes the
