@@ -201,6 +201,10 @@ specification holds to the bound. Classes new in l4 have no l3 figure.
      - 47
      - no
 
+l5 (``make bench-limits`` at c9676e6, with the review's cases as classes) passes both runs as well,
+with ``bursts_four`` (finding 27, 22 cycles) a listed miss and ``reorder_after_jump`` measured (finding
+30, frames cut).
+
 The top-level testbench's ``unexpected_pn`` run cuts and drops no frame at any spacing (l3: 16 cut and 3
 dropped at line rate). The round units accept a block in 94.6% of their capacity with 1,518-byte frames
 at line rate, and in 80.8% with minimum frames that all carry unexpected PNs (own mask and two ahead a
