@@ -35,7 +35,7 @@ Ports
    * - ``mac<c>_valid``
      - in
      - 1
-     - beat valid on link c (c = 0 to 5)
+     - beat valid on link c (c = 0 to 5), and the link's other MAC inputs are ignored while it is low
    * - ``mac<c>_sof``
      - in
      - 1
@@ -51,11 +51,11 @@ Ports
    * - ``mac<c>_bytes``
      - in
      - 4
-     - valid bytes of the last beat, 1 to 8 (other beats carry 8)
+     - valid bytes of the last beat, 1 to 8, ignored on other beats (which carry 8)
    * - ``mac<c>_err``
      - in
      - 1
-     - the MAC found a bad FCS, on the last beat
+     - the MAC found a bad FCS, on the last beat, ignored on other beats
    * - ``axis_tvalid``, ``axis_tready``
      - out, in
      - 1, 1
@@ -126,7 +126,7 @@ Time budgets at the ports, against ``clk``: MAC inputs arrive 280 ps after the e
 Receive streams
 ---------------
 
-Each MAC writes beats without back-pressure. A frame arrives without its FCS, starts with a beat that has ``sof`` set and ends with one that has ``eof`` set, and its beats may be separated by idle cycles. At 50 Gb/s no more than 4 beats arrive in any 7 cycles, and each frame also takes the line for 24 bytes that the MAC strips (FCS 4, preamble 8, minimum gap 12), so a link delivers at most 50 Gb/s counting those bytes. Frames are 60 to 2,000 bytes long. A longer frame is cut at 2,000 bytes and cancelled as TRUNCATED. The engine never stalls a MAC, so it takes the beats of a frame that starts while the link's buffer is full, counts the frame in DROPPED and gives it no output and no completion.
+Each MAC writes beats without back-pressure. A frame arrives without its FCS, starts with a beat that has ``sof`` set and ends with one that has ``eof`` set, and its beats may be separated by idle cycles. At 50 Gb/s no more than 4 beats arrive in any 7 cycles, and each frame also takes the line for 24 bytes that the MAC strips (FCS 4, preamble 8, minimum gap 12). A frame's first beat comes no sooner than the line time of the frame before it (its bytes and 24 more at 50 Gb/s) after that frame's first beat. At most one frame in six of a link advances its association's PN by 2^29 or more. Frames are 60 to 2,000 bytes long. A longer frame is cut at 2,000 bytes and cancelled as TRUNCATED. The engine never stalls a MAC, so it takes the beats of a frame that starts while the link's buffer is full, counts the frame in DROPPED and gives it no output and no completion.
 
 Frame format
 ------------
@@ -210,7 +210,7 @@ A completion is given for every delivered frame, and only in a cycle after the o
      - TRUNCATED
      - the frame was cut by a full buffer or at 2,000 bytes
 
-Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
+Where several apply, the first in this order is given: TRUNCATED, MAC_ERROR, UNTAGGED, MALFORMED, NO_SA, EXHAUSTED, LATE, ICV_FAIL, PASS.
 
 The channel makes a frame's verdict and its PN write-back within 8 cycles of the edge that samples the frame's last beat at the channel, or 14 with 2 or 3 round units. This bound lets the next frame on the association pass the replay check without waiting, and it is checked by an assertion inside the channel. It needs the frame's tag mask E(K, J0), which takes 28 cycles in a round unit, to have gone to the round units at least 23 cycles before that edge. The channel computes masks ahead for the next three PNs of each association after each frame, NEXT_PN write and key install, and keeps eight of them, so the bound holds for these frames:
 
@@ -282,7 +282,7 @@ The testbench holds every frame that meets the conditions to these figures and r
 Registers
 ---------
 
-The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the global block) and a 32-bit register by bits 9 to 2. Addresses with bit 15 set, bits 11 and 10 not zero, bits 1 and 0 not zero, or block 6, and words that the tables below do not list, read 0, ignore writes and complete without error. Multi-byte values are written most significant byte first, so bits 31 to 24 of a word hold its first byte.
+The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the global block) and a 32-bit register by bits 9 to 2. Addresses with bit 15 set, bits 11 and 10 not zero, bits 1 and 0 not zero, or block 6, and words that the tables below do not list, read 0, ignore writes and complete without error outside a core reset. Write-only words read 0. Multi-byte values are written most significant byte first, so bits 31 to 24 of a word hold its first byte.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -299,11 +299,11 @@ The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the
    * - 0x004
      - STATUS
      - ro
-     - bit 0 the channel's clock is running, bit 1 some association is exhausted; other bits 0
+     - bit 0 the channel's clock is running, bit 1 some association is exhausted; other bits 0. The clock stops in the cycle after the channel has drained (no frame, verdict, PN write-back, owed credit or table write left), and a STATUS read does not start it
    * - 0x008
      - REPLAY_WINDOW
      - rw
-     - replay window, reset 0
+     - replay window, 32 bits, reset 0
    * - 0x010, 0x014
      - ASSOC_ENABLE
      - rw
@@ -311,7 +311,7 @@ The APB address selects a block by bits 14 to 12 (channels 0 to 5, and 7 for the
    * - 0x018
      - SCI_VALID
      - rw
-     - one valid bit per SCI table entry, reset 0
+     - one valid bit per SCI table entry, bit i for entry i, bits 31 to 16 read 0, reset 0
    * - 0x01C, 0x020
      - EXHAUSTED
      - ro
@@ -371,16 +371,16 @@ Where requests meet
 - PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association reads the table once every earlier frame of the association that holds it has been checked and has written its advance, and is checked against the value so written. If one of those earlier frames fails, its restore leaves the table at the largest of the value before it and the advances of the frames that follow it, so the outcome of every frame is the one that it would have if frames were checked one at a time in arrival order. A later frame waits for the verdicts before it instead, and reads again if it read too early, when it does not advance the PN, when it or a frame before it advances the PN by 2^29 or more or past a multiple of 2^32, when a frame before it set the exhausted flag, when REPLAY_WINDOW is 2^29 or more, or when a restore landed after its read. A software write to a held association waits for the verdicts and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for the frames that hold it at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
-- A frame below the PN of an earlier frame of its association that waits for its verdict (a reordered frame) does not advance the PN, so it reads the table again alone after that verdict, and the frames behind it on the channel wait for its read. A link that sends such a frame after every frame with an unexpected PN, at line rate, loses frames although the top takes every beat (16 of 80 minimum frames cut in the review of this design).
+- A frame at or below the PN of an earlier frame of its association that waits for its verdict (a reordered frame) does not advance the PN, so it reads the table again alone after that verdict, and the frames behind it on the channel wait for its read. A frame behind one that set its association's exhausted flag reads again in the same way. Reordered frames behind frames with unexpected PNs can cost frames of any association of the channel at line rate, although the top takes every beat.
 - Completion against AXI back-pressure. A completion waits for its frame's ``axis_tlast`` to be accepted. While ``axis_tready`` is low, each channel's buffer fills. The frame being received is then cut, ended and cancelled as TRUNCATED, and frames that start while the buffer is still full are dropped whole and counted in DROPPED. One buffer entry and one completion entry stay reserved for the end of a cut frame, so every delivered frame is ended and gets its completion, in order.
 - APB against either reset. See below.
 
 Resets
 ------
 
-``rst_n`` resets the whole core clock domain: every control register, the SCI table, the enables, the exhausted flags, CTRL, REPLAY_WINDOW, the counters, the buffers and all frames in flight. The key, SA and PN memories keep their contents, which are undefined after power-up, so software installs every association that it enables. While the core domain is in reset, no MAC beat is taken, ``axis_tvalid`` and ``cpl_valid`` are low from the first ``clk`` edge after ``rst_n`` falls, and an APB access completes with ``apb_pslverr`` set. The core domain leaves reset 4 ``clk`` cycles after ``rst_n`` rises.
+``rst_n`` resets the whole core clock domain: every control register, KEY_STAGE, SA_STAGE and the NEXT_PN staging register, the SCI table, the enables, the exhausted flags, CTRL, REPLAY_WINDOW, the counters, the buffers and all frames in flight. The key, SA and PN memories keep their contents, which are undefined after power-up, so software installs every association that it enables, and an install after a core reset needs KEY_STAGE and SA_STAGE written again. While the core domain is in reset, no MAC beat is taken, ``axis_tvalid`` and ``cpl_valid`` are low from the first ``clk`` edge after ``rst_n`` falls, and every APB access, to unmapped addresses and the global block too, completes with ``apb_pslverr`` set. The core domain leaves reset 4 ``clk`` cycles after ``rst_n`` rises.
 
-The outcome of an APB access that overlaps the edges of ``rst_n`` depends on the synchronizers, and either outcome is allowed. An access near the start of the reset can complete normally. One that completes with ``apb_pslverr`` can still have written a memory (key install, SA install or NEXT_PN), since the memories are not reset. An access in the first cycle after the reset ends completes normally or with ``apb_pslverr``. An access still waiting when the reset starts completes with ``apb_pslverr`` after 8 ``pclk`` cycles of core reset, or when the reset ends if that is sooner. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``.
+The outcome of an APB access that overlaps the edges of ``rst_n`` depends on the synchronizers, and either outcome is allowed. An access near the start of the reset can complete normally. One that completes with ``apb_pslverr`` can still have written a memory (key install, SA install or NEXT_PN), since the memories are not reset. An access in the first cycle after the reset ends completes normally or with ``apb_pslverr``. An access still waiting when the reset starts completes with ``apb_pslverr`` within 13 ``pclk`` cycles after ``rst_n`` falls, however short the reset. A MAC frame that is under way when the reset ends is ignored up to its next ``sof``. A frame whose first beat reaches the MAC pins in the 4 cycles after ``rst_n`` rises is either taken or ignored.
 
 ``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is low. An access that the reset cut off is still completed in the core domain, without an acknowledge, and a new access waits until it is done and is then performed as its own. An access that ``presetn`` cut off before the core domain captured it is not performed. An access that starts before the core domain has seen the request fall (a few cycles after ``presetn`` rises) completes with ``apb_pslverr`` and no effect. A later access waits, with ``apb_pready`` low, until any cut-off access is done, and is then performed as its own.
 
@@ -484,7 +484,7 @@ The eighth failure in a row sets LOCKED and returns FAILS to 0. Its own completi
 
 The lockout changes only the code that is given. The replay check, the advance, the restore and BURN act on each frame's own verdict as they would without the lockout, and next PN moves as usual while LOCKED is set. Other channels are not affected.
 
-Software clears the lockout by writing CTRL with CLEAR set and then with CLEAR at 0, with ENABLE and BURN as before. While CLEAR is set, FAILS and LOCKED are held at 0 and no verdict is counted or cancelled, so leaving CLEAR set turns the lockout off. The clear reaches a channel whose clock is stopped, and it has taken effect by the time its APB write completes. A STATUS read after the write returns LOCKED and FAILS at 0. Counting starts again from 0 once CLEAR returns to 0.
+Software clears the lockout by writing CTRL with CLEAR set and then with CLEAR at 0, with ENABLE and BURN as before. While CLEAR is set, FAILS and LOCKED are held at 0 and no verdict is counted in FAILS or cancelled, so leaving CLEAR set turns the lockout off. The COUNT registers count as in revision A. The clear reaches a channel whose clock is stopped, and it has taken effect by the time its APB write completes. A STATUS read after the write returns LOCKED and FAILS at 0. Counting starts again from 0 once CLEAR returns to 0.
 
 - A frame that starts after the write that sets CLEAR has completed is given its own verdict. A frame in flight during that write can be given CANCELLED or its own verdict.
 - A failure given while the write that returns CLEAR to 0 is in flight may or may not be counted.
