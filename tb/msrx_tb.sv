@@ -2389,6 +2389,202 @@ module msrx_tb;
       check_counters(C, "installs");
     endtask
 
+    // FRAMES AFTER ONE THAT STOPPED HASHING
+    // A frame that ends in a MAC error or is cut at 2,000 bytes stops hashing part of the way,
+    // and untagged, NO_SA and MALFORMED frames hash nothing. A later frame must be checked over
+    // its own bytes alone and decided as soon as after any other frame.
+    task automatic test_stopped_hash();
+      localparam int C = 2;
+      localparam int GAPS [9] = '{0, 1, 2, 5, 12, 40, 100, 230, 410};
+      logic [63:0] pn [4];
+      logic [63:0] unknown_sci;
+      frame_item   item;
+      frame_item   previous;
+      int          a;
+      power_on();
+      configure_lane(C);
+      for (int an = 1; an < 4; an++)
+        add_association(C, 0, an, 64'd1);
+      for (int an = 0; an < 4; an++)
+        pn[an] = 64'd1;
+      unknown_sci = random_sci();
+
+      // Exactly seven frames that hash nothing come between the frame that stopped and the next
+      // on its association, which is then the eighth frame after it, where the channel reuses
+      // that frame's state.
+      for (int round = 0; round < 6; round++) begin
+        send(tagged_frame(C, 1, pn[1], 100));
+        send(tagged_frame(C, 1, pn[1] + 1, 100));
+        if (round < 3) begin
+          item = tagged_frame(C, 1, pn[1] + 2, random_range(60, 460));
+          item.mac_error = 1'b1;
+        end else begin
+          item = tagged_frame(C, 1, pn[1] + 2, 2100);
+        end
+        send(item);
+        for (int n = 0; n < 7; n++) begin
+          if (round % 3 == 0) begin
+            item = raw_frame(C, random_range(60, 260), 16'h0800);
+          end else begin
+            item = tagged_frame(C, 1, pn[1] + 3, random_range(60, 260));
+            if (round % 3 == 1)
+              item.options.sci = unknown_sci;
+            else
+              patch(item, 14, 8'h80);
+          end
+          send(item);
+        end
+        send(tagged_frame(C, 1, pn[1] + 3, 100));
+        pn[1] += 4;
+        wait_quiet(6'b000100, 6000, 100);
+      end
+      expect_next_pn(C, 1, pn[1], "association 1 after frames that stopped hashing");
+
+      // Minimum frames in order, then a MAC error, a cut or a LATE frame, and the next frame on
+      // association 0 some idle cycles later. Frames decided right after a cut one are let off
+      // the bound, so eight untagged frames follow the cut. With window 4, PN 0 is late on
+      // association 3, which never passes a frame, and a late frame of 100 bytes or more is
+      // cancelled partway through its hash.
+      for (int kind = 0; kind < 3; kind++) begin
+        if (kind == 2)
+          set_window(C, 4);
+        foreach (GAPS[g]) begin
+          for (int n = 0; n < 12; n++) begin
+            a = kind == 2 ? n % 3 : 0;
+            send(tagged_frame(C, a, pn[a], 60));
+            pn[a]++;
+          end
+          case (kind)
+            0: begin
+              previous = tagged_frame(C, 0, pn[0], 60);
+              previous.mac_error = 1'b1;
+              pn[0]++;
+            end
+            1: begin
+              previous = tagged_frame(C, 0, pn[0], 2100);
+              pn[0]++;
+            end
+            default: previous = tagged_frame(C, 3, 64'd0, random_range(100, 400));
+          endcase
+          send(previous);
+          if (kind == 1)
+            for (int n = 0; n < 8; n++) begin
+              previous = raw_frame(C, 60, 16'h0800);
+              send(previous);
+            end
+          while (previous.last_edge == 0)
+            @(posedge clk);
+          item = tagged_frame(C, 0, pn[0], 64);
+          item.not_before = previous.last_edge + 1 + GAPS[g];
+          send(item);
+          pn[0]++;
+          wait_quiet(6'b000100, 4000, 100);
+        end
+      end
+      expect_next_pn(C, 0, pn[0], "association 0 after frames that stopped hashing");
+      check_counters(C, "frames after a stopped hash");
+    endtask
+
+    // MASKS ASKED DURING A FRAME'S LOOKUP
+    // A NEXT_PN write or an install of association 3, which receives nothing, asks for its masks
+    // while a frame of association 0 looks up its own. Associations 1 and 2 receive short frames
+    // at line rate meanwhile, and association 0 sends its next frame after about 15 of theirs,
+    // when its masks ahead may have been dropped. The frame starts 40 down to 22 cycles after the
+    // write's access does, and the two meet in only a few of the writes.
+    task automatic test_mask_race();
+      localparam int C = 1;
+      localparam int WRITES = 190;
+      lane_t       lane;
+      assoc_t      sa;
+      frame_item   item;
+      frame_item   previous;
+      logic [63:0] written;
+      longint      target;
+      int          offset;
+      int          kind;
+      lane = lanes[C];
+      power_on();
+      configure_lane(C);
+      for (int an = 1; an < 4; an++)
+        add_association(C, 0, an, 64'd1);
+      streams[C].assocs = '{1, 2};
+      streams[C].pn[1] = 1;
+      streams[C].pn[2] = 1;
+      streams[C].sci_mode = 2;
+      start_stream(C, 60, 100);
+      previous = tagged_frame(C, 0, 64'd1, 60);
+      send(previous);
+
+      // 0 NEXT_PN, 1 key and SA, 2 the same key again, 3 SA alone
+      for (int n = 0; n < WRITES; n++) begin
+        kind = n % 4;
+        offset = 40 - n % 19;
+        while (previous.last_edge == 0)
+          @(posedge clk);
+        target = previous.last_edge + random_range(330, 400);
+        written = 64'(1000 * (n + 1));
+        sa = lane.tx_sa[3];
+        case (kind)
+          0: reg_write(C, {REG_NEXT_PN, 2'b00} + 8 * 3, written[31:0]);
+          1: begin
+            sa = variant_sa(sa);
+            stage_sa(C, sa, 1'b1, 1'b1);
+          end
+          2: stage_sa(C, sa, 1'b1, 1'b0);
+          default: begin
+            sa.ssci = random_word();
+            stage_sa(C, sa, 1'b0, 1'b1);
+          end
+        endcase
+        wait_edge(target - offset - 14 - CHANGE_MARGIN);       // an access starts at a pclk edge
+        open_window(lane);
+        repeat (CHANGE_MARGIN) @(posedge clk);
+
+        // The frame goes ahead of the queued stream frames once the access has started.
+        item = tagged_frame(C, 0, 64'(n + 2), random_range(60, 160));
+        fork
+          if (kind == 0)
+            write_next_pn_high(C, 3, written);
+          else
+            write_install(C, 3, sa, kind != 3, kind != 2);
+          begin
+            while (!apb_active)
+              @(posedge clk);
+            item.not_before = apb_start_edge + offset;
+            lane.tx.push_front(item);
+          end
+        join
+        lane.tx_sa[3] = sa;
+        close_window(lane);
+        previous = item;
+      end
+      stop_stream(C);
+      wait_quiet(6'b000010, 6000);
+      expect_next_pn(C, 0, 64'(WRITES + 2), "association 0 after its frames met writes");
+      check_counters(C, "masks asked during lookups");
+    endtask
+
+    // A RUN OF ICV FAILURES
+    // Twelve valid minimum frames on one association, then, two PNs on, sixteen in order whose
+    // ICVs fail, as from a sender with a wrong key. Each one restores next PN and is decided in
+    // bound.
+    task automatic test_fail_run();
+      localparam int C = 4;
+      frame_item item;
+      power_on();
+      configure_lane(C);
+      for (int n = 1; n <= 12; n++)
+        send(tagged_frame(C, 0, 64'(n), 60));
+      for (int n = 15; n <= 30; n++) begin
+        item = tagged_frame(C, 0, 64'(n), 60);
+        item.options.corrupt_icv = 1'b1;
+        send(item);
+      end
+      wait_quiet(6'b010000, 4000);
+      expect_next_pn(C, 0, 64'd13, "after a run of ICV failures");
+      check_counters(C, "a run of ICV failures");
+    endtask
+
     // BACK-PRESSURE
     function automatic void relax(int mask, bit value);
       for (int c = 0; c < LANES; c++)
@@ -3222,7 +3418,8 @@ module msrx_tb;
     // about twice the simulated time of a passing run
     case (test_name)
       "workload":     watchdog_us = 60;
-      "install":      watchdog_us = 60;
+      "verdicts":     watchdog_us = 80;
+      "install":      watchdog_us = 180;
       "stall":        watchdog_us = 90;
       "idle_config":  watchdog_us = 150;
       "reset_random": watchdog_us = 150;
@@ -3243,9 +3440,18 @@ module msrx_tb;
       "minsize":     tb.test_minsize();
       "unexpected_pn": tb.test_unexpected_pn();
       "residue":     tb.test_residue();
-      "verdicts":    tb.test_verdicts();
-      "replay":      tb.test_replay();
-      "install":     tb.test_install();
+      "verdicts": begin
+        tb.test_verdicts();
+        tb.test_stopped_hash();
+      end
+      "replay": begin
+        tb.test_replay();
+        tb.test_fail_run();
+      end
+      "install": begin
+        tb.test_install();
+        tb.test_mask_race();
+      end
       "stall":       tb.test_stall();
       "core_reset":  tb.test_core_reset();
       "apb_reset":   tb.test_apb_reset();
