@@ -100,12 +100,14 @@ module msrx_ghash_feed #(
   logic [1:0]   write_a_kind;
   logic [127:0] write_a_data;
   logic         write_a_undo;
+  logic         write_a_first;     // the frame's first block
   logic         write_b;
 
   // QUEUE AND HEAD
   localparam int QUEUE = 4;
   logic [2:0]   queue_frame [QUEUE];
   logic         queue_undo  [QUEUE];
+  logic         queue_first [QUEUE];
   logic [1:0]   queue_type  [QUEUE];
   logic [127:0] queue_data  [QUEUE];
   logic [10:0]  queue_aad   [QUEUE];
@@ -118,6 +120,7 @@ module msrx_ghash_feed #(
   logic [1:0]   head_type;
   logic [2:0]   head_frame_q;
   logic         head_undo;
+  logic         head_first;
   logic [127:0] head_data;
   logic [127:0] head_icv;
   logic [10:0]  head_aad;
@@ -137,6 +140,7 @@ module msrx_ghash_feed #(
   logic         unit_clear;
   logic         unit_valid;
   logic         unit_undo;
+  logic         unit_start;
   logic         pop;
   logic         accept;
   logic         accept_length;
@@ -261,7 +265,8 @@ module msrx_ghash_feed #(
 
   // QUEUE WRITES
   // The data selects use only registers, so that the decision to write stays off them.
-  assign write_a_data = !beat_last ? block : (need_last ? partial : received_icv);
+  assign write_a_data  = !beat_last ? block : (need_last ? partial : received_icv);
+  assign write_a_first = !beat_last && (beat_index == 8'd1);
 
   always_comb begin
     write_a      = 1'b0;
@@ -288,7 +293,9 @@ module msrx_ghash_feed #(
   // HASH UNIT CONTROL
   assign head_frame    = head_frame_q;
   assign head_valid    = head_loaded;
-  assign switch_needed = !clean && (hashing_frame != head_frame_q);
+  // A frame's first block restarts the unit, so only a later block of another frame needs a
+  // clear first.
+  assign switch_needed = !clean && (hashing_frame != head_frame_q) && !head_first;
 
   // A closing block that the unit is free to take skips the head register, so that both
   // closing blocks fit the verdict budget. The condition avoids the frame start and queue
@@ -314,6 +321,7 @@ module msrx_ghash_feed #(
     pop        = 1'b0;
     unit_valid = 1'b0;
     unit_undo  = 1'b0;
+    unit_start = 1'b0;
     if (bypass) begin
       unit_valid = 1'b1;
       unit_undo  = write_a_undo;
@@ -322,6 +330,7 @@ module msrx_ghash_feed #(
     end else if (!waiting_final && head_loaded && head_go && !switch_needed) begin
       unit_valid = 1'b1;
       unit_undo  = head_undo;
+      unit_start = head_first;
       pop        = unit_ready;
     end
   end
@@ -348,7 +357,7 @@ module msrx_ghash_feed #(
   end
 
   always_ff @(posedge clk) begin
-    if (accept && clean) begin
+    if (accept && (clean || unit_start)) begin
       hashing_frame <= bypass ? beat_frame : head_frame_q;
     end
     if (accept_length) begin
@@ -376,6 +385,7 @@ module msrx_ghash_feed #(
     .blk_valid (unit_valid),
     .blk_ready (unit_ready),
     .blk_data  (head_loaded ? head_block : closing_block),
+    .blk_start (unit_start),
     .undo      (unit_undo),
     .busy      (unit_busy),
     .y         (unit_y)
@@ -436,12 +446,14 @@ module msrx_ghash_feed #(
       queue_type[queue_write]         <= write_a_kind;
       queue_frame[queue_write]        <= beat_frame;
       queue_undo[queue_write]         <= write_a_undo;
+      queue_first[queue_write]        <= write_a_first;
       queue_data[queue_write]         <= write_a_data;
       queue_aad[queue_write]          <= aad_length;
       queue_text[queue_write]         <= text_length;
       queue_type[queue_write + 2'd1]  <= KIND_LEN;
       queue_frame[queue_write + 2'd1] <= beat_frame;
       queue_undo[queue_write + 2'd1]  <= 1'b0;
+      queue_first[queue_write + 2'd1] <= 1'b0;
       queue_data[queue_write + 2'd1]  <= received_icv;
       queue_aad[queue_write + 2'd1]   <= aad_length;
       queue_text[queue_write + 2'd1]  <= text_length;
@@ -453,6 +465,7 @@ module msrx_ghash_feed #(
       head_type    <= queue_type[queue_read];
       head_frame_q <= queue_frame[queue_read];
       head_undo    <= queue_undo[queue_read];
+      head_first   <= queue_first[queue_read];
       head_data    <= queue_data[queue_read];
       head_icv     <= queue_data[queue_read];
       head_aad     <= queue_aad[queue_read];
@@ -461,6 +474,7 @@ module msrx_ghash_feed #(
       head_type    <= bypass ? KIND_LEN : write_a_kind;
       head_frame_q <= beat_frame;
       head_undo    <= write_a_undo && !bypass;
+      head_first   <= write_a_first && !bypass;
       head_data    <= write_a_data;
       head_icv     <= received_icv;
       head_aad     <= aad_length;

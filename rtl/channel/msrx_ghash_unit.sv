@@ -9,6 +9,7 @@ module msrx_ghash_unit #(
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [127:0] blk_data,
+  input  logic         blk_start,        // the block is a frame's first, so it starts from Y = 0
   input  logic         undo,
   output logic         busy,
   output logic [127:0] y
@@ -71,7 +72,9 @@ module msrx_ghash_unit #(
   // of the previous one, so blocks follow each other without a gap. An undo
   // is taken under the same rule, also together with a block, which then
   // starts from the restored value. An undo at any other time is ignored.
-  // Clear wins over both, and nothing is taken in reset.
+  // Clear wins over both, and nothing is taken in reset. A frame's first block
+  // starts from zero whatever Y holds, so a frame that stopped hashing part of
+  // the way leaves nothing behind.
   logic                  busy_q;
   logic [COUNT_BITS-1:0] count_q;
   logic                  first;
@@ -126,16 +129,17 @@ module msrx_ghash_unit #(
   assign digit = base_q[WIDTH-1 -: DIGIT] ^ block_q[WIDTH-1 -: DIGIT];
 
   // KEY
-  // The key is loaded with a block that finds the unit idle. Blocks that
-  // follow without a gap belong to the same frame and reuse it, so hash_key
-  // must hold the frame's key whenever blk_valid is asserted.
+  // The key is loaded with a block that finds the unit idle and with a frame's
+  // first block. Other blocks that follow without a gap belong to the same
+  // frame and reuse it, so hash_key must hold the frame's key whenever
+  // blk_valid is asserted.
   logic [DIGIT-1:0][127:0] key_column;
 
   msrx_ghash_key #(
     .DIGIT(DIGIT)
   ) u_key (
     .clk   (clk),
-    .load  (take && !busy_q),
+    .load  (take && (!busy_q || blk_start)),
     .key   (key_poly),
     .column(key_column)
   );
@@ -190,6 +194,8 @@ module msrx_ghash_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      base_q <= '0;
+    end else if (take && blk_start) begin
       base_q <= '0;
     end else if (take && !undo) begin
       base_q <= WIDTH'(busy_q ? next_value : accumulator_q);

@@ -13,6 +13,7 @@ module msrx_ghash_unit_tb;
   logic         blk_valid;
   logic         blk_ready;
   logic [127:0] blk_data;
+  logic         blk_start;
   logic         undo;
   logic         busy;
   logic [127:0] y;
@@ -27,6 +28,7 @@ module msrx_ghash_unit_tb;
     .blk_valid(blk_valid),
     .blk_ready(blk_ready),
     .blk_data (blk_data),
+    .blk_start(blk_start),
     .undo     (undo),
     .busy     (busy),
     .y        (y)
@@ -92,8 +94,11 @@ module msrx_ghash_unit_tb;
         next_y = model_base;
       end
       if (blk_valid && model_ready) begin
-        next_base = undo ? model_base : model_y;
-        next_y = gf_multiply(next_base ^ blk_data, model_key);
+        logic [127:0] key;
+        key = (model_left == 0 || blk_start) ? hash_key : model_key;
+        next_base = blk_start ? '0 : (undo ? model_base : model_y);
+        next_y = gf_multiply(next_base ^ blk_data, key);
+        model_key <= key;
         next_left = COUNT;
         taken <= taken + 1;
       end
@@ -134,6 +139,7 @@ module msrx_ghash_unit_tb;
     clear = 1'b0;
     blk_valid = 1'b0;
     blk_data = '0;
+    blk_start = 1'b0;
     undo = 1'b0;
   endtask
 
@@ -234,7 +240,8 @@ module msrx_ghash_unit_tb;
   endtask
 
   // RANDOM TRAFFIC
-  // Frames of random length start with a clear and a new key. Blocks come in
+  // Frames of random length start with a clear and a new key, or with a first
+  // block and a new key while Y still holds another frame's value. Blocks come in
   // bursts without gaps and with random gaps, and undo is asserted at random,
   // also while it has to be ignored. A reset lands now and then mid-frame.
   task automatic run_random();
@@ -259,6 +266,10 @@ module msrx_ghash_unit_tb;
       if ($urandom_range(99) < density) begin
         blk_valid = 1'b1;
         blk_data = {$urandom, $urandom, $urandom, $urandom};
+        if ($urandom_range(99) < 3) begin
+          blk_start = 1'b1;
+          hash_key = {$urandom, $urandom, $urandom, $urandom};
+        end
       end
       if ($urandom_range(99) < 8) begin
         undo = 1'b1;
