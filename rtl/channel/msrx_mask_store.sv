@@ -192,9 +192,10 @@ module msrx_mask_store #(
   // ASKS
   // The asks of one action are taken one at a time, each in two cycles: its compare is
   // registered, then it promotes the entry that holds its PN or takes a place. A new action
-  // or a change of the association ends the asks still open.
+  // or a change of the association ends the asks still open. An ask never takes a place in
+  // the cycle of a lookup, since the entry that the lookup matches would change under it.
   assign ask_cancel = invalidate && (invalidate_assoc == ask_association);
-  assign ask_step   = ask_active && ask_compared && !ask_cancel;
+  assign ask_step   = ask_active && ask_compared && !ask_cancel && !lookup;
   assign ask_start  = ask && !(invalidate && (invalidate_assoc == ask_assoc));
   assign asking     = ask_active;
 
@@ -235,7 +236,8 @@ module msrx_mask_store #(
 
   // A place is a free entry, then a ready or unsent mask of a lower level that no frame holds,
   // then one whose association has asked for none while IDLE others did. The entry that the
-  // last lookup found is kept for the frame that acts on it.
+  // last lookup found is kept for the frame that acts on it, and no place is taken in the
+  // lookup's own cycle.
   // Nothing but an ask takes a place, so a free or ready entry stays so until the ask uses it.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
