@@ -368,7 +368,7 @@ An APB access is held with ``apb_pready`` low until the core clock domain has pe
 Where requests meet
 -------------------
 
-- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association reads the table once every earlier frame of the association that holds it has been checked and has written its advance, and is checked against the value so written. If one of those earlier frames fails, its restore leaves the table at the largest of the value before it and the advances of the frames that follow it, so the outcome of every frame is the one that it would have if frames were checked one at a time in arrival order. A later frame waits for the verdicts before it instead, and reads again if it read too early, when it does not advance the PN, when it or a frame before it advances the PN by 2^29 or more or past a multiple of 2^32, when a frame before it set the exhausted flag, when REPLAY_WINDOW is 2^29 or more, or when a restore landed after its read. A software write to a held association waits for the verdicts and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for the frames that hold it at most. Software sees the write done when its APB access completes.
+- PN table. An advance, a restore and a software write can fall in one cycle. The restore goes first and is always written in its verdict cycle. An advance that meets it waits one cycle, and a software write takes only a cycle with neither. An association is held from the cycle its frame reads the PN table until that frame's verdict, for every frame, including frames that are cancelled or write nothing. A later frame on a held association reads the table once every earlier frame of the association that holds it has been checked and has written its advance, and is checked against the value so written. If one of those earlier frames fails, its restore leaves the table at the largest of the value before it and the advances of the frames that follow it, so the outcome of every frame is the one that it would have if frames were checked one at a time in arrival order. A later frame waits for the verdicts before it instead, and reads again if it read too early, when it does not advance the PN, when it or a frame before it advances the PN by 2^29 or more or past a multiple of 2^32, when a frame before it set the exhausted flag, when REPLAY_WINDOW is 2^29 or more, or, if it followed no frame at its read, when a restore landed after its read. A frame that follows is not sent back by the restore of a frame before it, since it then advances by less than 2^29 and its PN is the same from the restored value, and it takes that frame's committed value over. A software write to a held association waits for the verdicts and any restore and then lands, so the software value stands. While it waits, no new frame on that association reads the table, so it waits for the frames that hold it at most. Software sees the write done when its APB access completes.
 - Key and SA install against a frame's read. The frame's read goes first and sees the old contents. An install waits for a cycle in which no frame reads, so a frame uses either the old or the new key, never a mix. Frames whose association was read before the install completes are decrypted with the old key.
 - Control word. A change of CTRL takes effect at the next frame start, never inside a frame.
 - A frame at or below the PN of an earlier frame of its association that waits for its verdict (a reordered frame) does not advance the PN, so it reads the table again alone after that verdict, and the frames behind it on the channel wait for its read. A frame behind one that set its association's exhausted flag reads again in the same way. Reordered frames behind frames with unexpected PNs can cost frames of any association of the channel at line rate, although the top takes every beat.

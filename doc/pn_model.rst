@@ -133,14 +133,17 @@ follows.
    the value it read as c. When the oldest waiting frame O of A is decided,
    the next waiting frame of A takes c = max(c(O), x(O) + 1) if O passed and
    c = c(O) if O failed, where x(O) is the recovered PN of O.
-#. **Check.** F recovers x from the value v it read. If F has earlier
-   waiting frames of A, it also recovers x_m from the c of the oldest of
-   them. If x and x_m differ (the carry out included), F goes back and reads
-   again once the read conditions hold and no other frame of A waits. If a restore
-   to A was written since F's read, F goes back and reads again once the read
-   conditions hold, a waiting software write aside. Otherwise F advances as
-   before. It writes x + 1 if x >= v (or sets the exhausted flag at
-   2^64 - 1) through the same write port with the same priorities.
+#. **Check.** F recovers x from the value v it read. If frames of A were
+   waiting at F's read, F also recovers x_m from the c of the oldest waiting
+   frame of A, which is F's own c once the frames ahead are decided. If x and
+   x_m differ (the carry out included), F goes back and reads again once the
+   read conditions hold and no other frame of A waits. The check of such a
+   following frame holds if x equals x_m, F is not cancelled and x >= v. If
+   a restore to A was written since F's read and F's check does not hold, F
+   goes back and reads again once the read conditions hold, a waiting
+   software write aside. Otherwise F writes x + 1 if x >= v (or sets the
+   exhausted flag at 2^64 - 1) through the same write port with the same
+   priorities.
 #. **Verdict.** A frame O could restore if it is not cancelled and x(O) >=
    c(O). If it then fails, the verdict cycle writes R = max(c(O), x(N) + 1
    over every other checked, uncancelled waiting frame N of A), which clears
@@ -151,9 +154,19 @@ follows.
 The value that F reads assumes that every frame ahead passes, and c assumes
 that every one fails, so the reference value at F's verdict lies between
 them. When both give the same PN, so does every value between, which is why
-F is recovered twice. Frames are still decided in arrival order. A frame
-that goes back stays in the check stage and reads from there, so the frames
-behind it wait.
+F is recovered twice. Frames are decided in arrival order. A frame that goes
+back stays in the check stage and reads from there, so the frames behind it
+wait.
+
+A restore by a failing frame ahead does not send back a following frame F
+whose check holds. The restore value lies between the failing frame's c and
+v, so it gives the same x, and because x >= v the advance max(next PN,
+x + 1) is x + 1 from either value. A restore in F's check cycle takes the
+write port, so F's advance waits a cycle. At that verdict the failing
+frame's c passes to the next waiting frame of A, which is F itself when no
+other frame is ahead of it, and F is checked against it in the next cycle.
+Any other frame goes back after a restore, because the restore value leaves
+out the frames not yet checked.
 
 Properties
 ~~~~~~~~~~
@@ -170,8 +183,10 @@ The model checks these properties.
   reference. A cancelled frame keeps no PN field, so it is compared at its
   check only.
 - **Ownership.** An advance is written only over the entry that the frame
-  read. A software write lands only when no frame of the association is
-  waiting.
+  read. The one exception is a following frame whose check held after a
+  restore to its association since its read, which may write over an entry
+  no higher than the value it read. A software write lands only when no
+  frame of the association is waiting.
 - **Order.** No table read meets a write to the same entry in the same
   cycle, and no frame enters the read stage ahead of a waiting software
   write.
@@ -199,19 +214,19 @@ threads.
      - about 60 s
    * - pipeline
      - 6 (lookup, read, check, 3 slots)
-     - 1,293,361
-     - about 140 s
+     - 794,284
+     - 93 s
 
 Each planted bug gives a counterexample in under a second. The whole
 ``make model`` takes about four minutes with the C builds. Most of the
 pipeline model's time goes to the liveness check, which rumur runs on one
 thread after the search. With the default two threads the pipeline model
-takes about 170 s.
+takes about 120 s.
 
 We also ran the clean pipeline model once with a wider PN space, outside
-``make model``. It held with 4 values of the low part (5,772,384 states,
-about 12 minutes) and with 3 values of the upper half (2,969,335 states,
-about 6 minutes).
+``make model``. It held with 4 values of the low part (3,518,757 states,
+about 9 minutes) and with 3 values of the upper half (1,821,394 states,
+about 4 minutes).
 
 What we decided
 ---------------
@@ -327,22 +342,27 @@ The channel's RTL takes the rule in a narrower form, so that no 64-bit
 recovery or maximum has to be formed twice. The model was not run with the
 narrower form.
 
-- A following frame must advance the PN, by less than 2^29 and within the
-  same 2^32 block, and every frame that it follows must have done the same,
-  with REPLAY_WINDOW below 2^29. Then the recovery from c gives the same PN
-  for up to three waiting frames, which is the model's test of x against x_m.
-  Any other following frame goes back and reads alone, which is the model's
+- In place of the two recoveries, a following frame is tested on its own
+  advance, which must be by less than 2^29 without crossing a multiple of
+  2^32 (short_jump). Every frame that it follows must have written no
+  advance or passed the same test, with REPLAY_WINDOW below 2^29. Then the
+  recovery from c gives the same PN for up to three waiting frames, which is
+  the model's test of x against x_m. Every following frame that writes no
+  advance, or a longer one, goes back and reads alone, which is the model's
   path for a recovery that differs, taken more often.
 - Since every following frame advanced past the frame ahead of it, R is the
   table's value whenever a checked follower exists, so a failing frame with
   a checked follower writes nothing, and one without writes c, as the model
   does.
-- A restore that lands after a frame's read, including in the cycle of the
-  table's read, sends the frame back to read, in place of the model's test
-  in the read cycle. The RTL reads the table a cycle after the read decision.
+- A following frame that passes the test is not sent back by a restore
+  since its read, as in the model. A restore that lands after the read of a
+  frame that follows none, including in the cycle of the table's read,
+  sends the frame back to read, in place of the model's test in the read
+  cycle. The RTL reads the table a cycle after the read decision.
 - A frame that goes back waits for no software write (the deadlock above).
 - The committed value passes from a failed frame to its follower a cycle
-  after the verdict, which is before the follower can be decided.
+  after the verdict, which is before the follower can be decided. A
+  follower not yet checked keeps that value at its check.
 
 Planted bugs and bench cases
 ----------------------------
@@ -422,8 +442,7 @@ where 5 is the top.
        copy follows and is cancelled while the first can still fail
    * - ``BUG_STALE_ADVANCE``
      - pipeline
-     - table below the committed value raised by the waiting frames, or
-       advance over a write the frame did not read
+     - table below the committed value raised by the waiting frames
      - W = 2, next PN 0, a frame with PN 0 advances to 1, its copy reads 1
        and has nothing to write, and the first fails and restores 0 in the
        copy's check cycle
@@ -434,6 +453,13 @@ where 5 is the top.
      - W = 0, next PN 0, a frame with PN 1 advances to 2, a frame with PN 2
        follows and advances to 3, the first passes, and the second fails and
        restores 0 instead of 2
+   * - ``BUG_NO_HANDOVER``
+     - pipeline
+     - oldest frame does not hold the committed value
+     - W = 0, next PN 0, a frame with PN 0 advances to 1, a frame with PN 1
+       follows and reads 1, the first fails and restores 0 in the second's
+       check cycle, and the second advances to 2 a cycle later with 1 as
+       its committed value instead of 0
 
 Each counterexample becomes a case for the top-level testbench. Next PN is
 read back over APB after each case. "Bad ICV" means a frame with a corrupted
@@ -482,7 +508,7 @@ ICV.
    plus a few cycles, and the first frame on X that reads the table after the
    request to be checked against the written value.
 
-Cases 9 to 14 need frames of one association to read the table before the
+Cases 9 to 15 need frames of one association to read the table before the
 verdict of the frame ahead. Each starts with a NEXT_PN write, and the frames
 are minimum-size and back to back. The first frame after the write computes
 its own tag mask, so its verdict comes late and the frames behind it follow.
@@ -521,6 +547,13 @@ its own tag mask, so its verdict comes late and the frames behind it follow.
     500 while the first frame waits for its verdict. Expect a pass, a fail
     (the copy recovered as 2^32 + 100), the write to land after the copy's
     verdict and next PN 500.
+15. **Follower checked after a restore** (``BUG_NO_HANDOVER``). Set W = 0
+    and write next PN 100. Send PN 100 and PN 101, both with a bad ICV. Move
+    the second frame so that the verdict of the first falls in each cycle
+    from the second frame's table read to its check. Expect two fails and
+    next PN 100 in all runs. Then send PN 100 with a good ICV and expect a
+    pass and next PN 101. The replay run sends this case at line rate as
+    sixteen failing frames in order, each following the one before it.
 
 What the models leave out
 -------------------------

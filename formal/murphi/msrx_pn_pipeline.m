@@ -18,8 +18,9 @@ const
   BUG_RESTORE_OWN_OLD : false;           -- restore writes the frame's own read value
   BUG_NO_RECHECK : false;                -- no recovery from the committed value
   BUG_FOLLOW_EXHAUSTED : false;          -- follow a frame that set the exhausted flag
-  BUG_STALE_ADVANCE : false;             -- no second read after a restore
+  BUG_STALE_ADVANCE : false;             -- no second read after a restore, even with nothing to write
   BUG_NO_COMMIT_PASS : false;            -- a pass leaves the committed value
+  BUG_NO_HANDOVER : false;               -- a follower checked late keeps the value it read
 
 type
   Assoc : scalarset(ASSOC_COUNT);
@@ -50,6 +51,7 @@ type
     assoc : Assoc;
     pnLow : PnLow;
     data : Entry;                        -- registered read data
+    follower : boolean;                  -- frames of the association waited at the read
     restored : boolean;                  -- restore to the entry since the read
     committed : PnTop;                   -- oldest frame of the association only
   end;
@@ -389,6 +391,7 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
     pn : PnTop;
     following : PnTop;
     alone : boolean;
+    holds : boolean;
     readAgain : boolean;
     result : Flight;
     advanceWant : boolean;
@@ -399,6 +402,7 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
 
     readsAgain : boolean;
     readMoves : boolean;
+    readFollows : boolean;
     readData : Entry;
     lookupMoves : boolean;
     softwareWrite : boolean;
@@ -431,23 +435,32 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
     end;
 
     -- CHECK STAGE
-    -- A frame that follows others of its association is recovered twice, from
-    -- the entry it read and from the committed value. When the two differ, the
-    -- verdicts ahead decide the PN, and the frame reads again on its own. A
-    -- restore since the read, in the check cycle too, also sends it back,
-    -- because the restore value leaves out frames not yet checked.
+    -- A frame that followed others of its association at its read is recovered
+    -- twice, from the entry it read and from the committed value, which it has
+    -- taken over itself once the frames ahead are decided. When the two differ,
+    -- the verdicts ahead decide the PN, and the frame reads again on its own.
+    -- A restore since the read, in the check cycle too, sends back any other
+    -- frame that does not advance, because the restore value leaves out
+    -- frames not yet checked. An advance past the entry it read covers that
+    -- restore.
     advanceWant := false;
     readAgain := false;
     alone := false;
     checkReady := check.valid & check.state = LOADED & (flightCount < FLIGHT_SLOTS | verdict);
     if checkReady then
       pn := Recover(Lowest(check.data.next), check.pnLow);
-      if !BUG_NO_RECHECK & Ahead(check.assoc, false) > 0 then
-        following := Recover(Lowest(NextOf(flight[Oldest(check.assoc)].committed)), check.pnLow);
+      if !BUG_NO_RECHECK & check.follower then
+        if Ahead(check.assoc, false) > 0 then
+          following := Recover(Lowest(NextOf(flight[Oldest(check.assoc)].committed)), check.pnLow);
+        else
+          following := Recover(Lowest(NextOf(check.committed)), check.pnLow);
+        end;
         alone := following != pn;
       end;
+      holds := check.follower & !alone & !check.data.exhausted & pn != PN_SPACE
+               & pn >= check.data.next;
       readAgain := alone
-                   | (!BUG_STALE_ADVANCE
+                   | (!holds & !BUG_STALE_ADVANCE
                       & (check.restored | (restore.valid & restore.assoc = check.assoc)));
       if !readAgain then
         undefine result;
@@ -489,10 +502,12 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
     if readMoves then
       readData.next := table[readStage.assoc];
       readData.exhausted := exhausted[readStage.assoc];
+      readFollows := Ahead(readStage.assoc, verdict) > 0;
     end;
     if readsAgain then
       readData.next := table[check.assoc];
       readData.exhausted := exhausted[check.assoc];
+      readFollows := Ahead(check.assoc, verdict) > 0;
     end;
     lookupMoves := lookup.valid & (!readStage.valid | readMoves)
                    & (BUG_SW_NO_RESERVE | !(swPending & swAssoc = lookup.assoc))
@@ -517,7 +532,10 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
 
     -- OWNERSHIP AND ORDER
     if advanceWrite then
-      assert table[check.assoc] = check.data.next & exhausted[check.assoc] = check.data.exhausted
+      -- A follower that held gets the same PN and max(next, PN + 1) from the restored entry
+      assert (table[check.assoc] = check.data.next & exhausted[check.assoc] = check.data.exhausted)
+             | (check.follower & check.restored
+                & (exhausted[check.assoc] ? PN_SPACE : table[check.assoc]) <= Effective(check.data))
         "advance over a write the frame did not read";
       assert Effective(advanceValue) >= Effective(check.data) "next PN moved backward";
     end;
@@ -584,7 +602,9 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
     end;
 
     if checkDone then
-      if isundefined(check.committed) then
+      if BUG_NO_HANDOVER & check.follower then
+        result.committed := Effective(check.data);
+      elsif isundefined(check.committed) then
         undefine result.committed;
       else
         result.committed := check.committed;
@@ -602,8 +622,9 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
     if readsAgain then
       check.state := LOADED;
       check.data := readData;
+      check.follower := readFollows;
       check.restored := false;
-      if Ahead(check.assoc, verdict) = 0 then
+      if !check.follower then
         check.committed := Effective(readData);
       end;
     end;
@@ -617,11 +638,12 @@ ruleset outcome : Outcome; field : PnLow; written : SoftwareChoice do
       check.assoc := readStage.assoc;
       check.pnLow := field;
       check.data := readData;
+      check.follower := readFollows;
       check.restored := restoreWrite & restore.assoc = readStage.assoc;
-      if Ahead(readStage.assoc, verdict) = 0 then
-        check.committed := Effective(readData);
-      else
+      if check.follower then
         undefine check.committed;
+      else
+        check.committed := Effective(readData);
       end;
       undefine readStage;
       readStage.valid := false;

@@ -263,6 +263,7 @@ module msrx_channel
   logic        slot_last  [SLOTS]; // its frame read last of those of its association
   logic        pred_found;
   logic        handover_valid [SLOTS];
+  logic        slot_handed    [SLOTS];  // its committed value came from the frame it follows
   logic [1:0]  pred_found_slot;
   logic        pred_valid [SLOTS];
   logic [1:0]  pred_slot  [SLOTS];
@@ -1072,10 +1073,11 @@ module msrx_channel
   // A frame that follows is checked against the table as the frames before it left it. If one
   // of them fails, the committed value is lower, and the check still holds if the frame
   // advances by less than 2^29 and so did each frame that it follows, since the recovery then
-  // gives the same PN from the lower value. Any other frame that follows, and a frame whose
-  // association was restored since its read, is sent back to read again without the frames
-  // before it.
-  assign retry   = replay_valid && (pn_stale || (pn_follower && !(advance_write && short_jump)));
+  // gives the same PN from the lower value. This holds whether the failing frame's restore
+  // lands before or after the check, and the follower takes the committed value over from it.
+  // Any other frame that follows, and a frame that follows none but whose association was
+  // restored since its read, is sent back to read again without the frames before it.
+  assign retry   = replay_valid && (pn_follower ? !(advance_write && short_jump) : pn_stale);
   assign resolve = replay_valid && !resolve_stall && !retry;
 
   always_ff @(posedge gclk) begin
@@ -1138,12 +1140,25 @@ module msrx_channel
   end
 
   // The follower of a failed frame takes over its committed value a cycle after the verdict,
-  // which is before the follower can be decided.
+  // which is before the follower can be decided. A follower not yet checked keeps that value
+  // at its check.
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
       handover <= 1'b0;
     end else begin
       handover <= dec_fail;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!reset_n) begin
+        slot_handed[s] <= 1'b0;
+      end else if ((pn_read && (rec_slot[pn_record] == 2'(s))) || (retry_read && (r4_slot == 2'(s)))) begin
+        slot_handed[s] <= 1'b0;
+      end else if (handover && handover_valid[s]) begin
+        slot_handed[s] <= 1'b1;
+      end
     end
   end
 
@@ -1347,10 +1362,12 @@ module msrx_channel
       end
       // These hold still while the result waits, so they need not wait for the resolution.
       if (replay_valid && (r4_slot == 2'(s))) begin
-        slot_pn[s]  <= recovered;
-        slot_old[s] <= old_pn;
-      end else if (handover && handover_valid[s]) begin
+        slot_pn[s] <= recovered;
+      end
+      if (handover && handover_valid[s]) begin
         slot_old[s] <= slot_old[handover_slot];
+      end else if (replay_valid && (r4_slot == 2'(s)) && !slot_handed[s]) begin
+        slot_old[s] <= old_pn;
       end
     end
   end
