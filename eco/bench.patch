@@ -316,7 +316,7 @@
        end
        cpl_pending = 1'b0;
      endfunction
-@@ -2595,6 +2756,7 @@
+@@ -2791,6 +2952,7 @@
        reg_expect(c, {REG_DROPPED, 2'b00}, '0, "DROPPED after rst_n");
        for (int v = 0; v < 9; v++)
          reg_expect(c, {REG_COUNTERS, 2'b00} + 4 * v, '0, $sformatf("COUNT %s after rst_n", status_name(4'(v))));
@@ -324,7 +324,7 @@
      endtask
  
      task automatic test_core_reset();
-@@ -3129,6 +3291,460 @@
+@@ -3325,6 +3487,460 @@
                         $sformatf("channel %0d SCI entry %0d word %0d after rst_n", c, w / 2, w % 2));
      endtask
  
@@ -785,30 +785,30 @@
    endclass
  
    bench_t tb = new;
-@@ -3222,7 +3838,7 @@
-     // about twice the simulated time of a passing run
+@@ -3419,7 +4035,7 @@
      case (test_name)
        "workload":     watchdog_us = 60;
--      "install":      watchdog_us = 60;
-+      "install":      watchdog_us = 70;
+       "verdicts":     watchdog_us = 80;
+-      "install":      watchdog_us = 180;
++      "install":      watchdog_us = 190;
        "stall":        watchdog_us = 90;
        "idle_config":  watchdog_us = 150;
        "reset_random": watchdog_us = 150;
-@@ -3243,15 +3859,28 @@
-       "minsize":     tb.test_minsize();
-       "unexpected_pn": tb.test_unexpected_pn();
+@@ -3442,6 +4058,7 @@
        "residue":     tb.test_residue();
--      "verdicts":    tb.test_verdicts();
-+      "verdicts": begin
-+        tb.test_verdicts();
+       "verdicts": begin
+         tb.test_verdicts();
 +        tb.test_burn_lockout();
-+      end
-       "replay":      tb.test_replay();
--      "install":     tb.test_install();
-+      "install": begin
-+        tb.test_install();
+         tb.test_stopped_hash();
+       end
+       "replay": begin
+@@ -3450,14 +4067,22 @@
+       end
+       "install": begin
+         tb.test_install();
 +        tb.test_lockout_traffic();
-+      end
+         tb.test_mask_race();
+       end
        "stall":       tb.test_stall();
 -      "core_reset":  tb.test_core_reset();
 -      "apb_reset":   tb.test_apb_reset();

@@ -15,7 +15,7 @@
    localparam logic [7:0] REG_CTRL           = 8'h00;   // top slice
 --- a/rtl/channel/msrx_channel.sv
 +++ b/rtl/channel/msrx_channel.sv
-@@ -436,6 +436,9 @@
+@@ -437,6 +437,9 @@
    logic [10:0] dec_delivered;
    logic        dec_fail;
    logic        dec_restore;
@@ -25,7 +25,7 @@
  
    logic        pn_write_request;
    logic        pn_write_grant;
-@@ -478,6 +481,9 @@
+@@ -479,6 +482,9 @@
    logic [5:0]  emit_assoc;
    logic        emit;
    logic [3:0]  verdict_credits;
@@ -35,7 +35,7 @@
  
    sequence_t   out_seq;
    logic [2:0]  out_record;
-@@ -507,7 +513,7 @@
+@@ -508,7 +514,7 @@
    logic [15:0] sci_valid;
    logic        config_busy;
  
@@ -44,7 +44,7 @@
    logic [CHANNEL_SCAN_CHAINS:0]   unused_scan;
  
    // WAKE STAGE
-@@ -527,7 +533,7 @@
+@@ -528,7 +534,7 @@
      .cfg_addr        (cfg_addr),
      .cfg_wdata       (cfg_wdata),
      .cfg_ack         (cfg_ack),
@@ -53,17 +53,17 @@
      .busy            (busy),
      .beat_valid      (w_valid),
      .beat_sof        (w_sof),
-@@ -1138,7 +1144,8 @@
-   end
+@@ -1141,7 +1147,8 @@
  
    // The follower of a failed frame takes over its committed value a cycle after the verdict,
--  // which is before the follower can be decided.
-+  // which is before the follower can be decided. A failure that keeps its advance commits it,
-+  // and the follower keeps the value that it read.
+   // which is before the follower can be decided. A follower not yet checked keeps that value
+-  // at its check.
++  // at its check. A failure that keeps its advance commits it, and the follower keeps the value
++  // that it read.
    always_ff @(posedge gclk) begin
      if (!reset_n) begin
        handover <= 1'b0;
-@@ -1150,7 +1157,7 @@
+@@ -1165,7 +1172,7 @@
    always_ff @(posedge gclk) begin
      handover_slot <= dec_slot;
      for (int s = 0; s < SLOTS; s++) begin
@@ -72,7 +72,7 @@
      end
    end
  
-@@ -1525,6 +1532,8 @@
+@@ -1542,6 +1549,8 @@
      dec_advanced  <= rec_advanced[dec_record];
      dec_set_exh   <= rec_set_exh[dec_record];
      dec_assoc     <= rec_assoc[dec_record];
@@ -81,7 +81,7 @@
      if (rec_cut[dec_record]) begin
        dec_base_code <= VERDICT_TRUNCATED;
      end else if (rec_mac_err[dec_record]) begin
-@@ -1549,7 +1558,8 @@
+@@ -1566,7 +1575,8 @@
    assign dec_code    = !dec_needs_icv ? dec_base_code
                       : slot_now_ok[dec_slot] ? VERDICT_PASS : VERDICT_ICV_FAIL;
    assign dec_fail    = dec_fire && (dec_code != VERDICT_PASS);
@@ -91,7 +91,7 @@
    assign restore_write = dec_restore;
  
    // A frame that restores the next PN returns its tag mask to the store a cycle after the
-@@ -1694,7 +1704,7 @@
+@@ -1711,7 +1721,7 @@
        if (resolve && set_exhausted) begin
          exhausted[r4_assoc] <= 1'b1;
        end
@@ -100,7 +100,7 @@
          exhausted[dec_assoc] <= 1'b0;
        end
        if (software_fresh) begin
-@@ -1794,11 +1804,32 @@
+@@ -1811,11 +1821,32 @@
    always_ff @(posedge gclk) begin
      if (emit) begin
        verdict_assoc  <= emit_assoc;
@@ -134,7 +134,7 @@
    // EGRESS
  
    assign out_record = out_seq[2:0];
-@@ -2130,7 +2161,8 @@
+@@ -2147,7 +2178,8 @@
  
    // GATE, STATUS AND SCAN
    // The root gate stays open until no frame, verdict, write-back, credit or register
@@ -144,7 +144,7 @@
    assign busy = (live != '0)
                || in_frame
                || !fifo_empty
-@@ -2148,9 +2180,10 @@
+@@ -2165,9 +2197,10 @@
                || config_busy
                || egress_busy
                || verdict_valid
@@ -157,7 +157,7 @@
  
    // CHECKS
    // The checks are off while the reset is low or still unknown, as it is before the first
-@@ -2275,8 +2308,8 @@
+@@ -2292,8 +2325,8 @@
    // Scan chains are stitched after synthesis, which connects these ports.
    assign scan_out = '0;
  

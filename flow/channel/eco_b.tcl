@@ -213,23 +213,52 @@ set burn [add_cell SDFHx1_ASAP7_75t_R {dec_burn$_DFF_P_} D $burn_input QN [new_n
 set dec_keep [new_net dec_keep]
 add_cell NOR2x1_ASAP7_75t_R eco_dec_keep A [pin_net $burn QN] B $needs_icv_n Y $dec_keep
 
-# An ICV failure with burn set keeps its advance, so the restore and the clear of the exhausted flag
-# are both masked. The restore is masked on dec_advanced, ahead of the ICV compare, where it costs
-# no time on the path from the compare to the PN table's write enable.
-set restore_loads {}
-foreach iterm [functional_loads $advanced_n] {
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [reaches [$output getNet] $pn_write_enable 6]} {
-            lappend restore_loads $iterm
+# An ICV failure with burn set keeps its advance, so the restore, the mask's return to the store and
+# the clear of the exhausted flag are all masked. The restore is masked on dec_advanced, ahead of the
+# ICV compare, where it costs no time on the path from the compare to the PN table's write enable.
+# dec_advanced feeds only the restore, so each of its loads must reach the write enable or the
+# return's flop.
+# A hold buffer on the scan path is no load of the restore.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![is_scan_input $load] && ![scan_only $load]} {
+            return 0
         }
     }
+    return 1
 }
-if {[llength $restore_loads] != 1} {
-    error "eco_b: expected one load of dec_advanced on the restore, found [llength $restore_loads]"
+
+set revive_input [[find_inst {revive_mask$_SDFF_PP0_}] findITerm D]
+set restore_loads {}
+foreach iterm [functional_loads $advanced_n] {
+    if {[scan_only $iterm]} {
+        continue
+    }
+    set on_restore 0
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && ([reaches [$output getNet] $pn_write_enable 6] || [reaches [$output getNet] $revive_input 6])} {
+            set on_restore 1
+        }
+    }
+    if {!$on_restore} {
+        error "eco_b: a load of dec_advanced reaches neither the restore nor the mask's return"
+    }
+    lappend restore_loads $iterm
+}
+if {[llength $restore_loads] == 0} {
+    error "eco_b: dec_advanced has no load"
 }
 set advanced_kept [new_net dec_advanced_kept_n]
 add_cell OR2x2_ASAP7_75t_L eco_restore_keep A $advanced_n B $dec_keep Y $advanced_kept
-move_pin [lindex $restore_loads 0] $advanced_kept
+foreach iterm $restore_loads {
+    move_pin $iterm $advanced_kept
+}
 
 # A failure that keeps its advance hands no committed value to the frame that follows it, which
 # keeps the value that it read. The keep is taken on the choice of the follower, which is known a
