@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
+# POWER AND IR DROP
+# Full load: the workload's window in which every link receives back-to-back 1,518-byte frames.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[allow]]
 what = "unread_input"
 names = ["ctrl_word"]

@@ -63,6 +63,12 @@ what = "constant_output"
 names = ["status_word"]
 reason = "bits 31 to 7 and bit 3 of the status word are reserved for a later functional change and are tied low"
 
+# POWER AND IR DROP
+# Full load: the workload's window in which every link receives back-to-back 1,518-byte frames.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # ECO
 # Revision B is an ECO on revision A's routed layout. The new flops of the burn and clear bits and the fail lockout
 # hang on existing leaves of the clock tree, which adds sinks but no clock cell.

@@ -24,9 +24,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MEMORY GRID
-# The memories' supply bars are on M4, under the core's M5 straps.
+# The memories' supply bars are on M4. Each memory draws 7 to 9 mW at full load into a few of its bars,
+# which the core's M5 straps at 5.4 um cross only once or twice in the register file's 8.4 um: its pin
+# then dropped 1.44% against our 0.8%. M5 straps of their own every 1.08 um over each memory spread that
+# current over five times the vias to M4 and to the M6 straps.
 define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
