@@ -109,8 +109,10 @@ to = ["u_channel*.scan_in"]
 reason = "scan inputs, which the functional SDC leaves untimed for setup; with scan_en at 0 no flop takes them"
 
 # POWER AND IR DROP
-# The channels draw their current through the top's grid. Each takes its own sign-off run's power at
-# the workload (the channel's whole run, runs/signoff.csv), since its Liberty view carries none. The
-# feed points under the bump pads are in signoff/msrx_top_power.toml.
+# Full load: the workload's window in which every link receives back-to-back 1,518-byte frames. The
+# channels draw their current through the top's grid, each at its own sign-off run's power in that window,
+# since its Liberty view carries none. The feed points under the bump pads are in signoff/msrx_top_power.toml.
 [power]
-macro_mw.msrx_channel = 18.984
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+macro_mw.msrx_channel = 76.492

@@ -125,7 +125,9 @@ figure = "cells_moved"
 max = 400
 
 # POWER AND IR DROP
-# As for revision A: the feed points under the bump pads, and each channel's power from revision A's
-# whole run, since the ECO adds 58 cells to about 100,000.
+# As for revision A: full load, the feed points under the bump pads, and each channel's power from revision
+# A's sign-off run in the same window, since the ECO adds 58 cells to about 100,000.
 [power]
-macro_mw.msrx_channel = 18.984
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+macro_mw.msrx_channel = 76.492

@@ -204,6 +204,13 @@ while {$count < 20} {
 }
 puts [format "CTS register tree held back %.1f ps at slow and %.1f at fast by %d buffers" \
     [dict get $held slow] [dict get $held fast] $count]
+
+# The channel branch cannot be made faster, so a register tree that came out later than it cannot be
+# balanced here: every port path into the channels would pay the difference.
+if {[balance_miss $offsets $held] > $skew_bound} {
+    error [format "cts: the register tree is %.1f ps (slow) and %.1f ps (fast) away from the channels' branch, over %d ps" \
+        [expr {[dict get $offsets slow] - [dict get $held slow]}] [expr {[dict get $offsets fast] - [dict get $held fast]}] $skew_bound]
+}
 detailed_placement
 set_dont_touch [get_cells {clk_channel_* clk_register_delay*}]
 set_dont_touch [get_nets {clknet_channel_* clknet_register_delay*}]

@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 set density 0.60
 puts [format "PLACE %.0f um2 of cells in %.0f um2 of rows (%.1f%%), target density %.2f" \
     $used $row_area [expr {100.0 * $used / $row_area}] $density]
-global_placement -timing_driven -routability_driven -density $density
+# The register tree's depth follows the placement closely. On the default draw the tree builder gave
+# the registers 804 to 824 ps of insertion, 180 ps later than the channels' branch and views, which the
+# tree stage can only hold back, never speed up. Draws 2 and 3 gave 603 and 529 ps; we take 3.
+global_placement -timing_driven -routability_driven -density $density -random_seed 3
 
 # SCAN CHAINS
 source flow/top/scan_stitch.tcl
