@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, the first full testbench runs found finding 13, and a review of the changes that followed found 14 and 15. A review of the revision B specification against its RTL patch and the reference model found 16 to 18, and the limit runs of the testbench found 19 and 20. A review of the channel's change at the cause of findings 15, 19 and 20 (masks ahead in an eight-entry store, frames that follow at the advance) found 22 to 31. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
+The plan was reviewed against the requirements before design work, in passes for ordinary operation, for limits, errors and mode changes, and for the budgets. A second review of the plan added findings 10 to 12, the first full testbench runs found finding 13, and a review of the changes that followed found 14 and 15. A review of the revision B specification against its RTL patch and the reference model found 16 to 18, and the limit runs of the testbench found 19 and 20. A review of the channel's change at the cause of findings 15, 19 and 20 (masks ahead in an eight-entry store, frames that follow at the advance) found 22 to 31. Runs at the ports of ``msrx_top`` found 32 to 34, and power and IR drop taken at full load found 35. Each finding below was shown with a failing case. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,25 @@ The plan was reviewed against the requirements before design work, in passes for
      - low
      - The slot_wait class comes from withheld plaintext credits.
      - ``make bench-limits``
+   * - 32
+     - A frame that stops hashing part of the way (MAC error, cut at 2,000 bytes, cancelled as LATE) leaves its partial hash in the GHASH unit. Eight frames on, a valid frame with the same frame record continues from it and fails its ICV with correct plaintext; a frame with another record first spends a cycle on a clear and is decided 9 cycles after its last beat.
+     - high
+     - A frame's first block starts the hash from zero, with the frame's key, whatever the unit holds.
+     - ``verdicts``, the GHASH unit testbench
+   * - 33
+     - An ask for masks ahead (NEXT_PN write, install) takes a place in the entry that a frame's lookup matches in the same cycle, and the frame then takes another association's pending mask: ICV_FAIL on a valid frame, about once in a few dozen writes.
+     - high
+     - No ask takes a place in the cycle of a lookup.
+     - ``install``
+   * - 34
+     - In a run of frames with bad ICVs in order, each failing frame restores next PN while its follower has read but is not checked, and the restore sends the follower back to read alone: 15 cycles a frame, and the bound assertion fires after eight late frames.
+     - medium
+     - A follower whose check holds is not sent back by the restore of the frame ahead and keeps the committed value handed over from it.
+     - ``replay``, PN pipeline model (``BUG_NO_HANDOVER``)
+   * - 35
+     - Power and IR drop were taken over the whole workload run, about 12% of it at load (19 mW a channel). At full load the channel draws 78.6 mW and its register file's pin dropped 1.44% against 0.8%.
+     - medium
+     - Power and IR drop over the workload's load window at both levels; M5 straps every 1.08 um over each memory (0.72%).
+     - sign-off ``power`` and ``ir`` at both levels
 
 Two points hold only under a condition, which the plan states. The top's 2.2% IR share holds if the top is fed through the straps under each bump pad rather than at one point a bump. Each SRAM input needs room for about five hold buffers at the macro's pin edge.

@@ -128,15 +128,18 @@ Power grid
 
 The grid has VDD and VSS rails on M1 and M2 under every row, straps on M5 (0.12 um) and M6 (0.288 um),
 each at a pitch of 5.4 um, and vias at every crossing. The M6 straps are the channel's supply pins,
-which the top's M7 straps reach. The memories' supply bars lie on M4 and connect to the M5 straps that
-cross them.
+which the top's M7 straps reach. The memories' supply bars lie on M4. Over each memory and its halo
+the grid has M5 straps of its own, 0.12 um every 1.08 um, joined to the bars below and to the M6
+straps above.
 
-Our share of the static drop is 0.8% of 0.7 V, 5.6 mV. We size the grid for 40 mW a channel, about
-four times what the placed netlist draws at the typical corner with inputs toggling at 0.2, which is
-1.2 uW/um2 or 1.8 uA/um2 over the core. A rail segment between two M5 straps then carries 2.6 uA and
-drops 0.05 mV in the middle, and an M5 strap between two M6 straps drops 0.14 mV. The grid is far from
-its limit. The 5.4 um pitch is kept for the top's sake, since each M7 strap needs M6 straps to land on,
-and it costs 5% of the M5 tracks and 13% of the M6 tracks.
+Our share of the static drop is 0.8% of 0.7 V, 5.6 mV, at full load: back-to-back 1,518-byte frames
+on every link. There the channel draws about 77 mW, of which the memories take 23 mW, 7 to 9 mW
+each into a few of their bars. The memories set the drop. With only the core's straps, which cross
+the register file's 8.4 um width once or twice, its pin dropped 1.44% (run ir1), while no standard
+cell dropped more than 0.67%. With their own straps the channel drops 0.72% (run ir2; both in the run
+record s08). The 5.4 um pitch is kept
+for the top's sake, since each M7 strap needs M6 straps to land on, and it costs 5% of the M5 tracks
+and 13% of the M6 tracks.
 
 Clocking
 ~~~~~~~~

@@ -281,7 +281,9 @@ The placement stage checks this with the layout tool's drop analysis, fed at the
      - 0.99%
 
 These are estimates: the channels stand in at their design power, not at the workload's, and sign-off's
-own analysis of the routed top decides.
+own analysis of the routed top decides. At full load, with each channel at its own sign-off power in
+the workload's load window, sign-off reads 1.88% on the top's grid at 505 mW (run ir3, run record
+s08), against the 2.2% share.
 
 Scan
 ----
