@@ -31,6 +31,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 5
+
+# scan_en and scan_mode are held constant in both modes, so the timer gives their nets no slew and the
+# repair above passes them by. Sign-off reads slew on every pin, and scan_en switches between shift and
+# capture, so their trees are repaired once more with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_sdc flow/msrx_channel.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
