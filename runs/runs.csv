@@ -89,3 +89,6 @@ s7f,msrx_channel,route,101158,23.8,0.0,2.6,0,0,19342,s07-channel-verdict-classes
 s7g,msrx_channel,route,100565,24.2,0.0,5.9,0,0,19204,s07-channel-verdict-classes.rst
 s7b10,msrx_channel_eco,eco-route,58,4.9,0.0,2.7,0,0,,s07-channel-verdict-classes.rst
 s7b11,msrx_channel_eco,eco-route,58,24.2,0.0,5.5,0,0,,s07-channel-verdict-classes.rst
+s8,msrx_channel,route,100087,15.1,0.0,24.2,0,0,19120,s08-channel-faults-and-full-load-drop.rst
+s8b,msrx_channel_eco,eco-route,58,23.0,0.0,3.0,0,0,,s08-channel-faults-and-full-load-drop.rst
+s8t,msrx_top,eco-route,814,3.8,0.0,8.6,0,0,,s08-channel-faults-and-full-load-drop.rst
